@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and again later by reading the plan for hazards that the first round missed.
+Each row below is a case that the reviewers worked through step by step and
+showed to fail on the plan as it then stood, with the fix now in the
+specification and the test or run that covers it. Bench runs are named by
+their plusargs (``test=...``).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At the planned core of 216.9 by 180.75 um, a north row of three bank
+       pairs, the vector-store pair and the keep-out needs 217.8 um, and the
+       output buffers stacked under the keep-out overlap the vector store by
+       8.3 by 59 um.
+     - serious
+     - The north row holds only the window banks. The vector store is a
+       facing pair on the east edge under the keep-out, the output buffers a
+       facing pair in the southeast corner with the cost matrix beside them,
+       and the ``res_*`` pins sit in the east gap.
+     - floorplan check script (overlap, keep-out, macros in the core,
+       orientations, pin sides) and the placed layout picture
+   * - R2
+     - A full bank leaves no room for the eight new rows of a row change
+       (56 words a bank, 140 beats), and the fill loads 512 beats. At 670 ps
+       a sixtieth of a second holds 24,875,622 cycles, fewer than
+       129,600 x 192.
+     - serious
+     - ROW and FILL records are written when the reads they would disturb
+       have ended, and the steady-state block is 184 cycles. The 8K frame
+       then takes about 23.9 million cycles.
+     - ``test=workload`` prints the three figures; the limits hold
+       ``cycles_per_block`` to 192 and the 8K frame to 24,875,622 cycles
+   * - R3
+     - With ``res_tready`` captured in a register, the master sees each
+       handshake a cycle late and repeats or drops a beat. With the AHB
+       address phase registered before use, ``hreadyout`` cannot tell an
+       IDLE from a read in the first data-phase cycle.
+     - serious
+     - ``res_tready`` drives the output register's load enable, the
+       address-phase inputs feed the next ``hreadyout``, ``hresp`` and read
+       data, and the window stream has a two-beat skid buffer. Every output
+       still comes from a register.
+     - ``test=stalls`` (random ``win_tvalid`` gaps and ``res_tready``, stream
+       protocol assertions) and the AHB checks in every run
+   * - R4
+     - With a synchronous reset, ``win_tready`` stays high until the edge
+       after ``rst_n`` falls and a beat is accepted and lost. A NONSEQ in the
+       first cycle after ``hresetn`` rises is answered OKAY and lost.
+     - serious
+     - ``win_tready`` and ``res_tvalid`` are gated by the asynchronously
+       asserted reset. The AHB address phase is captured from the first edge
+       after the release and served after wait states.
+     - ``test=core_reset`` (``rst_n`` at several points of a cycle with a
+       beat in flight) and ``test=bus_reset`` (a write and a read in the
+       first cycle after the release)
+   * - R5
+     - A one-flop toggle request reloads or not after a core reset depending
+       on how many updates came before, a bus reset alone can look like a
+       request, and a shadow write during the core's copy gives a mixed set.
+     - serious
+     - A four-phase level handshake, each side seeing the other's reset
+       state, a new transfer when the core leaves reset, and wait states for
+       shadow writes while a transfer is in flight.
+     - ``test=config`` (each reset after an odd and an even number of
+       updates, a shadow write in each cycle of a transfer) and
+       ``test=both_resets``
+   * - R6
+     - P-cost at distance 1 is never above the intra sum, so a scene cut
+       defined on it never fires for a ratio of 1 or more. A cut with intra
+       2,000 and forward 9,000 in every block was missed.
+     - serious
+     - A separate plain forward-1 sum, compared exactly with the intra sum
+       times an 8.8 ratio that can be set below and above 1.0.
+     - ``test=scenecut``, with frames on both sides of the threshold
+   * - R7
+     - Run after every frame and committing a whole path, the search saw 16,
+       13, 10, 7, 4 and then 1 frames and chose only P frames from frame 20
+       on. The cost matrix held power-up contents for the first runs.
+     - serious
+     - Slot valid bits cleared by reset, a search only when sixteen frames
+       are uncommitted, one mini-GOP committed a time, and a flush at the
+       end of a stream.
+     - ``test=static`` (64 frames of a static scene with noise decide I,
+       then BBBP throughout, then a flush)
+   * - R8
+     - Six banks at 8 mW over about 145 by 84 um are 3.9 W/mm2; scaled from
+       a kit measurement, point feeds at a 50 um bump pitch would drop about
+       6.6%.
+     - minor until measured
+     - The specification states the bump grid and pad size, the drop check
+       feeds only the pads, and the M8 and M9 straps are sized over the bank
+       row first.
+     - an early static drop run once the grid exists, recorded in runs/
+   * - R9
+     - Some chain must pass between ``hclk`` and ``clk`` flip-flops, and with
+       the clocks asynchronous in every mode that step is never timed.
+     - minor
+     - In ``shift`` both clocks come from one tester waveform and are timed
+       together; clock groups only in ``func``.
+     - sign-off timing in ``shift`` and the scan shift simulation
+   * - R10
+     - At a row change the block above is the block just finished, whose
+       vectors are written only after its slowest search; the next block's
+       first step would wait for that write and a read of the same bank.
+     - minor
+     - The finished block's vectors are forwarded to the predictor at a row
+       change.
+     - ``test=sizes`` (widths 4 and 1024, compared bit-exactly) and the
+       assertion in each SRAM wrapper that a macro never gets two requests
+       in one cycle
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A shadow write after a commit waited until the next frame start. If
+       software wrote lambda again before starting the DMA, the bus hung for
+       good; a context read during a frame held the bus for up to 16.7 ms.
+     - serious
+     - The core copies the set into a pending register and acknowledges at
+       once, so a transfer takes at most 14 ``hclk`` cycles. A context
+       access outside the idle window ends with ERROR.
+     - ``test=config`` (wait states bounded on every access, context access
+       during a frame gets ERROR)
+   * - S2
+     - With a flush before every stream switch, two alternating streams
+       decide every frame alone and never get a B frame.
+     - serious
+     - Flush only at a stream's end. A switch saves and restores the
+       uncommitted slots, their frame words, the valid bits, the head and
+       the frame number.
+     - ``test=streams`` (interleaved streams decide as they do alone)
+   * - S3
+     - The first frame of a stream, with itself or black as references, has
+       a forward sum of 0, is never a scene cut, and becomes a P or B frame
+       with nothing to predict from.
+     - serious
+     - The FRAME record marks the first frame of a stream, which is always
+       an I anchor and ends a mini-GOP of length 1.
+     - ``test=scenecut`` and ``test=static``
+   * - S4
+     - Flickering frames gave two paths of equal cost and equal B count
+       (P,BP and BP,P), which a forward and a backward recursion resolve
+       differently.
+     - serious
+     - A complete order: cost, then B frames over the whole path, then the
+       shorter mini-GOP at the first difference, found by a backward
+       recursion.
+     - ``test=viterbi`` (the tie case loaded through context access) and
+       the model's self-test
+   * - S5
+     - A bus reset at the moment the core captures the set gives a mix of
+       old and reset bits, for example in the frame width, and the core runs
+       a frame of the wrong size.
+     - serious
+     - The core holds the copy for four cycles and keeps it only if the
+       request stays high and the bus side's synchronised reset state stays
+       inactive.
+     - ``test=bus_reset`` (``hresetn`` at each cycle of a transfer)
+   * - S6
+     - With ``hresetn`` released asynchronously, one address-phase flip-flop
+       can see the release and another not, and a write is completed with
+       the wrong data or the bus hangs.
+     - serious
+     - The SoC releases ``hresetn`` synchronously to ``hclk``, and the release
+       is timed as an ``hclk`` input to every address-phase flip-flop.
+     - sign-off timing of ``hresetn`` in ``func`` and ``test=bus_reset``

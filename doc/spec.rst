@@ -1,0 +1,628 @@
+Lookahead engine specification
+==============================
+
+The lookahead engine (block ``lka``) decides frame types for the SoC's 8K
+video encoder. For every 8x8 block of a quarter-resolution luma frame it
+scores the block against five reference search windows, adds the costs into
+per-frame sums, flags scene cuts and picks the mini-GOP structure with a
+Viterbi search over a sixteen-frame lookahead. Per-block costs, per-frame
+sums and mini-GOP decisions leave on a result stream for rate control.
+
+The core runs on ``clk`` at 670 ps (1.493 GHz), the rate that an 8K frame at
+60 frames per second needs. Configuration, status and context access are on
+AHB-Lite at 400 MHz on ``hclk``. The block is one flat ASAP7 hard macro with
+13 SRAM macros. This document is the plan as well as the specification: the
+floorplan and clocking are in the last sections. Ports, registers and record
+formats are in the interface document (``doc/interface.rst``).
+
+Frames and blocks
+-----------------
+
+Frames are processed one at a time in display order. For the current frame
+C the five references are the four previous frames P1 to P4 (P1 is C-1) and
+the newest frame N (C+1). A frame is ``W`` blocks wide and ``H`` blocks tall,
+set by software from 4x2 up to 1024x512 blocks. An 8K frame at quarter
+resolution is 480x270 blocks.
+
+Blocks are visited in serpentine order. Block ``n`` of a frame lies in block
+row ``by = n / W``. On even block rows the column is ``bx = n mod W`` (left to
+right), on odd rows ``bx = W - 1 - (n mod W)`` (right to left). The first
+block of a row therefore has the same column as the last block of the row
+above.
+
+Pixels are unsigned 8-bit luma values. Pixel column ``X`` and row ``Y`` are
+absolute coordinates in the frame. Block ``(bx, by)`` covers ``X = 8 bx`` to
+``8 bx + 7`` and ``Y = 8 by`` to ``8 by + 7``.
+
+Costs of a block
+----------------
+
+Score
+~~~~~
+
+The score of a block against a prediction is built from the difference
+``D(r, c) = cur(r, c) - pred(r, c)`` for rows ``r`` and columns ``c`` from 0
+to 7. Each of the four 4x4 quadrants of ``D`` is transformed with the 4x4
+Hadamard matrix (``T = H D H``, with the rows of ``H`` being
+``(1, 1, 1, 1)``, ``(1, -1, 1, -1)``, ``(1, 1, -1, -1)`` and
+``(1, -1, -1, 1)``), and ``satd`` is the sum of the absolute values of all 64
+coefficients. It fits in 18 bits (at most 261,120).
+
+Every score is then
+
+``cost = min(65535, (satd >> 1) + lambda * mvd)``
+
+where ``lambda`` is the 8-bit configuration value and ``mvd`` is the vector
+term defined below. Intra scores have ``mvd = 0``.
+
+Twelve costs
+~~~~~~~~~~~~
+
+For each block the engine computes these costs, in this order in the block
+record:
+
+============== ===========================================================
+cost           prediction
+============== ===========================================================
+intra          best of DC, horizontal and vertical prediction
+forward 1 to 4 motion search in P1, P2, P3 and P4
+backward       motion search in N
+bi P1+P2       rounded average of the best predictions from P1 and P2
+bi P1+P3       same for P1 and P3
+bi P1+N        same for P1 and N
+bi P2+P3       same for P2 and P3
+bi P2+N        same for P2 and N
+bi P3+N        same for P3 and N
+============== ===========================================================
+
+Intra prediction uses the eight pixels above the block (``top[c]``) and the
+eight pixels to its left (``left[r]``), which arrive with the block:
+
+- DC: every pixel is ``(sum(top) + sum(left) + 8) >> 4``;
+- horizontal: row ``r`` is ``left[r]``;
+- vertical: column ``c`` is ``top[c]``.
+
+The intra cost is the smallest of the three scores.
+
+A bi-predicted cost for references A and B uses
+``pred(r, c) = (a(r, c) + b(r, c) + 1) >> 1``, where ``a`` and ``b`` are the
+8x8 blocks at the final vectors of the searches in A and B. Its vector term
+is the sum of the two searches' vector terms.
+
+Vectors and predictors
+~~~~~~~~~~~~~~~~~~~~~~
+
+A vector ``(x, y)`` is an integer-pel displacement with ``-24 <= x <= 24``
+and ``-12 <= y <= 12``. It is stored in 12 bits, ``x`` as a 6-bit two's
+complement number in bits 5:0 and ``y`` in bits 11:6.
+
+Each search of a block has a predictor ``(px, py)``, the component-wise
+median of three vectors of the same reference:
+
+- A, the final vector of the block processed just before in the same frame
+  (at a row change this is the block above), or ``(0, 0)`` for the first
+  block of a frame;
+- B, the final vector of the block above, ``(bx, by - 1)``;
+- C, the final vector of the block above on the far side, ``(bx + 1, by - 1)``
+  on even rows and ``(bx - 1, by - 1)`` on odd rows.
+
+B and C are ``(0, 0)`` on block row 0, and C is ``(0, 0)`` where its column
+lies outside the frame. The median of three numbers is
+``max(min(a, b), min(max(a, b), c))``.
+
+The vector term of a candidate ``(x, y)`` is ``mvd = |x - px| + |y - py|``,
+always against the search's predictor, in every step.
+
+Motion search
+~~~~~~~~~~~~~
+
+A search covers 24 candidates in three steps of eight. The candidates come
+as four horizontal pairs per step: a pair is a left candidate ``(x, y)`` and
+a right candidate ``(x + 1, y)``. Step 1 is centred on the predictor, steps 2
+and 3 on the best candidate found so far. For a step with centre
+``(cx, cy)`` and pair offset ``(ox, oy)`` the left candidate is
+``x = clamp(cx + ox, -24, 23)`` and ``y = clamp(cy + oy, -12, 12)``.
+
+==== ========== ========== ========== ==========
+step pair 0     pair 1     pair 2     pair 3
+==== ========== ========== ========== ==========
+1    (-1, -4)   (-4, 0)    (0, 0)     (-1, 4)
+2    (-1, -2)   (-2, 0)    (1, 0)     (-1, 2)
+3    (-1, -1)   (-1, 0)    (0, 0)     (-1, 1)
+==== ========== ========== ========== ==========
+
+Candidates are issued in the order pair 0 left, pair 0 right, pair 1 left,
+and so on to pair 3 right. The best of a step is the first candidate in that
+order with the lowest cost. After step 1 the best so far is the best of step
+1; after steps 2 and 3 it is replaced only by a best of step that costs
+strictly less. The search's cost and final vector are the best so far after
+step 3. The same candidate may be scored twice (step 3 scores ``(0, 0)``
+twice); that has no effect on the result.
+
+The candidate block at ``(x, y)`` for block ``(bx, by)`` is the 8x8 block of
+the reference frame at ``X = 8 bx + x``, ``Y = 8 by + y``, as the reference
+window holds it.
+
+Frame sums and scene cuts
+-------------------------
+
+The cost unit adds each block's costs into nine per-frame sums, each
+saturating at ``2**32 - 1``:
+
+===== ================= =============================================
+index sum               per-block term
+===== ================= =============================================
+0     intra             intra
+1     forward 1         forward 1
+2-5   P-cost d = 1..4   ``min(intra, forward d)``
+6-8   B-cost i = 1..3   ``min(intra, forward i, backward, bi Pi+N)``
+===== ================= =============================================
+
+When the last block of a frame has been added, the frame is a scene cut if
+
+``(forward1_sum << 8) > intra_sum * ratio``
+
+where ``ratio`` is the 16-bit unsigned configuration value in 8.8 fixed
+point (``0x0100`` is 1.0). The comparison is exact, on 48 bits.
+
+Mini-GOP decision
+-----------------
+
+Frame slots
+~~~~~~~~~~~
+
+The cost matrix holds sixteen frame slots of sixteen 32-bit words. A slot
+holds the nine sums of one frame in words 0 to 8 and its frame word in word
+9 (frame number in bits 15:0, scene cut in bit 16, first of stream in bit
+17). Words 10 to 15 are written as zero. Each slot has a valid bit, cleared
+by a core reset.
+
+The uncommitted frames are the valid slots from the head slot onwards, in
+order: ``head``, ``head + 1`` and so on modulo 16. A completed frame goes into
+slot ``(head + count) mod 16``, where ``count`` is the number of uncommitted
+frames, and its valid bit is set.
+
+A frame number is a 16-bit count. The FRAME record that starts a stream sets
+it to 0; every later frame takes the next number.
+
+Search
+~~~~~~
+
+The search runs when a completed frame brings ``count`` to 16, and during a
+flush. It places the uncommitted frames at positions 1 to ``n`` (``n`` is
+``count``); position 0 is the last committed anchor. A path splits positions
+1 to ``n`` into mini-GOPs of length ``L`` from 1 to 4: ``L - 1`` B frames and
+then an anchor. An anchor is an I frame if it is a scene cut or the first
+frame of a stream, otherwise a P frame.
+
+The cost of the mini-GOP that starts after position ``p`` and has length
+``L`` is the anchor's cost plus the B frames' costs:
+
+- anchor at ``p + L``: its intra sum if it is an I frame, else its P-cost at
+  distance ``L``;
+- B frame at ``p + i`` for ``i`` from 1 to ``L - 1``: its B-cost at distance
+  ``i``.
+
+A mini-GOP is not allowed if one of its B frames is a scene cut or the first
+frame of a stream, or if its anchor is the first frame of a stream and
+``L > 1``.
+
+Paths are ordered completely: lower total cost first, then fewer B frames in
+the whole path, then the shorter mini-GOP at the first position where the
+two paths differ. Path costs are 36-bit sums and never saturate. The
+engine finds the first path in this order with a backward recursion:
+``best[n]`` is the empty path, and for ``p`` from ``n - 1`` down to 0,
+``best[p]`` is the smallest of the allowed choices
+``(cost(p, L) + cost of best[p + L], L - 1 + B count of best[p + L], L)``
+compared in that order, for ``L`` from 1 to ``min(4, n - p)``. Every path
+has at least one allowed choice, since ``L = 1`` is always allowed.
+
+Commit
+~~~~~~
+
+Only the first mini-GOP of the best path, of length ``L = best[0].L``, is
+committed. A decision record gives its first frame, its length, the type of
+its anchor, the cost and B count of the whole path, and whether a flush
+produced it. The ``L`` slots are freed (valid bits cleared) and ``head``
+advances by ``L``. With ``count`` back below 16, the next frame can enter.
+
+A flush commits everything: the search runs on the remaining ``count``
+frames, commits the first mini-GOP, and repeats until ``count`` is 0. Then
+the flush is done. A flush with no uncommitted frames is done at once.
+
+Flush only at the end of a stream. To switch streams without losing the
+lookahead, save the stream's context (the uncommitted slots with their frame
+words, the valid bits, the head and the frame number), load the next
+stream's, and go on. Interleaved streams then get the same decisions as
+separate ones.
+
+Input stream
+------------
+
+Records
+~~~~~~~
+
+The window stream carries 256-bit beats. A record is a header beat with
+``win_tuser`` high, followed by a fixed number of data beats with
+``win_tuser`` low. ``win_tlast`` is high on the last beat of every record,
+the header of a FRAME record included. The header's bits 3:0 give the type.
+
+====== ==== ============ =================================================
+type   code data beats  content
+====== ==== ============ =================================================
+FRAME  1    0            start of a frame; bit 8: first frame of a stream
+FILL   2    128          a whole window; bits 6:4: role; bit 8: next frame
+COLUMN 3    80           one new word column of all five windows
+ROW    4    140          eight new rows of all five windows
+BLOCK  5    3            the current block and its neighbours
+====== ==== ============ =================================================
+
+Header bits other than those listed are ignored. Roles are numbered 0 to 4
+for P1, P2, P3, P4 and N.
+
+A data beat holds two 128-bit window words: the earlier word in bits 127:0
+and the later in bits 255:128. A window word holds 16 consecutive pixels of
+one row, pixel ``p`` in bits ``8p + 7`` to ``8p``.
+
+Order
+~~~~~
+
+For each frame the DMA sends:
+
+1. FRAME;
+2. FILL for each role that was not preloaded, in any order;
+3. BLOCK for block 0;
+4. for each later block ``n``: COLUMN for block ``n`` if it lies in the same
+   block row as block ``n - 1``, ROW for block ``n`` if it starts a new block
+   row; then BLOCK for block ``n``.
+
+One FILL with the next-frame bit set, for role N of the next frame, may come
+between any two records of step 4. It loads the spare bank, so that the next
+frame's fill has four windows to load rather than five.
+
+A record of the wrong type for its place, an unknown type, ``win_tuser``
+high on a data beat or low on a header beat, or ``win_tlast`` that does not
+mark the last beat of a record, is a stream error. The engine raises the
+STREAM_ERROR interrupt cause. Its behaviour after a stream error is
+undefined until a core reset.
+
+Windows
+~~~~~~~
+
+A window is the part of a reference frame that the searches of one block
+can reach, held in one bank. Window words are addressed by the word column
+``k``, which holds pixels ``X = 8k`` to ``8k + 15`` (words overlap by 8
+pixels), and the pixel row ``Y``. A window word is stored at bank address
+``{Y mod 32, k mod 8}`` (row in address bits 7:3, column in bits 2:0). The
+searches of block ``(bx, by)`` read word columns ``bx - 3`` to ``bx + 3`` and
+rows ``8 by - 12`` to ``8 by + 19``, so a bank of 256 words holds a window
+with one spare word column.
+
+Any candidate row, and any horizontal pair of candidate rows, lies within
+one word: the left candidate ``x`` reads word ``bx + floor(x / 8)`` from byte
+``x mod 8``, and its right neighbour from the next byte.
+
+- FILL writes 32 rows and 8 word columns: rows ``Y = 8 by - 12`` to
+  ``8 by + 19`` and columns ``k = bx - 4`` to ``bx + 3`` of the block it is
+  for (block 0 of the frame: ``bx = by = 0``). The words come row by row,
+  columns in increasing ``k`` within a row.
+- COLUMN writes the word column that block ``n`` needs and block ``n - 1``
+  did not: ``k = bx + 3`` on even rows, ``k = bx - 3`` on odd rows, where
+  ``bx`` is block ``n``'s column. Its 32 rows are ``Y = 8 by - 12`` to
+  ``8 by + 19``. The words come row by row, and within a row in role order
+  (P1, P2, P3, P4, N): word ``5 r + role`` is row ``r``.
+- ROW writes the eight rows that a new block row needs, ``Y = 8 by + 12`` to
+  ``8 by + 19`` of the new row ``by``, in the seven word columns
+  ``k = bx - 3`` to ``bx + 3``. The words come row by row, then by column,
+  then in role order: word ``35 i + 5 j + role`` is row ``8 by + 12 + i`` and
+  column ``bx - 3 + j``.
+
+The column that COLUMN writes lies at ``k mod 8`` equal to the spare column
+of block ``n - 1``, so it can be written while block ``n - 1`` is still
+being scored. ROW overwrites the rows at the top of the old row's windows,
+so it waits until the last block of the old row has finished its reads.
+
+Pixels outside the frame are sent by the DMA as the nearest pixel inside the
+frame (edge extension). For a reference that does not exist (before the first
+frame or after the last frame of a stream), the DMA sends the nearest frame
+of the stream that does. The engine only uses what it receives.
+
+Current block
+~~~~~~~~~~~~~
+
+The three data beats of BLOCK hold rows 0 to 3 of the block (byte
+``8r + c`` of the first beat is row ``r``, column ``c``), rows 4 to 7 in the
+second beat the same way, and in the third beat ``top[0..7]`` in bytes 0 to
+7 and ``left[0..7]`` in bytes 8 to 15. Neighbours outside the frame are sent
+as 128.
+
+Block schedule
+--------------
+
+The schedule is a fixed table of slots of 8 cycles. In a slot a lane pair
+scores one candidate pair (reading one window word per cycle, one row per
+cycle), one pair of intra predictions, or one pair of bi-predicted costs.
+A bank serves one lane pair in a slot. The refinement loop of a search is
+three slots from the first row read of a step's last pair to the first row
+read of the next step: 24 cycles, within the 26 that the architecture
+allows.
+
+Steady-state block
+~~~~~~~~~~~~~~~~~~
+
+At eight lanes (four lane pairs LP0 to LP3) a block takes 23 slots, 184
+cycles. The searches in P1 and P2 start in slot 0, those in P3 and N in slot
+2, the search in P4 in slot 4. Each search runs its three steps in slots
+``s``..``s+3``, ``s+6``..``s+9`` and ``s+12``..``s+15``.
+
+==== ========== ========== ========== ========== ===========================
+slot LP0        LP1        LP2        LP3        free banks for writes
+==== ========== ========== ========== ========== ===========================
+0-1  P1         P2         intra      --         P3 P4 N spare
+2-3  P1         P2         P3         N          P4 spare
+4-5  P4         --         P3         N          P1 P2 spare
+6-7  P1         P2         P4         --         P3 N spare
+8-9  P1         P2         P3         N          P4 spare
+10-11 P4        --         P3         N          P1 P2 spare
+12-13 P1        P2         P4         --         P3 N spare
+14-15 P1        P2         P3         N          P4 spare
+16-17 P4        --         P3         N          P1 P2 spare
+18-19 P4        --         --         --         P1 P2 P3 N spare
+20   bi 1       --         --         --         P4 N spare
+21   bi 2       --         --         --         P4 spare
+22   bi 3       --         --         --         P1 P4 spare
+==== ========== ========== ========== ========== ===========================
+
+The intra slots score DC and horizontal (slot 0) and vertical (slot 1). The
+bi slots score P1+P2 and P1+P3 (slot 20, reading P1, P2 and P3), P1+N and
+P2+P3 (slot 21, reading all four), and P2+N and P3+N (slot 22, reading P2,
+P3 and N). The last search step of P3 and N starts in slot 17, so their
+final vectors are known by slot 20. Each search's final vector is known
+well before the same search of the next block starts, so the predictors of
+block ``n + 1`` are ready in time.
+
+Window writes take the cycles in which their bank is not read. COLUMN's 160
+words need 32 writes on each of the five banks; each bank has at least 64
+free cycles in the block. Writes are buffered per bank, so the input stream
+stalls only while the bank that its next word goes to is busy and its
+buffer is full. Block ``n + 1`` starts when 184 cycles have passed since
+block ``n`` started, its BLOCK record has arrived, its COLUMN or ROW record
+has been written, and the result buffer has room.
+
+With four lanes the same searches run on two lane pairs in 48 slots (384
+cycles), and with ten lanes in 21 slots. The tables for 4, 6, 8 and 10 lanes
+are generated by ``scripts/schedule.py``; the design is signed off at eight.
+
+Row change
+~~~~~~~~~~
+
+ROW replaces eight rows that the last block of the old row still reads, so
+it is written only after that block's last bi slot. Its 280 words take 140
+beats at two banks per cycle, since consecutive words go to different banks.
+The first block of the new row starts when they are written. The extra time
+of a row change is therefore about 140 cycles plus a few cycles of
+pipeline.
+
+Frame fill
+~~~~~~~~~~
+
+FILL records are written only after the previous frame's last block has
+finished its reads. Four windows (one is preloaded) are 512 beats, and the
+first block starts after BLOCK, about 520 cycles after the first FILL beat.
+
+8K frame time
+~~~~~~~~~~~~~
+
+At 670 ps a sixtieth of a second holds 24,875,622 cycles. An 8K frame takes
+
+``184 * 129,600 + 269 * (row change) + (frame fill)``
+
+which is 23,846,400 cycles for the blocks, and with a row change of 150
+cycles and a fill of 530, 23,887,680 cycles: 988,000 cycles (4%) to spare.
+The workload measures the three figures on the design (``FIGURE
+cycles_per_block``, ``FIGURE row_change_cycles``, ``FIGURE
+frame_fill_cycles``); the limits hold the first to 192 and the 8K frame to
+24,875,622 cycles.
+
+The figures are measured at the ports. A block starts in the cycle in which
+the header of the record after its BLOCK record can first be accepted, so
+``frame_fill_cycles`` runs from the first FILL header beat of the frame to
+the header of the record that follows the first BLOCK record.
+``cycles_per_block`` is the interval between the first beats of two
+consecutive block records within a block row, with ``res_tready`` high, and
+``row_change_cycles`` is the interval across a row change less
+``cycles_per_block``.
+
+Refinement loop
+~~~~~~~~~~~~~~~
+
+The loop runs from the first row read of a step's last pair to the first row
+read of the next step of the same search.
+
+============================================== ======
+stage                                          cycles
+============================================== ======
+candidate issue and address register           1
+bank read and read register beside the bank    2
+crossbar select and transport to the lane      1
+eight rows through the lane (difference, rows) 8
+column Hadamard of the last four rows          3
+absolute sum, halving, vector term, saturation 3
+pair and step minimum                          2
+next centre and next address                   2
+total                                          22
+============================================== ======
+
+The schedule gives the loop 24 cycles.
+
+Result stream
+-------------
+
+Results leave on a 128-bit AXI4-Stream as records of two or four beats.
+``res_tuser`` is high on the first beat of a record and ``res_tlast`` on its
+last. A record is a block record per block, a frame record per frame after
+its last block record, and a decision record per committed mini-GOP after
+the frame record (or flush) that led to it. Formats are in the interface
+document.
+
+The records are kept in a 128-entry buffer of 256-bit entries, held in the
+two 64x256 macros as a ping-pong pair (even entries in one, odd in the
+other). When the buffer is nearly full, the next block waits.
+
+Configuration and status
+------------------------
+
+The AHB side keeps a shadow of the configuration (frame width and height,
+lambda and the scene-cut ratio). Software writes the shadow and then
+commits it. A commit sends the whole set to the core over a four-phase level
+handshake; the core holds it as the pending set and takes it as its active
+set when the next FRAME record arrives. A frame therefore always runs with
+one whole set. A commit may carry a flush request, which the core carries
+out once no frame is in progress.
+
+The transfer:
+
+1. The bus side raises ``request`` with the shadow stable.
+2. The core, seeing ``request`` through its synchroniser, copies the shadow
+   into a holding register. It keeps the copy only if, for the four
+   following cycles, ``request`` stays high and the bus side's reset state,
+   also synchronised, stays inactive. It then moves the copy to the pending
+   set and raises ``acknowledge``. Otherwise it drops the copy.
+3. The bus side, seeing ``acknowledge``, lowers ``request``.
+4. The core, seeing ``request`` low, lowers ``acknowledge``; the bus side
+   sees that and the transfer ends.
+
+While a transfer is in flight, writes to the shadow and to CONTROL get wait
+states. The transfer needs at most 14 ``hclk`` cycles, because the core
+answers at once and does not wait for a frame. If the core is in reset, a
+commit starts no transfer, and a transfer in flight when the core enters
+reset is abandoned. When the core leaves reset it has the reset values as its
+set; the bus side sees it leave reset and sends the shadow at once, without
+a flush.
+
+Events (frame done, decision, flush done, stream error) cross to the bus
+side over a second four-phase handshake and set bits of IRQ_STATUS.
+
+Context access (the cost matrix, the slot state and the frame number) is a
+request and acknowledge handshake that the core serves only while it is
+idle: no frame in progress and no flush running. An access while the core is
+busy or in reset ends at once with an AHB ERROR response. While an access is
+in flight the core takes no FRAME record, so a frame cannot start under it.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``hresetn`` the bus domain. Each enters
+its domain through a two-flop synchroniser with asynchronous assertion and
+synchronous release; every other register has a synchronous reset or none.
+Each reset must be held low for at least 10 ns (four ``hclk`` periods), long
+enough for both synchronisers of the other domain to see it.
+
+Core reset alone:
+- every frame in progress, buffered record and uncommitted frame is
+  discarded (valid bits cleared), and the frame number restarts at 0;
+- ``win_tready`` and ``res_tvalid`` are low from the moment ``rst_n`` falls,
+  because they are gated after their registers by the asynchronously
+  asserted reset; the window stream restarts with a FRAME record;
+- the pending and active sets return to their reset values, and on release
+  the bus side sends the shadow again;
+- the bus side keeps its registers; a context access in flight ends with
+  ERROR and a configuration transfer in flight is abandoned.
+
+Bus reset alone:
+- the shadow, IRQ_STATUS and IRQ_ENABLE return to their reset values;
+  ``hreadyout`` is high and ``irq`` low while ``hresetn`` is low;
+- the core keeps running with its active and pending sets; a transfer that
+  the core is copying when the bus reset starts is dropped (step 2 above);
+- events raised while the bus side is in reset are lost.
+
+``hresetn`` is released synchronously to ``hclk`` by the SoC, and its release
+is timed as an ``hclk`` input. The AHB address-phase registers take it
+directly as a synchronous reset, so a transfer in the first cycle after the
+release is captured; it gets wait states until the rest of the slave leaves
+reset two edges later, and is then served.
+
+Both resets together reset everything.
+
+Floorplan
+---------
+
+The block is a rectangle 1.2 wide by 1 tall, sized for 63% starting
+utilisation counting standard cells and macros over the core. The macros
+take 14,699 um2; with about 10,000 um2 of standard cells the core is near 217
+by 181 um. The final figures come from the trial synthesis and stand in the
+README.
+
+- North edge, from the west corner: the six window banks as three facing
+  pairs (MY, then R0) around 15 um channels that hold the read and write
+  registers. The row is 145 um long. The read data runs south into the
+  lanes.
+- East edge, under the 25 x 25 um keep-out in the northeast corner: the four
+  vector-store banks as a facing pair of two-bank stacks, 47 by 84 um.
+- Southeast corner: the two output buffers as a facing pair, 80 by 47 um,
+  with the cost matrix west of them toward the cost unit.
+- Middle band: the lanes in a row under the bank channels, the crossbar's
+  lane-side registers along their north side and the current block at their
+  centre; search control east of the lanes, then the cost unit, the Viterbi
+  search and the result packer toward the east edge.
+- West edge below the macro row: window ingest at the ``win_*`` pins. East
+  edge, between the vector store and the output buffers: the ``res_*`` pins.
+  South edge: the AHB slave, the crossings and the reset synchronisers near
+  the ``hclk``, ``clk`` and reset pins.
+
+The keep-out, for the SoC's process and thermal monitor, is a placement
+blockage and a routing blockage on M1 to M4. Macros are placed on the
+placement grid in R0, MY, MX or R180, with channels of at least 14 um or
+none, so that no short row lacks taps.
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
+straps over the logic and over the macros' M4 pins, and a mesh on M8 and M9,
+which carry only power. The supply pins are the M9 straps. The SoC feeds the
+block through bumps: VDD and VSS each on a 50 um square grid, offset from
+each other by 25 um in both directions, with 16 um square pads. The drop
+check feeds each rail only at its pads. The window bank row is the densest
+load (48 mW over about 145 by 84 um), so the M8 and M9 straps are sized
+there first. The static drop is at most 3% per rail with the macros at 8, 5,
+6 and 3 mW.
+
+Clocks
+------
+
+================ ========================= ===================
+clock            period                    pin
+================ ========================= ===================
+``clk``          670 ps (func), 10 ns (shift) south edge, centre
+``hclk``         2.5 ns (func), 10 ns (shift)  south edge
+================ ========================= ===================
+
+In ``func`` the two clocks are asynchronous. In ``shift`` (``scan_en`` high)
+both come from one tester waveform at 100 MHz and are timed together, so the
+chain steps between them are timed. Uncertainty is 20 ps for setup and 8 ps
+for hold on ``clk``, 75 ps and 8 ps on ``hclk``, in both modes. Setup is
+signed off at SS (0.63 V, 100 C) and hold at FF, with 5% on-chip variation.
+
+``clk`` has one tree from the south centre. The macros' clock pins are taken
+off the macro tree and balanced with the registers beside them, slightly
+early, which gives hold margin at their inputs and setup margin on their
+read path.
+
+Clock gates (ICG cells behind a wrapper, test enable on ``scan_en``) sit on
+every lane's registers and on the buffer registers: the current block, the
+crossbar and the ingest staging.
+
+Scan
+----
+
+There are 24 scan chains, balanced to within one flip-flop, stitched by
+placement after the first global placement. A chain that passes from one
+clock to the other has a lockup latch, and no chain ends on the first stage
+of a synchroniser. The reset synchronisers' flip-flops, which have an
+asynchronous clear, are not on a chain.
+
+Vt mix
+------
+
+Synthesis may use SLVT, LVT and RVT cells. After routing, leakage recovery
+swaps cells to RVT where slack allows (a swap keeps the footprint). The final
+count over logic instances (not fill, tap, decap or macros) has at most 32%
+SLVT and at least 30% RVT, with every timing target met.
