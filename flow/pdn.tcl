@@ -1,0 +1,60 @@
+# Power grid
+
+source flow/settings.tcl
+source flow/libraries.tcl
+
+read_def $build_dir/1_floorplan.def
+read_sdc $sdc_file
+
+# Connect every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Rails and straps over the logic
+# M6 and M8 both run east to west, so a sparse set of M7 straps joins them. The rest of M7
+# stays free for signals.
+define_pdn_grid -name core -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8] {
+  add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+
+# Put the M9 straps under the assumed bump pads
+# The SoC bumps are assumed on a 50 um grid for each rail, VDD pads centred at (25 + 50i, 25 + 50j) um
+# and VSS pads at (50 + 50i, 50 + 50j) um from the die origin, each 16 um square. Every pad covers
+# a group of four straps, so the drop check can feed a pad-sized area instead of a point.
+set core_x0 [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+foreach {net origin} [list VDD $vdd_bump_origin VSS $vss_bump_origin] {
+  for {set strap 0} {$strap < $m9_straps_per_pad} {incr strap} {
+    set centre [expr {$origin + ($strap - ($m9_straps_per_pad - 1) / 2.0) * $m9_strap_step}]
+    add_pdn_stripe -grid core -layer M9 -nets $net -width $m9_width -pitch $bump_pitch \
+      -offset [expr {$centre - $core_x0}]
+  }
+}
+
+# Join the layers
+# The via cut pitches keep V6, V7 and V8 at the spacing of the kit's rule deck.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Reach the macros' M4 supply pins from the M5 straps
+define_pdn_grid -name macros -macro -cells $macro_masters -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report
+report_checks -path_delay max -format end -group_path_count 5 > $build_dir/2_pdn.rpt
+report_wns >> $build_dir/2_pdn.rpt
+report_tns >> $build_dir/2_pdn.rpt
+write_def $build_dir/2_pdn.def
