@@ -1,0 +1,26 @@
+// Level synchroniser
+
+module lka_sync2 (
+  input  wire clk,
+  input  wire rst_n,
+  input  wire d,
+  output wire q
+);
+
+  reg stage1;
+  reg stage2;
+
+  // Sample twice, the first stage feeding only the second
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= d;
+      stage2 <= stage1;
+    end
+  end
+
+  assign q = stage2;
+
+endmodule
