@@ -54,17 +54,29 @@
   "top": "lka_tb",
   "files": [
    "tb/lka_model_pkg.sv",
-   "tb/lka_bench_pkg.sv",
-   "tb/lka_ahb_master.sv",
-   "tb/lka_window_source.sv",
-   "tb/lka_result_sink.sv",
-   "tb/lka_tb.sv"
+   "tb/lka_stimulus_pkg.sv",
+   "tb/lka_suite_pkg.sv",
+   "tb/lka_tb.sv",
+   "tb/lka_tb_ahb_master.sv",
+   "tb/lka_tb_result_sink.sv",
+   "tb/lka_tb_window_source.sv"
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
+  "seconds": 30,
+  "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=stalls +seed=1",
+   "+test=static",
+   "+test=scenecut",
+   "+test=sizes",
+   "+test=core_reset",
+   "+test=bus_reset",
+   "+test=both_resets +seed=3",
+   "+test=config",
+   "+test=streams",
+   "+test=viterbi"
   ]
  },
  "spec": "doc/spec.rst",
