@@ -72,6 +72,8 @@ module lka_front #(
   wire                intra_part;
   wire [1:0]          bi_part;
   wire                broadcast_valid;
+  wire                broadcast_buffer;
+  wire [2:0]          broadcast_row;
   wire [LANES-1:0]    lane_enable;
   wire [2:0]          lane_row;
   wire [LANES*16-1:0] lane_term;
@@ -140,7 +142,7 @@ module lka_front #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .frame_start   (frame_accept),
+    .frame_accept  (frame_accept),
     .preload_valid (preload_valid),
     .preload_role  (preload_role),
     .role_bank     (role_bank),
@@ -187,8 +189,8 @@ module lka_front #(
     .write_beat       (block_write_beat),
     .write_data       (block_write_data),
     .broadcast_valid  (broadcast_valid),
-    .broadcast_buffer (predict_buffer),
-    .broadcast_row    (predict_row),
+    .broadcast_buffer (broadcast_buffer),
+    .broadcast_row    (broadcast_row),
     .current_row      (current_row),
     .neighbours0      (neighbours0),
     .neighbours1      (neighbours1)
@@ -258,6 +260,8 @@ module lka_front #(
     .intra_part         (intra_part),
     .bi_part            (bi_part),
     .broadcast_valid    (broadcast_valid),
+    .broadcast_buffer   (broadcast_buffer),
+    .broadcast_row      (broadcast_row),
     .lane_enable        (lane_enable),
     .lane_row           (lane_row),
     .lane_term          (lane_term),

@@ -40,14 +40,27 @@ module lka_prediction (
     dc1 <= total1[11:4];
   end
 
-  // Intra rows: DC and horizontal in part 0, vertical in part 1
-  wire [127:0] neighbours = buffer ? neighbours1 : neighbours0;
-  wire [7:0]   dc = buffer ? dc1 : dc0;
-  wire [63:0]  top = neighbours[63:0];
-  wire [7:0]   left = neighbours[64 + 8*row +: 8];
+  // Take the controls a cycle ahead, a local copy to spread the select load
+  reg       buffer_select;
+  reg [2:0] row_select;
+  reg       intra_select;
+  reg [1:0] bi_select;
 
-  assign intra_even = intra_part ? top : {8{dc}};
-  assign intra_odd = intra_part ? top : {8{left}};
+  always @(posedge clk) begin
+    buffer_select <= buffer;
+    row_select <= row;
+    intra_select <= intra_part;
+    bi_select <= bi_part;
+  end
+
+  // Intra rows: DC and horizontal in part 0, vertical in part 1
+  wire [127:0] neighbours = buffer_select ? neighbours1 : neighbours0;
+  wire [7:0]   dc = buffer_select ? dc1 : dc0;
+  wire [63:0]  top = neighbours[63:0];
+  wire [7:0]   left = neighbours[64 + 8*row_select +: 8];
+
+  assign intra_even = intra_select ? top : {8{dc}};
+  assign intra_odd = intra_select ? top : {8{left}};
 
   // Rounded averages of two reference rows
   function [63:0] average;
@@ -69,8 +82,8 @@ module lka_prediction (
   wire [63:0] path3 = path_rows[255:192];
 
   // Lane 0 averages paths 0 and 1 in every part, lane 1 pairs 0 and 2, 2 and 3, then 2 and 1
-  wire [63:0] second_first = (bi_part == 2'd0) ? path0 : path2;
-  wire [63:0] second_other = (bi_part == 2'd0) ? path2 : ((bi_part == 2'd1) ? path3 : path1);
+  wire [63:0] second_first = (bi_select == 2'd0) ? path0 : path2;
+  wire [63:0] second_other = (bi_select == 2'd0) ? path2 : ((bi_select == 2'd1) ? path3 : path1);
 
   assign bi_row0 = average(path0, path1);
   assign bi_row1 = average(second_first, second_other);

@@ -38,6 +38,8 @@ module lka_search_control #(
   output wire                 intra_part,
   output wire [1:0]           bi_part,
   output wire                 broadcast_valid,
+  output wire                 broadcast_buffer,
+  output wire [2:0]           broadcast_row,
 
   output wire [LANES-1:0]     lane_enable,
   output wire [2:0]           lane_row,
@@ -463,10 +465,12 @@ module lka_search_control #(
   assign select_valid = control_delay5[CONTROL-1 -: PATHS];
   assign select_bank = control_delay5[CONTROL-PATHS-1 -: PATHS*3];
   assign path_offset = control_delay5[CONTROL-PATHS-PATHS*3-1 -: PATHS*3];
-  assign bi_part = control_delay6[1:0];
-  assign intra_part = control_delay6[2];
-  assign predict_buffer = control_delay6[3];
-  assign predict_row = control_delay6[6:4];
+  assign bi_part = control_delay5[1:0];
+  assign intra_part = control_delay5[2];
+  assign predict_buffer = control_delay5[3];
+  assign predict_row = control_delay5[6:4];
+  assign broadcast_buffer = control_delay6[3];
+  assign broadcast_row = control_delay6[6:4];
   assign lane_row = control_row7;
 
   generate

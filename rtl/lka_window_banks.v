@@ -8,7 +8,7 @@ module lka_window_banks #(
   input  wire               rst_n,
   input  wire               scan_en,
 
-  input  wire               frame_start,
+  input  wire               frame_accept,
   input  wire               preload_valid,
   input  wire [2:0]         preload_role,
   output reg  [14:0]        role_bank,
@@ -41,7 +41,7 @@ module lka_window_banks #(
         role_bank[3*role +: 3] <= role;
       end
       spare_bank <= 3'd5;
-    end else if (frame_start & preload_valid) begin
+    end else if (frame_accept & preload_valid) begin
       role_bank[3*preload_role +: 3] <= spare_bank;
       spare_bank <= bank_of_role[3*preload_role +: 3];
     end

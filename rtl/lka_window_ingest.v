@@ -93,32 +93,37 @@ module lka_window_ingest (
     end
   end
 
-  // Skid buffer, two entries
-  reg  [257:0] skid_entry0;
-  reg  [257:0] skid_entry1;
-  reg          skid_write;
-  reg          skid_read;
+  // Skid buffer: the head beat and one spare
+  reg  [257:0] skid_head;
+  reg  [257:0] skid_spare;
   reg  [1:0]   skid_count;
   wire         consume;
   wire         skid_push = port_accept;
   wire [1:0]   skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, consume};
   wire         hold_next = (port_hold & ~block_start & ~stream_error) | port_block_end;
+  wire [257:0] port_beat = {win_tuser, win_tlast, win_tdata};
+
+  // Load a free register from the port whether or not a beat arrives, so that
+  // win_tvalid reaches only the count; the count tells which beats are held.
+  wire         head_from_port = (skid_count == 2'd0) | ((skid_count == 2'd1) & consume);
+  wire         head_from_spare = consume & (skid_count == 2'd2);
+  wire         spare_from_port = (skid_count == 2'd1);
 
   // Load the port registers on the ungated clock. A gated clock here races, in
   // simulation, with a source that drives the stream with nonblocking assignments.
   always @(posedge clk) begin
-    if (skid_push & ~skid_write) begin
-      skid_entry0 <= {win_tuser, win_tlast, win_tdata};
+    if (head_from_port) begin
+      skid_head <= port_beat;
+    end else if (head_from_spare) begin
+      skid_head <= skid_spare;
     end
-    if (skid_push & skid_write) begin
-      skid_entry1 <= {win_tuser, win_tlast, win_tdata};
+    if (spare_from_port) begin
+      skid_spare <= port_beat;
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      skid_write <= 1'b0;
-      skid_read <= 1'b0;
       skid_count <= 2'd0;
       port_hold <= 1'b0;
       win_tready <= 1'b0;
@@ -126,17 +131,11 @@ module lka_window_ingest (
       skid_count <= skid_count_next;
       port_hold <= hold_next;
       win_tready <= ~hold_next & (skid_count_next != 2'd2);
-      if (skid_push) begin
-        skid_write <= ~skid_write;
-      end
-      if (consume) begin
-        skid_read <= ~skid_read;
-      end
     end
   end
 
   // Head beat
-  wire [257:0] head = skid_read ? skid_entry1 : skid_entry0;
+  wire [257:0] head = skid_head;
   wire         head_valid = (skid_count != 2'd0);
   wire         head_user = head[257];
   wire         head_last = head[256];
