@@ -170,9 +170,11 @@ Writing CONTROL with COMMIT or FLUSH set starts a configuration transfer that
 carries the whole shadow, and the flush request if FLUSH is set. A write of
 0 does nothing. CFG_BUSY is high while a transfer is in flight.
 
-CORE_IDLE is high while no frame is in progress and no flush is running, as
-last seen through the synchroniser. CORE_RESET is high while the core domain
-is in reset.
+CORE_IDLE is high while no frame is in progress and no flush is pending or
+running, as last seen through the synchroniser. CORE_RESET is high while the
+core domain is in reset; CORE_IDLE also reads 1 then. A write of 1 to an
+IRQ_STATUS bit in the same cycle as a new event of that cause leaves the bit
+set.
 
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. FRAME_DONE is
 set when a frame record is written, DECISION for each decision record,
@@ -210,6 +212,8 @@ COMMIT while the core is in reset  no transfer; the core gets the shadow when
 commit during a frame              the set is pending and applies at the
                                    next FRAME record; a frame runs with one set
 two commits before a FRAME record  the later set applies
+commit in the cycle of a FRAME     the set applies to the frame after
+record                             that one
 context access during a frame      ERROR, no effect
 context access against FRAME       the FRAME record waits until the access
                                    ends
