@@ -820,8 +820,14 @@ module lka_search_control #(
     if (select_now & intra_seen & (intra_first | (intra_low < intra_cost))) begin
       intra_cost <= intra_low;
     end
-    if (select_now & bi_seen) begin
-      bi_cost[32*bi_index +: 32] <= {pair_right[15:0], pair_left[15:0]};
+    if (select_now & bi_seen & (bi_index == 2'd0)) begin
+      bi_cost[31:0] <= {pair_right[15:0], pair_left[15:0]};
+    end
+    if (select_now & bi_seen & (bi_index == 2'd1)) begin
+      bi_cost[63:32] <= {pair_right[15:0], pair_left[15:0]};
+    end
+    if (select_now & bi_seen & (bi_index == 2'd2)) begin
+      bi_cost[95:64] <= {pair_right[15:0], pair_left[15:0]};
     end
   end
 

@@ -42,7 +42,11 @@ module lka_window_banks #(
       end
       spare_bank <= 3'd5;
     end else if (frame_accept & preload_valid) begin
-      role_bank[3*preload_role +: 3] <= spare_bank;
+      for (role = 0; role < 5; role = role + 1) begin
+        if (preload_role == role) begin
+          role_bank[3*role +: 3] <= spare_bank;
+        end
+      end
       spare_bank <= bank_of_role[3*preload_role +: 3];
     end
   end
