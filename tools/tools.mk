@@ -13,3 +13,12 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 
 # Layout stages: one Tcl script each, OpenROAD commands
 RUN_STAGE = $(LAYPNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
+
+# Reset X-check: four-state run of the RTL, with the kit's clock gate model as a library file
+XCHECK_SIM = $(POPPY) sim --top xcheck_tb --seed 1 --threads 1 --build-threads 2 -nospecify -v $(CLOCK_GATE_MODEL)
+
+# Scan shift: two-state build of the stitched netlist and its generated testbench, then the run
+# Verilator 5.046 lets a value race through a whole chain in one edge with the kit's flip-flop
+# tables, so the simulator's own Verilator-compatible build is used instead.
+SCAN_BUILD = $(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -j 2 --top-module scan_tb --Mdir $(SCAN_DIR)/obj -o scan_tb -f $(SCAN_DIR)/scan_files.f
+SCAN_RUN = $(SCAN_DIR)/obj/scan_tb +verilator+rand+reset+2
