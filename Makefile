@@ -11,11 +11,15 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FILES := constraints/lka_common.sdc constraints/lka_func.sdc constraints/lka_shift.sdc
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl $(SDC_FILES)
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/scenes.tcl $(SDC_FILES)
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
+FINAL_DIR := $(FLOW_DIR)/final
+KLAYOUT ?= klayout
+OPENROAD ?= openroad
 
 .PHONY: synth floorplan pdn scan global place report check-floorplan check-floorplan-catches FORCE
+.PHONY: stitch cts groute route finish gds images ir-drop timing-routed layout
 
 # Stage hashes
 # A stage's .sha file holds the hashes of its inputs and is rewritten only when they change,
@@ -77,6 +81,78 @@ $(FLOW_DIR)/report.sha: $(FLOW_DIR)/5_place.def flow/report.tcl $(FLOW_COMMON) F
 $(FLOW_DIR)/timing_place.rpt: $(FLOW_DIR)/report.sha
 	$(RUN_STAGE) flow/report.tcl 2>&1 | tee $(FLOW_DIR)/report.log
 
+# Scan chain stitching
+stitch: $(FLOW_DIR)/6_stitch.def
+$(FLOW_DIR)/stitch.sha: $(FLOW_DIR)/5_place.def flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(FLOW_DIR)/6_stitch.def: $(FLOW_DIR)/stitch.sha
+	$(RUN_STAGE) flow/scan_stitch.tcl 2>&1 | tee $(FLOW_DIR)/6_stitch.log
+
+# Clock trees and repair
+cts: $(FLOW_DIR)/7_cts.def
+$(FLOW_DIR)/cts.sha: $(FLOW_DIR)/6_stitch.def flow/clock_tree.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(FLOW_DIR)/7_cts.def: $(FLOW_DIR)/cts.sha
+	$(RUN_STAGE) flow/clock_tree.tcl 2>&1 | tee $(FLOW_DIR)/7_cts.log
+
+# Global routing
+groute: $(FLOW_DIR)/8_groute.def
+$(FLOW_DIR)/groute.sha: $(FLOW_DIR)/7_cts.def flow/global_route.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(FLOW_DIR)/8_groute.def: $(FLOW_DIR)/groute.sha
+	$(RUN_STAGE) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/8_groute.log
+
+# Detailed routing
+route: $(FLOW_DIR)/9_route.def
+$(FLOW_DIR)/route.sha: $(FLOW_DIR)/8_groute.def flow/detailed_route.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(FLOW_DIR)/9_route.def: $(FLOW_DIR)/route.sha
+	$(RUN_STAGE) flow/detailed_route.tcl 2>&1 | tee $(FLOW_DIR)/9_route.log
+
+# Fill, final DEF and netlist
+finish: $(FINAL_DIR)/lka.def
+$(FLOW_DIR)/finish.sha: $(FLOW_DIR)/9_route.def flow/finish.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(FINAL_DIR)/lka.def: $(FLOW_DIR)/finish.sha
+	$(RUN_STAGE) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/10_finish.log
+
+# GDS merge
+# The kit's cell layouts are merged into the routed design; the SRAMs stay black boxes.
+GDS_LEFS := asap7_tech_1x_201209.lef $(foreach vt,R L SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef fakeram7_256x32.lef
+GDS_CELLS := $(foreach vt,R L SL,asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(FINAL_DIR)/lka.gds
+$(FLOW_DIR)/gds.sha: $(FINAL_DIR)/lka.def flow/gds_merge.py FORCE
+	$(hash_inputs)
+$(FINAL_DIR)/lka.gds: $(FLOW_DIR)/gds.sha
+	$(KLAYOUT) -zz -rd def_file=$(FINAL_DIR)/lka.def -rd out_file=$@ -rd platform_dir=$(PLATFORM_DIR) \
+	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd empty_cells="fakeram.*" \
+	  -r flow/gds_merge.py 2>&1 | tee $(FLOW_DIR)/11_gds.log
+
+# Pictures of the placed and the routed design
+images: $(FINAL_DIR)/lka_placed.png $(FINAL_DIR)/lka_routed.png
+$(FINAL_DIR)/lka_placed.png: $(FLOW_DIR)/6_stitch.def flow/images.tcl flow/settings.tcl
+	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/images.tcl
+$(FINAL_DIR)/lka_routed.png: $(FINAL_DIR)/lka.def flow/images.tcl flow/settings.tcl
+	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/images.tcl
+
+# Early static drop on the placed grid
+ir-drop: $(FLOW_DIR)/ir_drop.rpt
+$(FLOW_DIR)/ir.sha: $(FLOW_DIR)/5_place.def flow/ir_drop.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(FLOW_DIR)/ir_drop.rpt: $(FLOW_DIR)/ir.sha
+	$(RUN_STAGE) flow/ir_drop.tcl 2>&1 | tee $(FLOW_DIR)/ir_drop.log
+
+# Timing of the routed design, one mode and corner a session
+TIMING_RUNS := func_slow func_fast shift_slow shift_fast
+timing-routed: $(foreach run,$(TIMING_RUNS),$(FINAL_DIR)/timing_$(run).rpt)
+$(FINAL_DIR)/timing_%.rpt: $(FINAL_DIR)/lka.def flow/routed_timing.tcl $(FLOW_COMMON)
+	TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(RUN_STAGE) flow/routed_timing.tcl 2>&1 | tee $(FLOW_DIR)/timing_$*.log
+
+# Everything after placement
+layout: gds images ir-drop timing-routed
+
 # Floorplan and scan targets on the floorplan and the placed layout
 check-floorplan: $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/5_place.def
 	CHECK_DEF=$(FLOW_DIR)/1_floorplan.def CHECK_STAGE=floorplan $(RUN_STAGE) scripts/check_floorplan.tcl
@@ -95,3 +171,60 @@ check-floorplan-catches: $(FLOW_DIR)/1_floorplan.def
 	fi
 
 FORCE:
+
+# Reset X-check
+CLOCK_GATE_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XCHECK_FILES := tests/xcheck_tb.sv $(RTL_FILES) $(sort $(wildcard models/*.v))
+XCHECK_DIR := build/xcheck
+
+.PHONY: xcheck xcheck-catches
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	$(XCHECK_SIM) $(XCHECK_FILES) 2>&1 | tee $(XCHECK_DIR)/xcheck.log
+
+# The X-check must reject a run in which the resets are never asserted
+xcheck-catches:
+	@mkdir -p $(XCHECK_DIR)
+	@echo "xcheck-catches: running without reset"
+	@if $(XCHECK_SIM) $(XCHECK_FILES) +no_reset > $(XCHECK_DIR)/no_reset.log 2>&1; then \
+	  echo "FAIL: the X-check passed a run without reset"; exit 1; \
+	elif grep -q "xcheck: .*unknown" $(XCHECK_DIR)/no_reset.log; then \
+	  grep -m 3 "xcheck: .*unknown" $(XCHECK_DIR)/no_reset.log; \
+	  echo "PASS: the X-check rejects a run without reset"; \
+	else \
+	  tail -20 $(XCHECK_DIR)/no_reset.log; echo "FAIL: the X-check stopped without reporting an unknown output"; exit 1; \
+	fi
+
+# Scan shift through every chain of the stitched layout
+SCAN_DIR := build/scan
+SCAN_DEF ?= $(FLOW_DIR)/6_stitch.def
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+SCAN_CHECK = python3 scripts/scan_shift.py --netlist $(SCAN_DIR)/lka_stitched.v --chains $(SCAN_CHAINS) \
+  --cell-models $(PLATFORM_DIR)/verilog/stdcell --work $(SCAN_DIR) \
+  --build-command '$(SCAN_BUILD)' --run-command '$(SCAN_RUN)'
+
+.PHONY: scan-shift scan-shift-catches
+
+$(SCAN_DIR)/netlist.sha: $(SCAN_DEF) scripts/write_netlist.tcl FORCE
+	$(hash_inputs)
+$(SCAN_DIR)/lka_stitched.v: PNR_THREADS = 2
+$(SCAN_DIR)/lka_stitched.v: $(SCAN_DIR)/netlist.sha
+	NETLIST_DEF=$(SCAN_DEF) NETLIST_FILE=$@ $(RUN_STAGE) scripts/write_netlist.tcl 2>&1 | tee $(SCAN_DIR)/write_netlist.log
+
+scan-shift: $(SCAN_DIR)/lka_stitched.v
+	$(SCAN_CHECK) 2>&1 | tee $(SCAN_DIR)/check.log
+
+# The scan check must reject a chain list with a flop left out and two flops swapped
+scan-shift-catches: $(SCAN_DIR)/lka_stitched.v
+	@echo "scan-shift-catches: checking against tests/cases/scan_chain_faults.txt"
+	@if $(SCAN_CHECK) --faults tests/cases/scan_chain_faults.txt --name faults > $(SCAN_DIR)/faults_check.log 2>&1; then \
+	  echo "FAIL: the scan check passed a faulty chain list"; exit 1; \
+	elif grep -q "FAIL: chain 5: order" $(SCAN_DIR)/faults_check.log \
+	    && grep -q "FAIL: chain 5: shift" $(SCAN_DIR)/faults_check.log \
+	    && grep -q "FAIL: chain 11: order" $(SCAN_DIR)/faults_check.log; then \
+	  grep "FAIL: chain" $(SCAN_DIR)/faults_check.log; \
+	  echo "PASS: the scan check rejects the faulty chain list"; \
+	else \
+	  tail -30 $(SCAN_DIR)/faults_check.log; echo "FAIL: the scan check did not report both faults"; exit 1; \
+	fi

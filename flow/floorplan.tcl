@@ -85,7 +85,7 @@ foreach pair {0 1 2} {
   lassign [place_on_grid [lindex $banks [expr {2 * $pair}]] $x $bank_y MY] right
   set x [snap [expr {$right + $bank_channel}] $site_width $core_x0 up]
   lassign [place_on_grid [lindex $banks [expr {2 * $pair + 1}]] $x $bank_y R0] right
-  set x [snap $right $site_width $core_x0 up]
+  set x [snap [expr {$right + $macro_back_gap}] $site_width $core_x0 up]
 }
 set bank_row_bottom $bank_y
 
@@ -118,7 +118,7 @@ set buffer_top [expr {$core_y0 + $buffer_height}]
 
 # Place the cost matrix against the back of the west buffer, pins towards the cost unit
 set matrix_width 8.36
-set matrix_x [snap [expr {$buffer_west - $matrix_width}] $site_width $core_x0 down]
+set matrix_x [snap [expr {$buffer_west - $matrix_width - $macro_back_gap}] $site_width $core_x0 down]
 place_on_grid [lindex [macros_of fakeram7_256x32] 0] $matrix_x $core_y0 R0
 
 foreach inst [$block getInsts] {

@@ -8,9 +8,18 @@ foreach macro $macro_masters {
   read_lef $platform_dir/lef/$macro.lef
 }
 
-foreach lib $slow_libs {
-  read_liberty $lib
+# Read Liberty for each corner of the stage
+# The SRAMs have a typical view only, which serves every corner. A stage with several corners
+# reads them all here and ties them to modes in its scenes.
+if {![info exists timing_corners]} {
+  set timing_corners slow
 }
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
+set macro_libs [lmap macro $macro_masters { string cat $lib_dir/$macro.lib }]
+foreach corner $timing_corners {
+  foreach lib [set ${corner}_libs] {
+    read_liberty $lib
+  }
+}
+foreach lib $macro_libs {
+  read_liberty $lib
 }

@@ -13,8 +13,9 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Rails and straps over the logic
-# M6 and M8 both run east to west, so a sparse set of M7 straps joins them. The rest of M7
-# stays free for signals.
+# M6 and M8 both run east to west, so M7 straps join them, taking a tenth of M7. M8 carries only
+# power and is wide, because the outer columns of cells and macros lie up to 40 um from the
+# nearest bump of a rail and draw their current sideways along it.
 define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins

@@ -9,16 +9,21 @@ set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_256x3
 set site asap7sc7p5t
 set site_width 0.054
 
-# Slow corner for placement timing
-set slow_libs {}
-foreach vt {SLVT LVT RVT} {
-  lappend slow_libs \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Corners
+# Placement times the slow corner alone. From the clock tree on, stages also read the fast one.
+set corner_process {slow SS fast FF}
+foreach {corner process} $corner_process {
+  set ${corner}_libs {}
+  foreach vt {SLVT LVT RVT} {
+    lappend ${corner}_libs \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
 }
+set corner_voltage {slow 0.63 fast 0.77}
 
 # Cells that repair may not use
 # Flip-flops without a scan twin and latches stay out, and the smallest drives are left out
@@ -29,6 +34,7 @@ set dont_use_cells {DFFHQx4_* DFFLQx4_* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 set build_dir build/flow
 set netlist build/synth/lka.v
 set sdc_file constraints/lka_func.sdc
+set shift_sdc_file constraints/lka_shift.sdc
 
 # Floorplan
 set target_utilization 0.63
@@ -41,6 +47,9 @@ set keepout_layers {M1 M2 M3 M4}
 set bank_channel 15.0
 set macro_channel 14.0
 set macro_halo 2.0
+# Macros that stand back to back keep the wide-metal spacing (0.072 um) between their M1 to M4
+# obstructions and supply pins. Snapped to the site grid, a smaller gap comes out at 0.02 um.
+set macro_back_gap 0.1
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -64,12 +73,53 @@ set vss_bump_origin 50.0
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set strap_m7 {width 0.544 spacing 4.856 pitch 21.6 offset 2.0}
-set strap_m8 {width 1.2 spacing 1.5 pitch 5.4 offset 1.0}
+set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.0}
+# M8 carries only power. Its straps are as wide as the pitch allows with the 1.0 um spacing that
+# the kit asks between straps over 1 um wide.
+set strap_m8 {width 1.7 spacing 1.0 pitch 5.4 offset 1.0}
 set m9_width 1.6
 set m9_straps_per_pad 4
 set m9_strap_step 4.0
+set bump_size 16.0
+
+# Early drop check
+# The SRAM powers are the specification's estimates. M8 and M9 take the resistance of the
+# extraction rules, because the platform gives them none.
+set macro_power_mw {fakeram_256x128 8.0 fakeram_256x64 5.0 fakeram7_64x256 6.0 fakeram7_256x32 3.0}
+set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+set ir_corner slow
 
 # Placement
 set place_density 0.72
 set setup_margin 10
+
+# Scan chains
+set scan_chain_count 24
+set scan_lockup_cell DLLx1_ASAP7_75t_R
+set scan_port_buffer BUFx2_ASAP7_75t_R
+set scan_band_height 1.08
+set scan_isolation_length 10.0
+set scan_enable_slew_margin 15
+
+# Clock tree
+# Clock wires are estimated on M5, whose resistance is far below the platform's mean clock value.
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
+set macro_clock_lead 10
+set clock_delay_buffer BUFx2_ASAP7_75t_SL
+set clock_balance_tolerance 10
+set hold_margin 10
+
+# Global routing
+set routing_adjustment 0.25
+
+# Detailed routing and finishing
+# Rows keep each threshold's implant, so every threshold needs its own fillers.
+set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Pictures
+# Cells under a pixel are not drawn, so the 0.27 um rows need about 900 pixels across the die.
+set image_width 1000

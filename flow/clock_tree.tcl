@@ -1,0 +1,188 @@
+# Clock trees and repair
+
+source flow/settings.tcl
+set timing_corners {slow fast}
+source flow/libraries.tcl
+
+read_def $build_dir/6_stitch.def
+source flow/scenes.tcl
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Take the SRAM clock pins off the tree
+# Left on, they form a tree of their own that arrives well before the registers beside them.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    [$inst findITerm clk] disconnect
+  }
+}
+puts "Clock pins of [llength $macros] SRAMs taken off the tree"
+
+# Build the trees
+clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers
+report_cts -out_file $build_dir/7_clock_tree.rpt
+
+# Time the built tree
+# The constraints are read again so that the port delays count from the mean register clock arrival.
+set ::clock_tree_built 1
+read_sdc -mode func $sdc_file
+read_sdc -mode shift $shift_sdc_file
+estimate_parasitics -placement
+
+# Find the driver of a net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# List the nets from a buffer's input up to the clock port, or nothing behind a clock gate
+proc branch_nets {buffer} {
+  set nets {}
+  set net [[$buffer findITerm A] getNet]
+  while {1} {
+    lappend nets $net
+    if {[llength [$net getBTerms]]} {
+      return $nets
+    }
+    set source [driver_of $net]
+    if {$source eq "" || ![string match BUF* [[$source getMaster] getName]]} {
+      return {}
+    }
+    set net [[$source findITerm A] getNet]
+  }
+}
+
+# Take the mean of the early and late clock arrival at a pin, at the slow corner
+proc clock_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene func_slow -digits 3 [get_pins $pin] }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at $pin"
+  }
+  expr {($early + $late) / 2}
+}
+
+# Collect the leaf buffers of ungated clk registers with the branch above each
+set branches [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set leaf [driver_of [[$inst findITerm CLK] getNet]]
+  if {$leaf eq "" || [dict exists $branches $leaf] || ![string match BUF* [[$leaf getMaster] getName]]} continue
+  set nets [branch_nets $leaf]
+  if {[llength $nets] && [[lindex [[lindex $nets end] getBTerms] 0] getName] ne "clk"} {
+    set nets {}
+  }
+  dict set branches $leaf $nets
+}
+
+# Hang each SRAM clock on the register tree next to it, a little early
+# A buffer of its own beside each SRAM clock pin (25 fF) is fed from the nearest ungated branch,
+# one level higher at a time, until the SRAM sees its clock at least the lead before the mean
+# register arrival. That leaves hold margin at its inputs and setup margin on its read path.
+set register_arrival [mean_clock_arrival clk func_slow]
+foreach inst $macros {
+  set pin_box [[$inst findITerm clk] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  set best 1e30
+  dict for {leaf nets} $branches {
+    if {![llength $nets]} continue
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set name [string map {. _} [$inst getName]]_clock
+  set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] ${name}_buffer]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+
+  # Climb the branch until the SRAM clock leads the registers
+  # The net of the clock port is left out, so that no SRAM hangs ahead of the root buffer.
+  foreach branch [lrange [dict get $branches $nearest] 0 end-1] {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $branch
+    estimate_parasitics -placement
+    set arrival [clock_arrival [$inst getName]/clk]
+    if {$arrival <= $register_arrival - $macro_clock_lead} break
+  }
+  puts [format "  %-45s on %-24s %6.1f ps, registers %6.1f ps" [$inst getName] [$branch getName] $arrival $register_arrival]
+}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Delay the hclk tree to the arrival of the clk tree
+# In scan shift both clocks come from one tester waveform, so the functional crossings from hclk
+# into clk are checked for hold there. Buffers at the root of the small hclk tree bring its mean
+# register arrival at the slow corner up to that of clk.
+set root [[$block findBTerm hclk] getNet]
+set delay_stages 0
+while {[mean_clock_arrival hclk func_slow] < $register_arrival - $clock_balance_tolerance} {
+  set loads [lmap iterm [$root getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  set buffer [odb::dbInst_create $block [$db findMaster $clock_delay_buffer] hclk_delay_buffer_$delay_stages]
+  $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block hclk_delay_$delay_stages]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  incr delay_stages
+  estimate_parasitics -placement
+}
+global_connect
+puts [format "hclk delayed by %d buffers: mean arrival %.1f ps against %.1f ps on clk" \
+  $delay_stages [mean_clock_arrival hclk func_slow] $register_arrival]
+
+# Report the tree before repair
+set report $build_dir/7_before_repair.rpt
+report_clock_skew > $report
+report_tns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -format end -group_path_count 10 >> $report
+report_checks -path_delay min -format end -group_path_count 10 >> $report
+
+# Repair setup and hold in both modes at both corners
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_scan_enable placement
+
+# Legalise
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+set report $build_dir/7_cts.rpt
+report_clock_skew > $report
+report_tns >> $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -format end -group_path_count 5 >> $report
+report_checks -path_delay min -format end -group_path_count 5 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+write_def $build_dir/7_cts.def

@@ -1,0 +1,52 @@
+# Global routing
+
+source flow/settings.tcl
+set timing_corners {slow fast}
+source flow/libraries.tcl
+
+read_def $build_dir/7_cts.def
+set ::clock_tree_built 1
+source flow/scenes.tcl
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+set_dont_use $dont_use_cells
+
+# Route on M2 to M7
+# M8 and M9 carry only the supply mesh.
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $routing_adjustment
+global_route -congestion_report_file $build_dir/8_congestion.rpt -verbose
+
+# Repair on the routes
+# Hold into the SRAM write data shows only once wires have layers, so it is repaired here again.
+estimate_parasitics -global_routing
+report_worst_slack -max > $build_dir/8_before_repair.rpt
+report_worst_slack -min >> $build_dir/8_before_repair.rpt
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_scan_enable global_routing
+
+# Legalise and route the changed nets again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+write_guides $build_dir/8_groute.guide
+
+# Time on the routes
+estimate_parasitics -global_routing
+set report $build_dir/8_groute.rpt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -format end -group_path_count 10 >> $report
+report_checks -path_delay min -format end -group_path_count 10 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Check antennas on the routes
+# The kit's LEF has no antenna rules, so none are expected.
+set antenna_count [check_antennas -report_file $build_dir/8_antenna.rpt]
+puts "Antenna violations on the global routes: $antenna_count"
+
+write_def $build_dir/8_groute.def

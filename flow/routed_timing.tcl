@@ -1,0 +1,43 @@
+# Timing of the routed design
+
+source flow/settings.tcl
+set mode $::env(TIMING_MODE)
+set corner $::env(TIMING_CORNER)
+set timing_corners $corner
+source flow/libraries.tcl
+
+read_def $build_dir/final/lka.def
+
+# Extract the wires
+# One corner a session, as sign-off times them, so that no view of one corner leaks into another.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+set spef $build_dir/timing_${mode}_${corner}.spef
+write_spef $spef
+read_spef $spef
+
+# Read the constraints of the built tree
+# The parasitics are read again, because a port load set after them is timed wrongly until then.
+set ::clock_tree_built 1
+read_sdc constraints/lka_${mode}.sdc
+read_spef $spef
+
+# Report
+set report $build_dir/final/timing_${mode}_${corner}.rpt
+set channel [open $report w]
+puts $channel "Routed design, mode $mode, corner $corner ([dict get $corner_voltage $corner] V), extracted parasitics"
+close $channel
+report_tns -digits 1 >> $report
+report_wns -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_clock_skew -digits 1 >> $report
+if {$corner eq "slow"} {
+  report_checks -path_delay max -format end -group_path_count 10 >> $report
+  report_checks -path_delay max -group_path_count 2 -fields {fanout cap slew} -digits 1 >> $report
+} else {
+  report_checks -path_delay min -format end -group_path_count 10 >> $report
+  report_checks -path_delay min -group_path_count 2 -fields {fanout cap slew} -digits 1 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts "Wrote $report"
