@@ -228,3 +228,67 @@ scan-shift-catches: $(SCAN_DIR)/lka_stitched.v
 	else \
 	  tail -30 $(SCAN_DIR)/faults_check.log; echo "FAIL: the scan check did not report both faults"; exit 1; \
 	fi
+
+# Sign-off of the sources: lock, design, bench and mutants
+SIGNOFF_THREADS ?= 6
+.PHONY: signoff-sources early route-check route-check-catches vt-mix vt-mix-catches ci signoff clean
+
+signoff-sources:
+	signoff run signoff/lka.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff_sources
+
+# Constraints and taps on the placed layout
+early: $(FLOW_DIR)/5_place.def
+	signoff run signoff/lka.toml --early $(FLOW_DIR)/5_place.def -j $(SIGNOFF_THREADS) --out build/signoff_early
+
+# Routed layout: router violations and slack, unless listed as open
+ROUTE_CHECK = python3 scripts/check_route.py --route-log $(FLOW_DIR)/9_route.log \
+  --timing $(foreach run,$(TIMING_RUNS),$(FINAL_DIR)/timing_$(run).rpt)
+
+route-check: timing-routed
+	$(ROUTE_CHECK)
+
+# The gate must reject negative slack that nothing lists
+route-check-catches:
+	@if python3 scripts/check_route.py --route-log tests/cases/route_bad/route.log \
+	    --timing tests/cases/route_bad/timing_func_slow.rpt --pending /dev/null; then \
+	  echo "FAIL: the route check passed negative slack"; exit 1; \
+	else \
+	  echo "PASS: the route check rejects negative slack"; \
+	fi
+
+# Vt mix by instance count on the routed layout
+vt-mix: $(FINAL_DIR)/lka.def
+	python3 scripts/vt_mix.py $(FINAL_DIR)/lka.def | tee $(FINAL_DIR)/vt_mix.rpt
+
+vt-mix-catches:
+	@if python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.def; then \
+	  echo "FAIL: the Vt mix check passed an SLVT-heavy layout"; exit 1; \
+	else \
+	  echo "PASS: the Vt mix check rejects an SLVT-heavy layout"; \
+	fi
+
+# The test command
+ci: signoff-sources layout check-floorplan check-floorplan-catches early route-check route-check-catches \
+    equiv equiv-catches xcheck xcheck-catches scan-shift scan-shift-catches vt-mix vt-mix-catches
+	@echo "ci: every step passed"
+
+# Everything from a clean build, then the whole sign-off and the own checks
+signoff: clean
+	$(MAKE) layout
+	$(MAKE) route-check vt-mix xcheck scan-shift equiv
+	signoff run signoff/lka.toml -j $(SIGNOFF_THREADS)
+
+clean:
+	rm -rf build/synth build/flow build/scan build/xcheck build/equiv build/signoff
+
+# Hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC
+VIEWS_DIR := $(FLOW_DIR)/views
+.PHONY: views
+
+$(VIEWS_DIR)/lka_%.lib: $(FINAL_DIR)/lka.def flow/views.tcl $(FLOW_COMMON)
+	VIEW_CORNER=$* $(RUN_STAGE) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_$*.log
+
+views: gds $(VIEWS_DIR)/lka_slow.lib $(VIEWS_DIR)/lka_fast.lib
+	cp $(FINAL_DIR)/lka.gds $(VIEWS_DIR)/lka.gds
+	cp constraints/lka_common.sdc constraints/lka_func.sdc constraints/lka_shift.sdc $(VIEWS_DIR)/
+	@ls -l $(VIEWS_DIR)

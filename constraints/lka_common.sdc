@@ -1,7 +1,11 @@
 # Port environment and derates for every mode
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without the port driver, because the
+# model would count the driver into every arc and the top adds its own.
+if {![info exists ::lka_timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Variation
