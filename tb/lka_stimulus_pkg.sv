@@ -785,6 +785,7 @@ package lka_stimulus_pkg;
   real hclk_period = 2.5;
   logic rst_level = 1;
   logic hresetn_level = 1;
+  bit bus_release_request = 0;
   bit core_armed = 0;
   bit bus_armed = 0;
   logic seen_irq;

@@ -79,11 +79,10 @@ package lka_suite_pkg;
       while (bus.random_cycles > 0) @(hclk_edge);
     endtask
 
-    // Release hresetn just after an hclk edge, as a register would
+    // Release hresetn at an hclk edge, from the testbench's reset register
     task release_bus();
+      bus_release_request = 1;
       @(hclk_edge);
-      #0.001;
-      hresetn_level = 1;
     endtask
 
     // Resets

@@ -9,7 +9,7 @@ module lka_tb;
   logic clk = 0;
   logic hclk = 0;
   wire  rst_n = rst_level;
-  wire  hresetn = hresetn_level;
+  wire  hresetn;
 
   wire [255:0] win_tdata;
   wire         win_tvalid;
@@ -128,6 +128,24 @@ module lka_tb;
   end
 
   always @(negedge hclk) -> hclk_fall;
+
+  // Drive the bus reset as the SoC's reset register does
+  // It falls at once with the test's level and rises only on an hclk edge.
+  logic hresetn_register = 1'b1;
+
+  assign hresetn = hresetn_register;
+
+  always @(negedge hresetn_level) begin
+    hresetn_register <= 1'b0;
+  end
+
+  always @(posedge hclk) begin
+    if (bus_release_request) begin
+      hresetn_register <= 1'b1;
+      hresetn_level = 1;
+      bus_release_request = 0;
+    end
+  end
 
   // Watchdog on simulated time
   initial begin
