@@ -292,3 +292,8 @@ views: gds $(VIEWS_DIR)/lka_slow.lib $(VIEWS_DIR)/lka_fast.lib
 	cp $(FINAL_DIR)/lka.gds $(VIEWS_DIR)/lka.gds
 	cp constraints/lka_common.sdc constraints/lka_func.sdc constraints/lka_shift.sdc $(VIEWS_DIR)/
 	@ls -l $(VIEWS_DIR)
+
+# Supply feed points of the drop check, from the die size (committed; redo when the outline moves)
+.PHONY: bumps
+bumps: $(FLOW_DIR)/1_floorplan.def
+	python3 scripts/bump_sources.py $(FLOW_DIR)/1_floorplan.def signoff/lka.bumps.toml

@@ -1,4 +1,4 @@
-include = "signoff/lka.limits.toml"
+include = ["signoff/lka.limits.toml", "signoff/lka.bumps.toml"]
 design = "design.json"
 patience = 3
 
@@ -36,6 +36,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lockup latch where a scan chain passes from clk to hclk flip-flops, transparent while clk is low"
 
 [[crossing]]
 scheme = "reset"
