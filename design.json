@@ -76,7 +76,8 @@
    "+test=both_resets +seed=3",
    "+test=config",
    "+test=streams",
-   "+test=viterbi"
+   "+test=viterbi",
+   "+test=bus_reset +hclk_ns=3.3"
   ]
  },
  "spec": "doc/spec.rst",

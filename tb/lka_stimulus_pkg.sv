@@ -437,15 +437,16 @@ package lka_stimulus_pkg;
     endfunction
 
     // FRAME, the fills that were not preloaded, block 0, then a column or a row and a block for each block
+    // A preloaded_role of -1 means that no window was preloaded.
     function beat_queue_t frame(lka_frame current, lka_frame references[5], int width, int height, bit first,
-                                bit preloaded, lka_frame preload, int preload_position, int block_limit);
+                                int preloaded_role, lka_frame preload, int preload_role, int preload_position, int block_limit);
       beat_queue_t beats;
       int roles[$];
       int record;
       int blocks;
       blocks = block_limit > 0 ? block_limit : width * height;
       append(beats, frame_record(first, junk()), 0);
-      for (int role = 0; role < (preloaded ? 4 : 5); role++) roles.push_back(role);
+      for (int role = 0; role < 5; role++) if (role != preloaded_role) roles.push_back(role);
       if (shuffle_fills) begin
         for (int i = roles.size() - 1; i > 0; i--) begin
           int j;
@@ -466,10 +467,10 @@ package lka_stimulus_pkg;
         by = block_y(n, width);
         if (by == block_y(n - 1, width)) append(beats, column_record(references, bx, by, junk()), n == 1 ? MARK_FILL_END : 0);
         else append(beats, row_record(references, bx, by, junk()), n == 1 ? MARK_FILL_END : 0);
-        if (preload != null && record == preload_position) append(beats, fill_record(preload, 4, 1, junk()), 0);
+        if (preload != null && record == preload_position) append(beats, fill_record(preload, preload_role, 1, junk()), 0);
         record++;
         append(beats, block_record(current, bx, by, junk()), 0);
-        if (preload != null && record == preload_position) append(beats, fill_record(preload, 4, 1, junk()), 0);
+        if (preload != null && record == preload_position) append(beats, fill_record(preload, preload_role, 1, junk()), 0);
         record++;
       end
       return beats;
@@ -820,11 +821,11 @@ package lka_stimulus_pkg;
       return frames[wanted];
     endfunction
 
-    // Window for the next frame's N, or none after the last frame
+    // Window for a role of the next frame, or none after the last frame
     // Callers use this instead of a conditional operator with null, which Verilator 5.046 frees twice.
-    function lka_frame next_window(int index);
+    function lka_frame next_window(int index, int role = 4);
       if (index + 1 >= frames.size()) return null;
-      return reference(index + 1, 4);
+      return reference(index + 1, role);
     endfunction
 
     function void fill_scene(lka_scene scene, int count);

@@ -14,6 +14,8 @@ package lka_suite_pkg;
     config_set_t shadow;
     config_set_t core_pending;
     bit preloaded = 0;
+    int preloaded_role = 4;
+    int preload_role = 4;
     bit stream_error_expected = 0;
     lka_stream active;
     int frame_flags[int];
@@ -248,8 +250,10 @@ package lka_suite_pkg;
       s.model.ratio = set.ratio;
       s.model.process_frame(s.frames[index], references[0], references[1], references[2], references[3], references[4], first);
       lka_expectation::take(sink.expected, s.model, s.name, index, set.width, block_limit > 0 ? block_limit : -1);
-      send(source.records.frame(s.frames[index], references, set.width, set.height, first, preloaded, preload, preload_position, block_limit));
+      send(source.records.frame(s.frames[index], references, set.width, set.height, first, preloaded ? preloaded_role : -1,
+                                preload, preload_role, preload_position, block_limit));
       preloaded = preload != null && !source.abort;
+      preloaded_role = preload_role;
     endtask
 
     task run_frame(lka_stream s, int index, bit first, lka_frame preload, int preload_position);
@@ -468,7 +472,7 @@ package lka_suite_pkg;
       shortest = predictions[0].size() < predictions[1].size() ? predictions[0].size() : predictions[1].size();
       sink.captured.delete();
       sink.mode = SINK_CAPTURE;
-      send(source.records.frame(s.frames[index], references, sets[0].width, sets[0].height, 0, 0, null, 0, 0));
+      send(source.records.frame(s.frames[index], references, sets[0].width, sets[0].height, 0, -1, null, 4, 0, 0));
       preloaded = 0;
       waited = 0;
       while (sink.captured.size() < shortest && waited < 100000) begin
@@ -646,8 +650,11 @@ package lka_suite_pkg;
             apply_set(set);
             records = 2 * (widths[i] * heights[i] - 1);
             for (int t = 0; t < 3; t++) begin
-              run_frame(s, t, t == 0, s.next_window(t), source.random.range(0, records - 2));
+              // Preload each role in turn, N included
+              preload_role = (2 * i + t) % 5;
+              run_frame(s, t, t == 0, s.next_window(t, preload_role), source.random.range(0, records - 2));
             end
+            preload_role = 4;
             wait_drained(200000);
             flush_stream(s, set);
             void'(check_decision_rules(s.name));
@@ -830,6 +837,47 @@ package lka_suite_pkg;
         break;
       end
       void'(check_decision_rules("C"));
+
+      // Take the intra sum times the ratio just past 32 bits
+      // A carry lost into the top 16 bits of the product would then show as a cut.
+      begin
+        lka_stream w;
+        lka_scene grain;
+        lka_model scratch;
+        lka_frame references[5];
+        entry_t e;
+        longint unsigned intra;
+        longint unsigned forward;
+        longint unsigned ratio;
+        w = new("W", 4, 4);
+        grain = new(4, 4, 32'(seed * 43));
+        grain.noise = 100;
+        w.fill_scene(grain, 2);
+        active = w;
+        set = make_set(4, 4, 4, 'h200);
+        apply_set(set);
+        run_frame(w, 0, 1, null, 0);
+        scratch = clone_model(w.model);
+        scratch.width_blocks = 4;
+        scratch.height_blocks = 4;
+        scratch.lambda = set.lambda;
+        scratch.ratio = set.ratio;
+        for (int role = 0; role < 5; role++) references[role] = w.reference(1, role);
+        scratch.process_frame(w.frames[1], references[0], references[1], references[2], references[3], references[4], 0);
+        e = scratch.expected[16];
+        intra = e[63:32];
+        forward = e[95:64];
+        ratio = ((64'd1 << 32) + intra - 1) / intra;
+        note($sformatf("grainy frame: intra sum %0d, forward 1 sum %0d, ratio 0x%04h", intra, forward, ratio));
+        if (ratio > 'hFFFF || intra * ratio - (64'd1 << 32) >= forward << 8) begin
+          report_error("the grainy frame does not bring the product past 32 bits with a cut below it");
+        end
+        set.ratio = int'(ratio);
+        apply_set(set);
+        run_frame(w, 1, 0, null, 0);
+        wait_drained(200000);
+        flush_stream(w, set);
+      end
     endtask
 
     task test_sizes();
@@ -1024,12 +1072,33 @@ package lka_suite_pkg;
         t++;
       end
       run_frame(s, t, 0, null, 0);
+      t++;
       wait_drained(200000);
+
+      // Hold the bus reset over a whole frame, whose events must then be lost
+      repeat (40) @(hclk_edge);
+      write_ok(REG_IRQ_STATUS, 32'hF);
+      hresetn_level = 0;
+      bus_armed = 1;
+      bus.armed = 1;
+      shadow = reset_set();
+      run_frame(s, t, 0, null, 0);
+      t++;
+      wait_drained(200000);
+      repeat (40) @(hclk_edge);
+      release_bus();
+      after_bus_reset();
+      repeat (40) @(hclk_edge);
+      read_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after a frame ended during a bus reset");
+      note("events of a frame that ended during a bus reset were dropped");
       flush_stream(s, set);
 
       // Bus reset in each cycle of a configuration transfer
+      // Both ratios give cuts where the reset ratio gives none, so a set mixed with the reset shadow shows.
+      // This test also runs with a 3.3 ns hclk, because at 2.5 ns no hclk edge falls in the last two core
+      // cycles of the copy, where the shadow is reset but the request is still seen high.
       sets[0] = make_set(4, 2, 3, 'h0001);
-      sets[1] = make_set(4, 2, 11, 'hFFFF);
+      sets[1] = make_set(4, 2, 11, 'h0002);
       trial = motion_stream("T", 4, 2, 24, 32'(seed * 59), -1, 0);
       active = trial;
       apply_set(sets[0]);
@@ -1272,6 +1341,14 @@ package lka_suite_pkg;
       s.model.head = 0;
       s.model.frame_number = 0;
       check_slots(s.model, "context after clearing");
+
+      // IRQ_ENABLE keeps its value through reads and idle cycles
+      write_ok(REG_IRQ_ENABLE, 32'h5);
+      repeat (4) begin
+        repeat (3) @(hclk_edge);
+        read_expect(REG_IRQ_ENABLE, 32'h5, "IRQ_ENABLE after reads and idle bus cycles");
+      end
+      write_ok(REG_IRQ_ENABLE, IRQ_FLUSH_DONE | IRQ_STREAM_ERROR);
 
       // Sizes other than a word get ERROR and change nothing
       write_set(set);

@@ -170,7 +170,8 @@ module lka_tb_ahb_master (
         data_index = address_index;
         waits = 0;
         error_cycle = 0;
-        if (data_index >= 0) hwdata <= request.transfers[data_index].write ? request.transfers[data_index].data : bus.random.next();
+        if (data_index >= 0 && request.transfers[data_index].write) hwdata <= request.transfers[data_index].data;
+        else hwdata <= bus.random.next();
         if (data_index < 0 && gap == 0 && bus.idle_gap_longest > 0 && next_index > 0) gap = bus.random.range(0, bus.idle_gap_longest);
         if (next_index < request.transfers.size() && (request.back_to_back || data_index < 0) && gap == 0) begin
           drive_address(request.transfers[next_index]);
