@@ -279,11 +279,12 @@ For each frame the DMA sends:
    block row as block ``n - 1``, ROW for block ``n`` if it starts a new block
    row; then BLOCK for block ``n``.
 
-One FILL with the next-frame bit set, for role N of the next frame, may come
+One FILL with the next-frame bit set, for one role of the next frame (as a
+rule N, the newest frame, which the DMA already holds), may come
 between two records of step 4: after a COLUMN or ROW record, or after the
 BLOCK record of a block that is neither the first nor the last of the frame.
-It loads the spare bank, so that the next frame's fill has four windows to
-load rather than five.
+It loads the spare bank, which takes that role at the next FRAME record, so
+that the next frame's fill has four windows to load rather than five.
 
 A record of the wrong type for its place, an unknown type, a FILL role of 5
 to 7, a BLOCK before every role of the frame has been filled, a second
