@@ -35,7 +35,8 @@ set_reset_inputs {rst_n hresetn}
 read_rtl -top lka {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+# Keep the inner stages as hints for eqcheck
+synthesize -stages $out_dir/stages
 report_results
 report_cell_usage -flat > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt

@@ -22,3 +22,6 @@ XCHECK_SIM = $(POPPY) sim --top xcheck_tb --seed 1 --threads 1 --build-threads 2
 # tables, so the simulator's own Verilator-compatible build is used instead.
 SCAN_BUILD = $(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -j 2 --top-module scan_tb --Mdir $(SCAN_DIR)/obj -o scan_tb -f $(SCAN_DIR)/scan_files.f
 SCAN_RUN = $(SCAN_DIR)/obj/scan_tb +verilator+rand+reset+2
+
+# Equivalence check: netlist, work folder, synthesis stages, RTL files
+EQUIV_CHECK = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tclsh tools/equiv.tcl
