@@ -297,3 +297,30 @@ views: gds $(VIEWS_DIR)/lka_slow.lib $(VIEWS_DIR)/lka_fast.lib
 .PHONY: bumps
 bumps: $(FLOW_DIR)/1_floorplan.def
 	python3 scripts/bump_sources.py $(FLOW_DIR)/1_floorplan.def signoff/lka.bumps.toml
+
+# Equivalence of the last netlist with the RTL
+EQUIV_DIR := build/equiv
+EQUIV_NETLIST ?= $(FINAL_DIR)/lka.v
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+
+.PHONY: equiv equiv-catches
+
+equiv:
+	@mkdir -p $(EQUIV_DIR)
+	$(EQUIV_CHECK) $(EQUIV_NETLIST) $(EQUIV_DIR)/check $(EQUIV_STAGES) $(RTL_FILES) 2>&1 | tee $(EQUIV_DIR)/check.log
+
+# The equivalence check must reject the netlist with one gate before the AHB read data changed
+equiv-catches:
+	@mkdir -p $(EQUIV_DIR)
+	tclsh tests/equiv_bad.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/lka_bad.v
+	@echo "equiv-catches: checking $(EQUIV_DIR)/lka_bad.v"
+	@$(EQUIV_CHECK) $(EQUIV_DIR)/lka_bad.v $(EQUIV_DIR)/catches $(EQUIV_STAGES) $(RTL_FILES) \
+	    > $(EQUIV_DIR)/catches.log 2>&1; status=$$?; \
+	grep "^equiv:" $(EQUIV_DIR)/catches.log; \
+	if [ $$status -eq 0 ]; then \
+	  echo "FAIL: the equivalence check passed a netlist with a changed gate"; exit 1; \
+	elif [ $$status -eq 1 ] && grep -q "^equiv: FAIL: .* differs from the RTL" $(EQUIV_DIR)/catches.log; then \
+	  echo "PASS: the equivalence check rejects the changed netlist"; \
+	else \
+	  echo "FAIL: the equivalence check gave no verdict on the changed netlist"; exit 1; \
+	fi
