@@ -54,3 +54,12 @@ plus the 14,699 um2 of macros.
      - 0
      - 29,270
      - `route_2.rst <route_2.rst>`_
+   * - first whole sign-off
+     - sign-off
+     - +22.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 32,685
+     - `signoff_1.rst <signoff_1.rst>`_
