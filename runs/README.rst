@@ -63,3 +63,12 @@ plus the 14,699 um2 of macros.
      - 0
      - 32,685
      - `signoff_1.rst <signoff_1.rst>`_
+   * - second whole sign-off
+     - SIGNOFF PASS
+     - +22.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 32,685
+     - `signoff_1.rst <signoff_1.rst>`_

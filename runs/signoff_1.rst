@@ -46,3 +46,18 @@ router violations            0            0
 
 The drop and power figures are estimates because the SRAMs have
 typical-only views and their power is the specification's estimate.
+
+Second whole run
+----------------
+
+The whole run again, with the entries added, on the same layout:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  slack        48 of 48 items passed, 641 s
+   SIGNOFF PASS lka: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures replace the first run's in ``runs/signoff.csv``; they are the
+same to the digits recorded.
