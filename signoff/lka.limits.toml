@@ -66,7 +66,7 @@ load_ff = 5.0
 
 # AHB-Lite and interrupt, south edge
 [[timing.port]]
-name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hreadyout", "hrdata", "hresp", "irq"]
+name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hresetn", "hreadyout", "hrdata", "hresp", "irq"]
 modes = ["func"]
 input_ns = [0.0, 1.1]
 output_ns = [0.0, 1.1]
@@ -101,3 +101,9 @@ max = 192
 figure = "frame_cycles_8k"
 value = "bench_cycles_per_block * 129600 + bench_row_change_cycles * 269 + bench_frame_fill_cycles"
 max = 24875622
+
+# Outline fixed at RTL freeze: 243.648 x 203.040 um (1.2:1, 63% starting utilisation)
+[[goal]]
+figure = "die_area_um2"
+min = 49470
+max = 49471
