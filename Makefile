@@ -229,12 +229,12 @@ scan-shift-catches: $(SCAN_DIR)/lka_stitched.v
 	  tail -30 $(SCAN_DIR)/faults_check.log; echo "FAIL: the scan check did not report both faults"; exit 1; \
 	fi
 
-# Sign-off of the sources: lock, design, bench and mutants
+# Sign-off of the sources: lock, design, bench, mutants and coverage
 SIGNOFF_THREADS ?= 6
 .PHONY: signoff-sources early route-check route-check-catches vt-mix vt-mix-catches ci signoff clean
 
 signoff-sources:
-	signoff run signoff/lka.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff_sources
+	signoff run signoff/lka.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out build/signoff_sources
 
 # Constraints and taps on the placed layout
 early: $(FLOW_DIR)/5_place.def
