@@ -130,11 +130,20 @@ $(FINAL_DIR)/lka.gds: $(FLOW_DIR)/gds.sha
 	  -r flow/gds_merge.py 2>&1 | tee $(FLOW_DIR)/11_gds.log
 
 # Pictures of the placed and the routed design
-images: $(FINAL_DIR)/lka_placed.png $(FINAL_DIR)/lka_routed.png
+images: $(FINAL_DIR)/lka_placed.png $(FINAL_DIR)/lka_routed.png $(FINAL_DIR)/lka_placed_units.png
 $(FINAL_DIR)/lka_placed.png: $(FLOW_DIR)/6_stitch.def flow/images.tcl flow/settings.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/images.tcl
 $(FINAL_DIR)/lka_routed.png: $(FINAL_DIR)/lka.def flow/images.tcl flow/settings.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/images.tcl
+
+# Placement by unit, and its copy in doc/
+.PHONY: unit-picture
+$(FLOW_DIR)/units.txt: $(FLOW_DIR)/6_stitch.def flow/unit_boxes.tcl flow/settings.tcl
+	UNITS_DEF=$< UNITS_FILE=$@ $(OPENROAD) -exit -no_init -no_splash flow/unit_boxes.tcl
+$(FINAL_DIR)/lka_placed_units.png: $(FLOW_DIR)/units.txt flow/unit_picture.py
+	$(KLAYOUT) -zz -rd units_file=$< -rd out_file=$@ -r flow/unit_picture.py
+unit-picture: $(FINAL_DIR)/lka_placed_units.png
+	cp $< doc/lka_placed_units.png
 
 # Early static drop on the placed grid
 ir-drop: $(FLOW_DIR)/ir_drop.rpt
