@@ -251,7 +251,7 @@ The window stream carries 256-bit beats. A record is a header beat with
 the header of a FRAME record included. The header's bits 3:0 give the type.
 
 ====== ==== ============ =================================================
-type   code data beats  content
+type   code data beats   content
 ====== ==== ============ =================================================
 FRAME  1    0            start of a frame; bit 8: first frame of a stream
 FILL   2    128          a whole window; bits 6:4: role; bit 8: next frame
@@ -363,23 +363,23 @@ cycles. The searches in P1 and P2 start in slot 0, those in P3 and N in slot
 2, the search in P4 in slot 4. Each search runs its three steps in slots
 ``s``..``s+3``, ``s+6``..``s+9`` and ``s+12``..``s+15``.
 
-==== ========== ========== ========== ========== ===========================
-slot LP0        LP1        LP2        LP3        free banks for writes
-==== ========== ========== ========== ========== ===========================
-0-1  P1         P2         intra      --         P3 P4 N spare
-2-3  P1         P2         P3         N          P4 spare
-4-5  P4         --         P3         N          P1 P2 spare
-6-7  P1         P2         P4         --         P3 N spare
-8-9  P1         P2         P3         N          P4 spare
-10-11 P4        --         P3         N          P1 P2 spare
-12-13 P1        P2         P4         --         P3 N spare
-14-15 P1        P2         P3         N          P4 spare
-16-17 P4        --         P3         N          P1 P2 spare
-18-19 P4        --         --         --         P1 P2 P3 N spare
-20   bi 1       --         --         --         P4 N spare
-21   bi 2       --         --         --         P4 spare
-22   bi 3       --         --         --         P1 P4 spare
-==== ========== ========== ========== ========== ===========================
+===== ========== ========== ========== ========== ===========================
+slot  LP0        LP1        LP2        LP3        free banks for writes
+===== ========== ========== ========== ========== ===========================
+0-1   P1         P2         intra      --         P3 P4 N spare
+2-3   P1         P2         P3         N          P4 spare
+4-5   P4         --         P3         N          P1 P2 spare
+6-7   P1         P2         P4         --         P3 N spare
+8-9   P1         P2         P3         N          P4 spare
+10-11 P4         --         P3         N          P1 P2 spare
+12-13 P1         P2         P4         --         P3 N spare
+14-15 P1         P2         P3         N          P4 spare
+16-17 P4         --         P3         N          P1 P2 spare
+18-19 P4         --         --         --         P1 P2 P3 N spare
+20    bi 1       --         --         --         P4 N spare
+21    bi 2       --         --         --         P4 spare
+22    bi 3       --         --         --         P1 P4 spare
+===== ========== ========== ========== ========== ===========================
 
 The intra slots score DC and horizontal (slot 0) and vertical (slot 1). The
 bi slots score P1+P2 and P1+P3 (slot 20, reading P1, P2 and P3), P1+N and
@@ -545,6 +545,7 @@ Each reset must be held low for at least 10 ns (four ``hclk`` periods), long
 enough for both synchronisers of the other domain to see it.
 
 Core reset alone:
+
 - every frame in progress, buffered record and uncommitted frame is
   discarded (valid bits cleared), and the frame number restarts at 0;
 - ``win_tready`` and ``res_tvalid`` are low from the moment ``rst_n`` falls,
@@ -556,6 +557,7 @@ Core reset alone:
   ERROR and a configuration transfer in flight is abandoned.
 
 Bus reset alone:
+
 - the shadow, IRQ_STATUS and IRQ_ENABLE return to their reset values;
   ``hreadyout`` is high and ``irq`` low while ``hresetn`` is low;
 - the core keeps running with its active and pending sets; a transfer that
@@ -616,12 +618,12 @@ there first. The static drop is at most 3% per rail with the macros at 8, 5,
 Clocks
 ------
 
-================ ========================= ===================
-clock            period                    pin
-================ ========================= ===================
-``clk``          670 ps (func), 10 ns (shift) south edge, centre
+================ ============================= ===================
+clock            period                        pin
+================ ============================= ===================
+``clk``          670 ps (func), 10 ns (shift)  south edge, centre
 ``hclk``         2.5 ns (func), 10 ns (shift)  south edge
-================ ========================= ===================
+================ ============================= ===================
 
 In ``func`` the two clocks are asynchronous. In ``shift`` (``scan_en`` high)
 both come from one tester waveform at 100 MHz and are timed together, so the
