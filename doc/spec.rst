@@ -577,33 +577,162 @@ Both resets together reset everything.
 Floorplan
 ---------
 
-The block is a rectangle 1.2 wide by 1 tall, sized for 63% starting
-utilisation counting standard cells and macros over the core. The macros
-take 14,699 um2; with about 10,000 um2 of standard cells the core is near 217
-by 181 um. The final figures come from the trial synthesis and stand in the
-README.
+The block is a rectangle 1.2 wide by 1 tall. Its outline was fixed at the RTL
+freeze (commit ``b06a42c``) for 63% starting utilisation, counting standard
+cells and macros over the core. ``flow/floorplan.tcl`` derives it from the
+synthesized netlist and places the macros and pins by query, so you can
+follow every figure below in that script and in its log.
 
-- North edge, from the west corner: the six window banks as three facing
-  pairs (MY, then R0) around 15 um channels that hold the read and write
-  registers. The row is 145 um long. The read data runs south into the
-  lanes.
-- East edge, under the 25 x 25 um keep-out in the northeast corner: the four
-  vector-store banks as a facing pair of two-bank stacks, 47 by 84 um.
-- Southeast corner: the two output buffers as a facing pair, 80 by 47 um,
-  with the cost matrix west of them toward the cost unit.
-- Middle band: the lanes in a row under the bank channels, the crossbar's
-  lane-side registers along their north side and the current block at their
-  centre; search control east of the lanes, then the cost unit, the Viterbi
-  search and the result packer toward the east edge.
-- West edge below the macro row: window ingest at the ``win_*`` pins. East
-  edge, between the vector store and the output buffers: the ``res_*`` pins.
-  South edge: the AHB slave, the crossings and the reset synchronisers near
-  the ``hclk``, ``clk`` and reset pins.
+Outline
+~~~~~~~
+
+The synthesis of the freeze gives 94,665 cells (its log), 13 of them macros.
+The floorplan stage of the freeze layout measures them by their LEF outlines:
+14,884 um2 of standard cells and 14,699 um2 of macros, 29,583 um2 in all. At
+63% the core needs 46,958 um2, or 197.8 um of height at 1.2:1. The height is
+rounded to a whole number of 2.16 um steps, where the 0.27 um rows and the
+0.048 um M4 tracks of the macro pins line up: 92 steps, 198.72 um. With a
+2.16 um margin on each side the die is 203.04 um tall and 1.2 times that,
+243.648 um, wide (49,470 um2). The core is 239.328 by 198.72 um (4,432 sites,
+47,559 um2).
+
+Utilisation counts standard cells and macros over the core. It grows from the
+floorplan to the routed layout as repair, the clock trees and hold repair add
+and resize cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - utilisation
+     - run
+   * - floorplan, synthesized cells
+     - 62.2%
+     - floorplan stage of the freeze layout (its log)
+   * - floorplan, with tap and end-cap cells
+     - 62.6%
+     - floorplan check on it (``make check-floorplan``), held to 63% within
+       1.5 points
+   * - placed and repaired
+     - 67.2%
+     - floorplan check on the placed layout
+   * - routed
+     - 69.1%
+     - whole sign-off run (``signoff run signoff/lka.toml``)
+
+The whole sign-off run counts the routed layout as 109,193 cells with
+17,986 um2 of standard cells, which leaves out the 177 um2 of tap and end-cap
+cells that its utilisation includes. It counts the synthesized netlist as
+94,652 cells, the synthesis log's figure without the macros.
+
+Macros
+~~~~~~
+
+The macros follow the data flow. The window banks take the north edge, so
+their read data runs south into the crossbar and the lanes. The vector store
+sits on the east edge beside the search control, which reads the predictors,
+and the output buffers and the cost matrix take the southeast corner by the
+``res_*`` pins. Positions are in um from the die origin, as the floorplan stage
+of the freeze layout placed them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - size of one
+     - placed at
+     - orientation
+   * - six window banks, 256x128
+     - 16.72 x 84
+     - x 2.16 to 147.83, y 116.64 to 200.64
+     - MY and R0 in each pair
+   * - four vector-store banks, 256x64
+     - 16.72 x 42
+     - x 194.02 to 241.47, y 90.72 to 175.92
+     - MY west stack, R0 east stack
+   * - two output buffers, 64x256
+     - 33.25 x 46.8
+     - x 160.97 to 241.47, y 2.16 to 48.96
+     - MY west, R0 east
+   * - cost matrix, 256x32
+     - 8.36 x 42
+     - x 152.50 to 160.86, y 2.16 to 44.16
+     - R0
+
+The window banks stand in three facing pairs, pins towards a 15 um channel
+that holds the read registers and write buffers of both banks. The channel
+comes out at 15.03 um once the east bank is put on the site grid. Pairs stand
+back to back 0.13 um apart (0.1 um rounded up to the site grid), which keeps
+the 0.072 um wide-metal spacing between the macros' obstructions and supply
+pins. The row is therefore 3 x (16.72 + 15.03 + 16.72) + 2 x 0.13 = 145.67 um
+long and 84 um tall, with its top 0.24 um under the core edge on the 2.16 um
+grid. It leaves 114.5 um of core height below it for the logic.
+
+The vector store is two stacks of two banks facing across a 14 um channel,
+47.45 by 85.2 um, with its top 2.12 um under the keep-out. The output buffers
+face across a 14 um channel (80.5 by 46.8 um), and the cost matrix stands
+0.12 um west of them with its pins on its west side. Channels are at
+least 14 um wide or absent, so that no short row between macros lacks taps.
+Every macro is fixed, with its y on the 2.16 um grid and its x on the site
+grid.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - range
+   * - ``win_*``
+     - west
+     - y 7.16 to 111.64 um, ending 5 um below the bank row
+   * - ``res_*``
+     - east
+     - y 53.96 to 85.72 um, between the output buffers and the vector store
+   * - ``clk``
+     - south
+     - the middle of the edge, x 121.84 um
+   * - AHB, ``irq``, scan, ``rst_n``
+     - south
+     - x 7.16 to 147.50 um, west of the cost matrix
+
+Logic placement
+~~~~~~~~~~~~~~~
+
+Standard cells are placed by timing-driven global placement at a target
+density of 0.72, with no regions or fences. The picture shows where each unit
+landed in the placed layout of the freeze.
+
+.. image:: lka_placed_units.png
+   :alt: placed cells coloured by unit
+
+The window stream enters at the west edge, where the window ingest sits by the
+``win_*`` pins beside the current block. The window banks' registers fill the
+bank channels and a band under the bank row. The crossbar lies under the
+middle of the row, and six of the eight lanes gather south and west of it.
+Lanes 0 and 6 were placed further east, beside the search control, which sits
+against the vector store. The cost unit, the Viterbi search and the result
+output fill the space between the search control and the output buffers, by
+the ``res_*`` pins, and the AHB slave and the crossings lie just north of the
+cost matrix.
+
+``make unit-picture`` draws the picture from the placed and scan-stitched
+layout and copies it to ``doc/lka_placed_units.png``. Registers, clock gates
+and macros keep their RTL instance path (``u_front.g_lane[3].u_lane...``),
+which gives their unit. Every other cell takes the unit that most of its neighbours have,
+over nets of at most 24 pins, one logic level a pass. On the freeze layout
+24,393 cells took their unit from the path and 75,494 from their neighbours.
+The other 173 cells, mostly buffers, sit only on wider nets and are drawn
+grey.
+
+Keep-out and power grid
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The keep-out, for the SoC's process and thermal monitor, is a placement
-blockage and a routing blockage on M1 to M4. Macros are placed on the
-placement grid in R0, MY, MX or R180, with channels of at least 14 um or
-none, so that no short row lacks taps.
+blockage and a routing blockage on M1 to M4 over the 25 x 25 um northeast
+corner of the die, and the rows are cut short under it.
 
 Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
 straps over the logic and over the macros' M4 pins, and a mesh on M8 and M9,
@@ -611,7 +740,7 @@ which carry only power. The supply pins are the M9 straps. The SoC feeds the
 block through bumps: VDD and VSS each on a 50 um square grid, offset from
 each other by 25 um in both directions, with 16 um square pads. The drop
 check feeds each rail only at its pads. The window bank row is the densest
-load (48 mW over about 145 by 84 um), so the M8 and M9 straps are sized
+load (48 mW over 145.7 by 84 um), so the M8 and M9 straps are sized
 there first. The static drop is at most 3% per rail with the macros at 8, 5,
 6 and 3 mW.
 
