@@ -1,10 +1,19 @@
 Runs
 ====
 
-One row for each run that decided something, newest last. Timing is setup
-slack at SS and hold slack at FF, in ps, from the flow's own reports unless the
-row names the sign-off command. Area is the standard-cell area from synthesis
-plus the 14,699 um2 of macros.
+One row for each run that decided something, newest last, with the record
+that describes it. Timing is setup slack at SS and hold slack at FF, in ps.
+The first four rows take it from the flow's own reports of the run, the two
+sign-off rows from the report of the whole sign-off run
+(``signoff run signoff/lka.toml``) on the layout of the RTL freeze.
+
+Area is in um2, and each figure names its kind:
+
+- synthesis is the total area in the synthesis report of the run's netlist,
+  which counts the 13 macros at their Liberty area (14,386 um2);
+- placed is the standard-cell area of the routed layout in the sign-off
+  report (17,986 um2, tap and end-cap cells not counted) plus the 14,699 um2
+  of the macros' LEF outlines.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +34,7 @@ plus the 14,699 um2 of macros.
      - n/a
      - n/a
      - n/a
-     - 28,490
+     - 28,490 synthesis
      - `trial_synthesis.rst <trial_synthesis.rst>`_
    * - first placement
      - detailed placement
@@ -34,7 +43,7 @@ plus the 14,699 um2 of macros.
      - +22
      - n/a
      - n/a
-     - 28,547
+     - 28,547 synthesis
      - `placement_1.rst <placement_1.rst>`_
    * - first route
      - GDS
@@ -43,7 +52,7 @@ plus the 14,699 um2 of macros.
      - -112 (shift)
      - 0
      - 0
-     - 28,547
+     - 28,547 synthesis
      - `route_1.rst <route_1.rst>`_
    * - second route
      - GDS
@@ -52,7 +61,7 @@ plus the 14,699 um2 of macros.
      - +8.5
      - 0
      - 0
-     - 29,270
+     - 29,270 synthesis
      - `route_2.rst <route_2.rst>`_
    * - first whole sign-off
      - sign-off
@@ -61,7 +70,7 @@ plus the 14,699 um2 of macros.
      - +7.9
      - 0
      - 0
-     - 32,685
+     - 32,685 placed
      - `signoff_1.rst <signoff_1.rst>`_
    * - second whole sign-off
      - SIGNOFF PASS
@@ -70,5 +79,13 @@ plus the 14,699 um2 of macros.
      - +7.9
      - 0
      - 0
-     - 32,685
+     - 32,685 placed
      - `signoff_1.rst <signoff_1.rst>`_
+
+The second route and the two sign-off rows share one layout. Its overflow is
+read from the global router's log of that layout: 0 gcell edges short of
+tracks, and 5 edges over the capacity that the flow's 25% adjustment leaves,
+all with free tracks. The sign-off rows' TNS is 0 because their worst setup
+slack is positive, and their DRC count is the sign-off routing check's (0
+violations) and DRC deck's (0 markers in the rules that it judges, on the
+105 of the die's 525 windows that it ran).
