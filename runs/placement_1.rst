@@ -1,8 +1,8 @@
 First placement
 ===============
 
-The first full-size placement (96,822 cells from synthesis, core 239.3 by
-198.7 um, 63.4% at the floorplan and 68% after placement) met setup at the
+The first full-size placement (96,822 cells from synthesis, core 234.1 by
+194.4 um, 63.4% at the floorplan and 68% after placement) met setup at the
 slow corner by 11.7 ps, with hold at +22 ps. Synthesis had estimated a miss of
 115 ps; repair and sizing at placement closed it.
 

@@ -14,7 +14,8 @@ shift FF     +606.7 ps    +8.5 ps
 ===== ====== ============ ==========
 
 Router violations: 0. Global-route overflow: 0 at the end of repair. The
-placed cells are 109,193 (17,986 um2) at 69.1% utilisation. The Vt mix of the
+sign-off report of this layout counts 109,193 placed cells (17,986 um2) at
+69.1% utilisation. The Vt mix of the
 routed layout is 11.9% SLVT, 19.8% LVT and 68.3% RVT by instance count, so no
 leakage recovery was needed to meet the limits. The static drop at the
 assumed bumps is 1.16% on VDD and 2.86% on VSS (20 VDD and 12 VSS pads lie
