@@ -26,18 +26,28 @@ SRAM views, so those figures are estimates.
 | core clock `clk`, setup at SS | 670 ps, slack >= 0 | +22.3 ps | sign-off slack, func and shift |
 | hold at FF | slack >= 0 | +7.9 ps | sign-off slack |
 | fabric clock `hclk` | 2.5 ns | met in both modes | sign-off slack |
-| cycles per block | <= 192 | 184 | bench `test=workload` |
-| 8K frame at 670 ps | <= 24,875,622 cycles | 23,908,583 | bench figures in the limits' formula |
+| cycles per block | <= 192 | 184 | sign-off bench, `test=workload` |
+| 8K frame at 670 ps | <= 24,875,622 cycles | 23,908,583 | sign-off bench figures in the limits' formula |
 | clock skew / slew / port skew | ASAP7 limits | 29 ps / 30 ps / 16 ps | sign-off clocks |
-| outline | 1.2:1, 63% at the floorplan | 243.648 x 203.040 um, 63.4% | floorplan check |
+| outline | 1.2:1, 63% at the floorplan | 243.648 x 203.040 um, 62.6% | floorplan check (`make check-floorplan`) |
 | keep-out, pin sides, macros | as specified | clean | floorplan check |
 | routing | M1 to M7, no DRC | 0 router violations | sign-off routing |
 | static drop | <= 3% per rail | 2.37% worst rail | sign-off ir, at the assumed bumps |
 | Vt mix | SLVT <= 32%, RVT >= 30% | SLVT 11.9%, LVT 19.8%, RVT 68.3% | `make vt-mix` on the routed layout |
-| cells | about 80,000 (estimate) | 94,665 synthesized, 109,193 placed | synthesis, sign-off placement |
+| cells | about 80,000 (estimate) | 94,665 synthesized (13 of them macros), 109,193 in the routed layout | synthesis log of the freeze, sign-off placement |
 | bench coverage | 90% lines and branches | 99.6% lines, 99.0% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off mutants (`runs/mutant_reader.rst`) |
 | equivalence, RTL to routed netlist | proved | proved (scan_en = 0) | `make equiv`, sign-off equiv and rtl |
+
+## Floorplan
+
+![placed cells by unit](doc/lka_placed_units.png)
+
+The picture colours each placed cell by its unit. The macros and the units
+follow the data flow from the window stream at the west edge to the result
+stream at the east edge. `make unit-picture` draws it from the placed layout
+and copies it to `doc/`, and the floorplan section of the specification
+derives the outline and gives the macro and pin positions.
 
 ## Status
 
@@ -61,12 +71,14 @@ Open points:
 - The flow's early drop run on the placed design with default activity read
   VSS at 2.86%, close to the limit, because the north row of VSS bumps falls
   off the die; the sign-off figure with the workload's activity is 2.37%.
-- Drop and power (197 mW on the workload) rest on the SRAMs' estimated power,
-  and SRAM timing on typical-only views.
-- Two mutants survive: one that the simulator evaluates as the original
-  design (a negative byte-select index), and one that changes no output.
+- Drop and power (197 mW on the workload, sign-off power) rest on the
+  SRAMs' estimated power, and SRAM timing on typical-only views.
+- Two mutants survive in the whole sign-off run (8 and 11): one that the
+  simulator evaluates as the original design (a negative byte-select index),
+  and one that changes no output.
 - About 7,600 hold buffers sit on scan links between leaves of the clock
-  tree; ordering the chains again after the clock tree would remove most.
+  tree (`runs/route_2.rst`); ordering the chains again after the clock tree
+  would remove most.
 - The lane count stays at the planned eight. Six lanes would come nearer the
   estimated 80,000 cells but take 232 cycles a block, which misses the 8K60
   frame time (see `runs/trial_synthesis.rst`).
