@@ -141,6 +141,7 @@ $(FINAL_DIR)/lka_routed.png: $(FINAL_DIR)/lka.def flow/images.tcl flow/settings.
 $(FLOW_DIR)/units.txt: $(FLOW_DIR)/6_stitch.def flow/unit_boxes.tcl flow/settings.tcl
 	UNITS_DEF=$< UNITS_FILE=$@ $(OPENROAD) -exit -no_init -no_splash flow/unit_boxes.tcl
 $(FINAL_DIR)/lka_placed_units.png: $(FLOW_DIR)/units.txt flow/unit_picture.py
+	@mkdir -p $(@D)
 	$(KLAYOUT) -zz -rd units_file=$< -rd out_file=$@ -r flow/unit_picture.py
 unit-picture: $(FINAL_DIR)/lka_placed_units.png
 	cp $< doc/lka_placed_units.png
