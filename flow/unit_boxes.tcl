@@ -130,14 +130,15 @@ while {[llength $open] > 0} {
 }
 
 # Write one box a line: unit, macro or cell, corners in um
+proc box_line {unit kind box} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+  return [format "%s %s %.3f %.3f %.3f %.3f" $unit $kind {*}$corners]
+}
 set out [open $::env(UNITS_FILE) w]
-lassign [list [[$block getDieArea] xMin] [[$block getDieArea] yMin] [[$block getDieArea] xMax] [[$block getDieArea] yMax]] x0 y0 x1 y1
-puts $out [format "die - %.3f %.3f %.3f %.3f" [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
-  [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+puts $out [box_line die - [$block getDieArea]]
 foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  puts $out [format "keepout - %.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  puts $out [box_line keepout - [$blockage getBBox]]
 }
 set counts [dict create]
 foreach inst [$block getInsts] {
@@ -148,9 +149,7 @@ foreach inst [$block getInsts] {
   set unit [expr {[info exists unit_of($inst)] ? $unit_of($inst) : "none"}]
   set kind [expr {[$master isBlock] ? "macro" : "cell"}]
   dict incr counts $unit
-  set box [$inst getBBox]
-  puts $out [format "%s %s %.3f %.3f %.3f %.3f" $unit $kind [expr {[$box xMin] / double($dbu)}] \
-    [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  puts $out [box_line $unit $kind [$inst getBBox]]
 }
 close $out
 dict for {unit count} $counts {
