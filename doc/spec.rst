@@ -711,7 +711,7 @@ landed in the placed layout of the freeze.
 The window stream enters at the west edge, where the window ingest sits by the
 ``win_*`` pins beside the current block. The window banks' registers fill the
 bank channels and a band under the bank row. The crossbar lies under the
-middle of the row, and six of the eight lanes gather south and west of it.
+middle of the row, and six of the eight lanes gather south of it.
 Lanes 0 and 6 were placed further east, beside the search control, which sits
 against the vector store. The cost unit, the Viterbi search and the result
 output fill the space between the search control and the output buffers, by
