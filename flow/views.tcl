@@ -1,6 +1,7 @@
 # Hand-off views of the routed block
 
 source flow/settings.tcl
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set timing_corners $corner
 source flow/libraries.tcl
@@ -10,21 +11,172 @@ file mkdir $views_dir
 read_def $build_dir/final/lka.def
 
 # Extract the wires of this corner
+# The functional session of each corner writes the hand-off SPEF, the shift session its own copy.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $views_dir/lka_$corner.spef
-read_spef $views_dir/lka_$corner.spef
+if {$mode eq "func"} {
+  set spef $views_dir/lka_$corner.spef
+} else {
+  set spef $build_dir/views_${mode}_$corner.spef
+}
+write_spef $spef
+read_spef $spef
 
-# Write the timing model of this corner
-# One corner a session, so that the fast view gets the fast clock-to-output.
+# Read the constraints without the port driver
+# The parasitics are read again, because a port load set after them is timed wrongly until then.
 set ::clock_tree_built 1
 set ::lka_timing_view 1
-read_sdc constraints/lka_func.sdc
-write_timing_model $views_dir/lka_$corner.lib
+read_sdc constraints/lka_$mode.sdc
+read_spef $spef
+
+# Write the constraints as read, with the reference registers named
+if {$corner eq "slow"} {
+  write_sdc $views_dir/lka_$mode.sdc
+}
+
+# Functional figures for the integration notes
+if {$mode eq "func"} {
+  set report $views_dir/lka_${corner}_boundary.rpt
+  set channel [open $report w]
+  puts $channel "Block boundary, routed layout, corner $corner ([dict get $corner_voltage $corner] V), extracted parasitics"
+  puts $channel "Clock arrival in ps from the block's clock pin, without a port driver, derates applied"
+  puts $channel ""
+  puts $channel [format "%-6s %-22s %6s %8s %8s %8s %8s" clock sinks count early late_min late_mean late_max]
+
+  # Sort the clock pins of registers and SRAMs
+  set data_inputs [lmap port [all_inputs] {
+    if {[get_full_name $port] in {clk hclk}} continue
+    set port
+  }]
+  set port_cells [concat \
+    [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+  set port_names {}
+  foreach cell $port_cells {
+    dict set port_names [get_full_name $cell] 1
+  }
+  set sram_pins [lmap cell [get_cells -filter "ref_name =~ fakeram*" *] { get_pins [get_full_name $cell]/clk }]
+  proc arrivals {pins} {
+    set early {}
+    set late {}
+    foreach pin $pins {
+      lappend early [get_property $pin arrival_min_rise]
+      lappend late [get_property $pin arrival_max_rise]
+    }
+    list $early $late
+  }
+  proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+  }
+  foreach clock {clk hclk} {
+    set all_pins {}
+    set port_pins {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match fakeram* [get_property $cell ref_name]]} continue
+      lappend all_pins $pin
+      if {[dict exists $port_names [get_full_name $cell]]} {
+        lappend port_pins $pin
+      }
+    }
+    set groups [list "all registers" $all_pins "port registers" $port_pins]
+    if {$clock eq "clk"} {
+      lappend groups "SRAM clock pins" $sram_pins
+    }
+    foreach {name pins} $groups {
+      if {[llength $pins] == 0} {
+        error "views: no $name on $clock"
+      }
+      lassign [arrivals $pins] early late
+      puts $channel [format "%-6s %-22s %6d %8.1f %8.1f %8.1f %8.1f" $clock $name [llength $pins] \
+        [mean $early] [tcl::mathfunc::min {*}$late] [mean $late] [tcl::mathfunc::max {*}$late]]
+    }
+  }
+
+  # Record the register that the port budgets count from
+  foreach clock {clk hclk} {
+    set pin [lindex [at_mean_arrival $clock] end]
+    puts $channel [format "reference %-6s %-50s early %8.1f late %8.1f" $clock [get_full_name $pin] \
+      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  }
+  puts $channel ""
+  puts $channel "SRAM clock pins, late arrival"
+  foreach pin $sram_pins {
+    puts $channel [format "  %-60s %8.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+
+  # Time the reset assertion through the synchronisers' clear pins
+  # The timer leaves set and clear arcs out by default, so these paths are timed nowhere else.
+  # The setting is put back before the model is written, which then times the block as sign-off does.
+  set sta_preset_clear_arcs_enabled 1
+  puts $channel ""
+  puts $channel "Outputs gated by a reset, late path delay in ps from the reset pin through the synchroniser's clear pin"
+  foreach {reset outputs} {rst_n {win_tready res_tvalid} hresetn {hreadyout hresp irq}} {
+    foreach output $outputs {
+      set paths [find_timing_paths -from [get_ports $reset] -to [get_ports $output] -path_delay max -unconstrained]
+      if {[llength $paths] == 0} {
+        error "views: no path from $reset to $output"
+      }
+      set points [get_property [lindex $paths 0] points]
+      set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+      puts $channel [format "%-8s to %-10s %8.1f" $reset $output $delay]
+    }
+  }
+  set sta_preset_clear_arcs_enabled 0
+  close $channel
+  puts "Wrote $report"
+}
+
+
+# Write the timing model of this mode and corner
+# One corner a session, so that the fast view gets the fast clock-to-output.
+write_timing_model -library_name lka_${mode}_$corner $views_dir/lka_${mode}_$corner.lib
+puts "Wrote $views_dir/lka_${mode}_$corner.lib"
 
 # Write the abstract and the netlist once
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/lka.lef
+if {$mode eq "func" && $corner eq "slow"} {
+  set lef $views_dir/lka.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # Open the keep-out below M5 in the abstract
+  # The abstract blocks every layer in use over the whole die. The northeast corner holds
+  # nothing of the block on M1 to M4, so those obstructions are cut into two rectangles that
+  # leave the corner to the SoC's monitor.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set width [expr {double([$die dx]) / $dbu}]
+  set height [expr {double([$die dy]) / $dbu}]
+  set corner_x [expr {$width - $keepout_size}]
+  set corner_y [expr {$height - $keepout_size}]
+  set channel [open $lef]
+  set lines [split [read $channel] \n]
+  close $channel
+  set cut_layers {}
+  set output {}
+  set layer ""
+  set in_obstruction 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$in_obstruction && $layer in $keepout_layers
+              && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]
+              && $x0 == 0 && $y0 == 0 && abs($x1 - $width) < 1e-3 && abs($y1 - $height) < 1e-3} {
+      lappend output [format "     RECT  0 0 %.3f %.3f ;" $width $corner_y]
+      lappend output [format "     RECT  0 %.3f %.3f %.3f ;" $corner_y $corner_x $height]
+      lappend cut_layers $layer
+      continue
+    }
+    lappend output $line
+  }
+  if {[lsort $cut_layers] ne [lsort $keepout_layers]} {
+    error "views: the abstract has no whole-die obstruction on [lsort $keepout_layers] to open the keep-out in (found [lsort $cut_layers])"
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel [join $output \n]
+  close $channel
+  puts "Wrote $lef, keep-out open on $cut_layers"
+
   write_verilog $views_dir/lka.v
 }
-puts "Wrote the $corner views to $views_dir"
