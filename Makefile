@@ -285,6 +285,7 @@ clean:
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_RUNS := func_slow func_fast shift_slow shift_fast
 VIEW_READ_DIR := $(VIEWS_DIR)/read
+VIEW_BAD_DIR := $(VIEWS_DIR)/read_bad
 .PHONY: views views-read views-read-catches
 
 # Each session also writes what its mode and corner own: LEF, netlist, SPEF, SDC, boundary report.
@@ -297,53 +298,60 @@ views: gds $(foreach run,$(VIEW_RUNS),$(VIEWS_DIR)/lka_$(run).lib)
 	@ls -l $(VIEWS_DIR)
 
 # Read the views as a top would: the abstract in an empty floorplan, each timing model in a
-# top with the specification's drivers and budgets, the netlist with each SPEF
-READ_LEF = VIEW_LEF=$(1) VIEW_WORK=$(VIEW_READ_DIR) $(RUN_STAGE) scripts/read_lef_top.tcl
+# top with the specification's drivers and budgets, the netlist with each SPEF, and the netlist
+# timed alone as the reference for the models, with and without the common clock path credit
+READ_LEF = VIEW_LEF=$(1) VIEW_WORK=$(2) $(RUN_STAGE) scripts/read_lef_top.tcl
 READ_LIBERTY = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB=$(3) VIEW_BOUNDARY=$(VIEWS_DIR)/lka_$(2)_boundary.rpt \
+  VIEW_NETLIST=$(VIEWS_DIR)/lka.v VIEW_WORK=$(4) $(RUN_STAGE) scripts/read_liberty_top.tcl
+READ_BLOCK = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEWS_DIR)/lka_$(2).spef VIEW_CRPR=$(3) \
   VIEW_NETLIST=$(VIEWS_DIR)/lka.v VIEW_WORK=$(VIEW_READ_DIR) $(RUN_STAGE) scripts/read_liberty_top.tcl
 CHECK_SPEF = VIEW_CORNER=$(1) VIEW_NETLIST=$(2) VIEW_SPEF=$(3) VIEW_DEF=$(FINAL_DIR)/lka.def \
   $(RUN_STAGE) scripts/check_spef.tcl
 
 views-read: views
+	rm -rf $(VIEW_READ_DIR)
 	@mkdir -p $(VIEW_READ_DIR)
-	$(call READ_LEF,$(VIEWS_DIR)/lka.lef) 2>&1 | tee $(VIEW_READ_DIR)/lef.log
-	$(foreach run,$(VIEW_RUNS),$(call READ_LIBERTY,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(VIEWS_DIR)/lka_$(run).lib) \
-	  2>&1 | tee $(VIEW_READ_DIR)/liberty_$(run).log;)
+	$(call READ_LEF,$(VIEWS_DIR)/lka.lef,$(VIEW_READ_DIR)) 2>&1 | tee $(VIEW_READ_DIR)/lef.log
+	$(foreach run,$(VIEW_RUNS),$(call READ_LIBERTY,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(VIEWS_DIR)/lka_$(run).lib,$(VIEW_READ_DIR)) \
+	  2>&1 | tee $(VIEW_READ_DIR)/liberty_$(run).log &&) true
 	$(foreach corner,slow fast,$(call CHECK_SPEF,$(corner),$(VIEWS_DIR)/lka.v,$(VIEWS_DIR)/lka_$(corner).spef) \
-	  2>&1 | tee $(VIEW_READ_DIR)/spef_$(corner).log;)
+	  2>&1 | tee $(VIEW_READ_DIR)/spef_$(corner).log &&) true
+	$(foreach run,$(VIEW_RUNS),$(foreach crpr,1 0,$(call READ_BLOCK,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(crpr)) \
+	  2>&1 | tee $(VIEW_READ_DIR)/block_$(run)_$(crpr).log &&)) true
 	@echo "views-read: every reader passed"
 
 # Each reader must reject a view with one fault: a west pin moved to the north edge, a model
 # without the arcs of win_tready, a SPEF without one loaded net
 views-read-catches: views
-	@mkdir -p $(VIEW_READ_DIR)/bad
+	rm -rf $(VIEW_BAD_DIR)
+	@mkdir -p $(VIEW_BAD_DIR)
 	awk '/^  PIN win_tvalid/ {pin = 1} pin && /^ *RECT / && !done {print "        RECT  100 202.9 100.1 203.04 ;"; done = 1; next} {print}' \
-	  $(VIEWS_DIR)/lka.lef > $(VIEW_READ_DIR)/bad/lka.lef
-	@if $(call READ_LEF,$(VIEW_READ_DIR)/bad/lka.lef) > $(VIEW_READ_DIR)/bad/lef.log 2>&1; then \
+	  $(VIEWS_DIR)/lka.lef > $(VIEW_BAD_DIR)/lka.lef
+	@if $(call READ_LEF,$(VIEW_BAD_DIR)/lka.lef,$(VIEW_BAD_DIR)) > $(VIEW_BAD_DIR)/lef.log 2>&1; then \
 	  echo "FAIL: the abstract reader passed a pin on the wrong edge"; exit 1; \
-	elif grep -q "^FAIL: .*win_tvalid (north" $(VIEW_READ_DIR)/bad/lef.log; then \
-	  grep "^FAIL" $(VIEW_READ_DIR)/bad/lef.log; echo "PASS: the abstract reader rejects the moved pin"; \
+	elif grep -q "^FAIL: .*win_tvalid (north" $(VIEW_BAD_DIR)/lef.log; then \
+	  grep "^FAIL" $(VIEW_BAD_DIR)/lef.log; echo "PASS: the abstract reader rejects the moved pin"; \
 	else \
-	  tail -20 $(VIEW_READ_DIR)/bad/lef.log; echo "FAIL: the abstract reader stopped without naming the moved pin"; exit 1; \
+	  tail -20 $(VIEW_BAD_DIR)/lef.log; echo "FAIL: the abstract reader stopped without naming the moved pin"; exit 1; \
 	fi
 	awk '/pin\("win_tready"\)/ {pin = 1} pin && /timing\(\)/ {skip = 1; depth = 0} \
 	  skip {depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0 && /\}/) skip = 0; next} \
-	  pin && /^    \}$$/ {pin = 0} {print}' $(VIEWS_DIR)/lka_func_slow.lib > $(VIEW_READ_DIR)/bad/lka_func_slow.lib
-	@if $(call READ_LIBERTY,func,slow,$(VIEW_READ_DIR)/bad/lka_func_slow.lib) > $(VIEW_READ_DIR)/bad/liberty.log 2>&1; then \
+	  pin && /^    \}$$/ {pin = 0} {print}' $(VIEWS_DIR)/lka_func_slow.lib > $(VIEW_BAD_DIR)/lka_func_slow.lib
+	@if $(call READ_LIBERTY,func,slow,$(VIEW_BAD_DIR)/lka_func_slow.lib,$(VIEW_BAD_DIR)) > $(VIEW_BAD_DIR)/liberty.log 2>&1; then \
 	  echo "FAIL: the timing model reader passed a model without the arcs of win_tready"; exit 1; \
-	elif grep -q "^window .*output.*unconstrained: 1" $(VIEW_READ_DIR)/bad/liberty.log; then \
-	  grep "unconstrained" $(VIEW_READ_DIR)/bad/liberty.log; echo "PASS: the timing model reader rejects the model"; \
+	elif grep -q "^window .*output.*unconstrained: 1" $(VIEW_BAD_DIR)/liberty.log; then \
+	  grep "unconstrained" $(VIEW_BAD_DIR)/liberty.log; echo "PASS: the timing model reader rejects the model"; \
 	else \
-	  tail -20 $(VIEW_READ_DIR)/bad/liberty.log; echo "FAIL: the timing model reader stopped without naming win_tready"; exit 1; \
+	  tail -20 $(VIEW_BAD_DIR)/liberty.log; echo "FAIL: the timing model reader stopped without naming win_tready"; exit 1; \
 	fi
 	awk '/^\*D_NET/ && !done {seen++; if (seen == 100) {skip = 1; done = 1}} skip && /^\*END/ {skip = 0; next} !skip {print}' \
-	  $(VIEWS_DIR)/lka_slow.spef > $(VIEW_READ_DIR)/bad/lka_slow.spef
-	@if $(call CHECK_SPEF,slow,$(VIEWS_DIR)/lka.v,$(VIEW_READ_DIR)/bad/lka_slow.spef) > $(VIEW_READ_DIR)/bad/spef.log 2>&1; then \
+	  $(VIEWS_DIR)/lka_slow.spef > $(VIEW_BAD_DIR)/lka_slow.spef
+	@if $(call CHECK_SPEF,slow,$(VIEWS_DIR)/lka.v,$(VIEW_BAD_DIR)/lka_slow.spef) > $(VIEW_BAD_DIR)/spef.log 2>&1; then \
 	  echo "FAIL: the SPEF check passed a SPEF without one net"; exit 1; \
-	elif grep -q "^FAIL: parasitics on every loaded net .*(1 loaded nets without" $(VIEW_READ_DIR)/bad/spef.log; then \
-	  grep "^FAIL" $(VIEW_READ_DIR)/bad/spef.log; echo "PASS: the SPEF check rejects the SPEF"; \
+	elif grep -q "^FAIL: parasitics on every loaded net .*(1 loaded nets without" $(VIEW_BAD_DIR)/spef.log; then \
+	  grep "^FAIL" $(VIEW_BAD_DIR)/spef.log; echo "PASS: the SPEF check rejects the SPEF"; \
 	else \
-	  tail -20 $(VIEW_READ_DIR)/bad/spef.log; echo "FAIL: the SPEF check stopped without naming the net"; exit 1; \
+	  tail -20 $(VIEW_BAD_DIR)/spef.log; echo "FAIL: the SPEF check stopped without naming the net"; exit 1; \
 	fi
 
 # Supply feed points of the drop check, from the die size (committed; redo when the outline moves)
