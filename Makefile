@@ -321,10 +321,20 @@ views-read: views
 	@echo "views-read: every reader passed"
 
 # Each reader must reject a view with one fault: a west pin moved to the north edge, a model
-# without the arcs of win_tready, a SPEF without one loaded net
-views-read-catches: views
+# without the arcs of win_tready, a SPEF without one loaded net. The abstract must not be
+# opened over a keep-out that holds a macro.
+views-read-catches: views $(FLOW_DIR)/1_floorplan.def
 	rm -rf $(VIEW_BAD_DIR)
 	@mkdir -p $(VIEW_BAD_DIR)
+	$(RUN_STAGE) tests/floorplan_bad.tcl > $(VIEW_BAD_DIR)/floorplan_bad.log 2>&1
+	@if VIEW_DEF=$(FLOW_DIR)/floorplan_bad.def VIEW_DIR=$(VIEW_BAD_DIR) VIEW_MODE=func VIEW_CORNER=slow \
+	    $(RUN_STAGE) flow/views.tcl > $(VIEW_BAD_DIR)/views.log 2>&1; then \
+	  echo "FAIL: the views opened the abstract over a keep-out that holds a macro"; exit 1; \
+	elif grep -q "views: the keep-out holds [1-9]" $(VIEW_BAD_DIR)/views.log; then \
+	  grep "views: the keep-out" $(VIEW_BAD_DIR)/views.log; echo "PASS: the views refuse to open a keep-out that holds a macro"; \
+	else \
+	  tail -20 $(VIEW_BAD_DIR)/views.log; echo "FAIL: the views stopped without naming the keep-out"; exit 1; \
+	fi
 	awk '/^  PIN win_tvalid/ {pin = 1} pin && /^ *RECT / && !done {print "        RECT  100 202.9 100.1 203.04 ;"; done = 1; next} {print}' \
 	  $(VIEWS_DIR)/lka.lef > $(VIEW_BAD_DIR)/lka.lef
 	@if $(call READ_LEF,$(VIEW_BAD_DIR)/lka.lef,$(VIEW_BAD_DIR)) > $(VIEW_BAD_DIR)/lef.log 2>&1; then \

@@ -6,9 +6,102 @@ set corner $::env(VIEW_CORNER)
 set timing_corners $corner
 source flow/libraries.tcl
 set views_dir $build_dir/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set views_dir $::env(VIEW_DIR)
+}
 file mkdir $views_dir
+set def_file $build_dir/final/lka.def
+if {[info exists ::env(VIEW_DEF)]} {
+  set def_file $::env(VIEW_DEF)
+}
 
-read_def $build_dir/final/lka.def
+read_def $def_file
+
+# Write the abstract and the netlist once
+if {$mode eq "func" && $corner eq "slow"} {
+  set lef $views_dir/lka.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # Open the keep-out below M5 in the abstract
+  # The abstract blocks every layer in use over the whole die. Once the layout is seen to hold
+  # no cell and no supply shape in the northeast corner, and routing obstructions over it on
+  # M1 to M4, those layers' obstructions are cut into two rectangles that leave the corner to
+  # the SoC's monitor.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set width [expr {double([$die dx]) / $dbu}]
+  set height [expr {double([$die dy]) / $dbu}]
+  set corner_x [expr {$width - $keepout_size}]
+  set corner_y [expr {$height - $keepout_size}]
+  set corner_box [lmap value [list $corner_x $corner_y $width $height] { expr {round($value * $dbu)} }]
+  proc in_corner {box} {
+    upvar corner_box corner_box
+    lassign $corner_box x0 y0 x1 y1
+    expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+  }
+  set cells [lmap inst [$block getInsts] { if {![in_corner [$inst getBBox]]} continue; $inst getName }]
+  set supply_shapes 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          set layer [[$box getTechLayer] getName]
+        } elseif {[$box getTechVia] ne "NULL"} {
+          set layer [[[$box getTechVia] getBottomLayer] getName]
+        } else {
+          set layer [[[$box getBlockVia] getBottomLayer] getName]
+        }
+        if {$layer in $keepout_layers && [in_corner $box]} {
+          incr supply_shapes
+        }
+      }
+    }
+  }
+  set blocked {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lassign $corner_box x0 y0 x1 y1
+    if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
+      lappend blocked [[$box getTechLayer] getName]
+    }
+  }
+  set unblocked [lmap layer $keepout_layers { if {$layer in $blocked} continue; set layer }]
+  if {[llength $cells] || $supply_shapes || [llength $unblocked]} {
+    error "views: the keep-out holds [llength $cells] cells ([lrange $cells 0 3]) and $supply_shapes supply shapes below M5, and has no routing obstruction on $unblocked"
+  }
+  set channel [open $lef]
+  set lines [split [read $channel] \n]
+  close $channel
+  set cut_layers {}
+  set output {}
+  set layer ""
+  set in_obstruction 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$in_obstruction && $layer in $keepout_layers
+              && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]
+              && $x0 == 0 && $y0 == 0 && abs($x1 - $width) < 1e-3 && abs($y1 - $height) < 1e-3} {
+      lappend output [format "     RECT  0 0 %.3f %.3f ;" $width $corner_y]
+      lappend output [format "     RECT  0 %.3f %.3f %.3f ;" $corner_y $corner_x $height]
+      lappend cut_layers $layer
+      continue
+    }
+    lappend output $line
+  }
+  if {[lsort $cut_layers] ne [lsort $keepout_layers]} {
+    error "views: the abstract has no whole-die obstruction on [lsort $keepout_layers] to open the keep-out in (found [lsort $cut_layers])"
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel [join $output \n]
+  close $channel
+  puts "Wrote $lef, keep-out open on $cut_layers"
+
+  write_verilog $views_dir/lka.v
+}
 
 # Extract the wires of this corner
 # The functional session of each corner writes the hand-off SPEF, the shift session its own copy.
@@ -105,6 +198,22 @@ if {$mode eq "func"} {
     puts $channel [format "  %-60s %8.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
   }
 
+  # Time the reset-gated outputs from their registers
+  puts $channel ""
+  puts $channel "Outputs gated by a reset, arrival in ps from the clock pin through the worst register"
+  foreach output {win_tready res_tvalid hreadyout hresp irq} {
+    foreach side {max min} {
+      set paths [find_timing_paths -to [get_ports $output] -path_delay $side]
+      if {[llength $paths] == 0} {
+        error "views: no $side path to $output"
+      }
+      set path [lindex $paths 0]
+      set arrival [get_property [lindex [get_property $path points] end] arrival]
+      puts $channel [format "%-10s %-3s %8.1f slack %8.1f from %s" $output $side $arrival \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+    }
+  }
+
   # Time the reset assertion through the synchronisers' clear pins
   # The timer leaves set and clear arcs out by default, so these paths are timed nowhere else.
   # The setting is put back before the model is written, which then times the block as sign-off does.
@@ -127,56 +236,7 @@ if {$mode eq "func"} {
   puts "Wrote $report"
 }
 
-
 # Write the timing model of this mode and corner
 # One corner a session, so that the fast view gets the fast clock-to-output.
 write_timing_model -library_name lka_${mode}_$corner $views_dir/lka_${mode}_$corner.lib
 puts "Wrote $views_dir/lka_${mode}_$corner.lib"
-
-# Write the abstract and the netlist once
-if {$mode eq "func" && $corner eq "slow"} {
-  set lef $views_dir/lka.lef
-  write_abstract_lef -bloat_occupied_layers $lef
-
-  # Open the keep-out below M5 in the abstract
-  # The abstract blocks every layer in use over the whole die. The northeast corner holds
-  # nothing of the block on M1 to M4, so those obstructions are cut into two rectangles that
-  # leave the corner to the SoC's monitor.
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set width [expr {double([$die dx]) / $dbu}]
-  set height [expr {double([$die dy]) / $dbu}]
-  set corner_x [expr {$width - $keepout_size}]
-  set corner_y [expr {$height - $keepout_size}]
-  set channel [open $lef]
-  set lines [split [read $channel] \n]
-  close $channel
-  set cut_layers {}
-  set output {}
-  set layer ""
-  set in_obstruction 0
-  foreach line $lines {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-      set in_obstruction 1
-    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
-    } elseif {$in_obstruction && $layer in $keepout_layers
-              && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]
-              && $x0 == 0 && $y0 == 0 && abs($x1 - $width) < 1e-3 && abs($y1 - $height) < 1e-3} {
-      lappend output [format "     RECT  0 0 %.3f %.3f ;" $width $corner_y]
-      lappend output [format "     RECT  0 %.3f %.3f %.3f ;" $corner_y $corner_x $height]
-      lappend cut_layers $layer
-      continue
-    }
-    lappend output $line
-  }
-  if {[lsort $cut_layers] ne [lsort $keepout_layers]} {
-    error "views: the abstract has no whole-die obstruction on [lsort $keepout_layers] to open the keep-out in (found [lsort $cut_layers])"
-  }
-  set channel [open $lef w]
-  puts -nonewline $channel [join $output \n]
-  close $channel
-  puts "Wrote $lef, keep-out open on $cut_layers"
-
-  write_verilog $views_dir/lka.v
-}
