@@ -1,25 +1,139 @@
 Integration notes
 =================
 
-The engine is delivered as one hard block, ``lka``, with its GDS, LEF abstract,
-routed netlist, SPEF, SDC and Liberty views built by ``make views`` from the
-routed layout. This page lists what the SoC must provide around it and what
-you can rely on at its boundary.
+The engine is delivered as one hard block, ``lka``, 243.648 by 203.040 um,
+with its views built by ``make views`` from the routed, filled layout in
+``build/flow/views/``. ``make views-read`` reads each view as a top would and
+stops on the first one that does not hold. Figures on this page come from
+those two targets on the sign-off layout (``runs/views.rst``) unless a
+section names another run.
+
+Views
+-----
+
+============================ ================================== ==========================================
+file                         use                                read by ``make views-read``
+============================ ================================== ==========================================
+``lka.gds``                  the block's layout, cells merged   not read (copied from the GDS stage)
+``lka.lef``                  abstract for floorplan and routing placed in an empty top: size, pin
+                                                                sides and layers, keep-out
+``lka_func_CORNER.lib``      timing model in functional mode    timed in a top with the specified
+                                                                drivers, loads and budgets
+``lka_shift_CORNER.lib``     timing model in scan shift         timed in a top likewise
+``lka.v``                    routed netlist, fill and taps in   compared cell by cell with the layout
+``lka_CORNER.spef``          parasitics                         every loaded net annotated
+``lka_MODE.sdc``             the block's constraints as read,   not read
+                             reference registers named
+``lka_CORNER_boundary.rpt``  clock insertion, reference         read by the top timing run
+                             registers, reset-gated outputs
+============================ ================================== ==========================================
+
+CORNER is ``slow`` (SS, 0.63 V) or ``fast`` (FF, 0.77 V), and MODE is
+``func`` or ``shift``.
+
+Each model is written in a session with one corner loaded and without the
+port driver, so the fast model has the fast clock-to-output and no arc counts
+the driver twice. The written SDC leaves out ``set_driving_cell`` for the
+same reason, so add your own drivers when you time the block from it. The
+models carry no on-chip variation derate, which the top must add (see Port
+budgets).
+
+The abstract blocks M1 to M9 over the die, except M1 to M4 over the 25 by
+25 um corner at the northeast, which is left to the SoC's process and thermal
+monitor. The block has no cells there and no wires below M5. Its own signals
+may cross the corner on M5 to M7. A placer will still see the block's whole
+outline as taken, so you must place the monitor there by hand, as a fixed
+instance.
 
 Clocks
 ------
 
-``clk`` (670 ps) enters at the centre of the south edge and ``hclk`` (2.5 ns)
-near it. The two are asynchronous in functional mode and every crossing inside
-the block is synchronised, so you need no relation between them. In scan shift
-both must come from one tester waveform at 100 MHz, because the chains pass
-between the domains through lockup latches and that step is timed with both
-clocks in phase.
+``clk`` (670 ps) enters at the centre of the south edge (121.8 um from the
+west corner, M5) and ``hclk`` (2.5 ns) near it. The two are asynchronous in
+functional mode and every crossing inside the block is synchronised, so you
+need no relation between them. In scan shift both must come from one tester
+waveform at 100 MHz, because the chains pass between the domains through
+lockup latches and that step is timed with both clocks in phase.
 
-Port budgets in the SDC count from the mean clock arrival at the block's
-registers. A top that times the block from its Liberty view must use the same
-reference. The port registers are placed near their edge, so their arrivals lie
-within a few picoseconds of the mean.
+Your clock tree must balance its own sinks against the block's insertion
+delay. Arrival in ps from the block's clock pin, with extracted parasitics
+and the 5% derates, without a driver on the pin:
+
+=========== ==================== ============= =============== ============= ===============
+clock       sinks                SS early mean SS late         FF early mean FF late
+=========== ==================== ============= =============== ============= ===============
+``clk``     711 port registers   266.9         296.1 to 323.3  175.5         192.2 to 207.9
+``clk``     every register       265.6         285.6 to 326.4  170.7         181.7 to 208.6
+``clk``     13 SRAM clock pins   247.7         258.8 to 292.4  163.4         168.2 to 191.8
+``hclk``    157 registers        275.7         314.5 to 316.1  171.8         193.9 to 195.8
+=========== ==================== ============= =============== ============= ===============
+
+The arrival at each SRAM is listed in ``lka_CORNER_boundary.rpt``. The SRAMs
+are clocked slightly early on purpose, which gives hold margin at their
+inputs. The models also hold clock tree delays (241.9 to 310.8 ps at SS for a
+sharp edge), which are narrower than the spread above and carry no derate, so
+balance against this table rather than against the models.
+
+Port budgets
+------------
+
+================ ====== ======================== ==============================
+interface        edge   budget (outside delay)   notes
+================ ====== ======================== ==============================
+window stream    west   270 ps                   DMA adjacent
+result stream    east   335 ps                   ``res_tready`` reaches the
+                                                 output register's enable
+AHB-Lite, irq    south  1.1 ns                   address phase reaches the next
+                                                 ``hreadyout`` and read data
+scan             south  3.0 ns in shift          24 chains, ``scan_en`` high
+================ ====== ======================== ==============================
+
+A budget counts from the clock arrival at a reference register near the
+block's mean arrival, as the block's constraints count it. To time the block
+from its model:
+
+1. Put the budgets on a virtual clock whose latency is your arrival at the
+   block's clock pin plus the reference register's early and late arrival
+   from ``lka_CORNER_boundary.rpt``. At SS these are 265.9 and 304.7 ps on
+   ``clk`` and 275.7 and 315.2 ps on ``hclk``, at FF 170.8 and 194.5 ps, and
+   171.8 and 194.8 ps.
+2. Derate the model's arcs by 5% early and late. The models are written
+   without the block's derates, and without them a top reads the outputs up
+   to 25 ps optimistic at SS.
+3. Bound the paths between ``clk`` and ``hclk`` to 670 ps in functional
+   mode, as the block does, and leave ``scan_out`` from ``hclk`` out there.
+
+Read that way, the models agree with the block's netlist and SPEF timed
+alone to within 4 ps at SS and 2 ps at FF, once the flat timing's credit for
+the clock path that the reference register shares with a port register is
+left out. The models cannot earn that credit, so a top reads the outputs up
+to 40 ps worse than flat timing of the same parasitics, and up to 56 ps worse
+than the block's sign-off, whose timer and extraction differ from the flow's
+(``runs/views.rst``). Every difference is on the safe side.
+
+Drivers and loads
+-----------------
+
+The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input,
+clocks included, and 5 fF on every output. A weaker driver or a heavier load
+costs setup, and a stronger driver or a shorter wire makes hold paths
+shorter. If your drivers or loads differ, time the models with your own
+cells and loads, and check at least these, which have the least margin in
+the top run with the specified driver and load:
+
+========================= ======================= ==========================
+check                     where                   slack with BUFx2 and 5 fF
+========================= ======================= ==========================
+setup at SS               ``res_tready``          28.8 ps
+setup at SS               ``win_*`` inputs        44.1 ps
+setup at SS               ``res_*`` outputs       46.1 ps
+hold at FF                AHB inputs              8.1 ps
+hold at FF                ``scan_in``             12.6 ps
+hold at FF                ``res_tready``          23.4 ps
+========================= ======================= ==========================
+
+The models give each input's capacitance and each output's delay against
+its load, up to the 92 fF of their tables and the 320 ps slew limit.
 
 Resets
 ------
@@ -34,22 +148,68 @@ While ``rst_n`` is low, ``win_tready`` and ``res_tvalid`` are low, so neither
 stream moves a beat. While ``hresetn`` is low, ``hreadyout`` is high and ``irq``
 low.
 
-Interfaces
+Outputs gated by a reset
+------------------------
+
+Not every output comes straight from a register. Five of them also pass a
+gate with the output of a reset synchroniser, whose second flip-flop the
+reset clears at once: ``win_tready`` and ``res_tvalid`` are ANDed with the
+core reset synchroniser (``u_core_reset``), and ``hreadyout``, ``hresp`` and
+``irq`` with the bus one (``u_bus_reset``). From the clock they are timed
+like any other output, and for ``win_tready`` and ``res_tvalid`` the
+synchroniser's flip-flop is itself the late start point. Arrival in ps from
+the block's clock pin, from the routed layout with extracted parasitics and
+derates, without a port driver:
+
+=============== ============ ======================== ============ ==========================
+output          late at SS   late start point         early at FF  early start point
+=============== ============ ======================== ============ ==========================
+``win_tready``  578.7        ``u_core_reset`` stage 2 270.2        ``win_tready`` register
+``res_tvalid``  491.8        ``u_core_reset`` stage 2 248.2        ``res_tvalid`` register
+``hreadyout``   666.5        ``bus_ready``            286.2        ``bus_reset_wait``
+``hresp``       573.0        ``u_bus_reset`` stage 2  259.4        ``hresp`` register
+``irq``         573.2        ``u_bus_reset`` stage 2  264.9        ``irq`` register
+=============== ============ ======================== ============ ==========================
+
+The path from the reset pin through the synchroniser's clear pin is timed
+neither in the block's sign-off nor in the models, because the timer leaves
+set and clear arcs out by default. With those arcs on, the late delay from
+the block's pin is:
+
+============================ ========= =========
+path                         SS        FF
+============================ ========= =========
+``rst_n`` to ``win_tready``  418.1 ps  235.1 ps
+``rst_n`` to ``res_tvalid``  331.2 ps  178.2 ps
+``hresetn`` to ``hreadyout`` 503.2 ps  234.6 ps
+``hresetn`` to ``hresp``     426.9 ps  203.3 ps
+``hresetn`` to ``irq``       427.1 ps  203.4 ps
+============================ ========= =========
+
+These outputs change at an arbitrary time after the reset is asserted, so the
+logic that reads them must be in reset as well, or must tolerate one
+unsynchronised change. Note that ``rst_n`` to ``win_tready`` takes more than
+the 400 ps that the block's constraints intend (one core period less the
+270 ps output budget), and ``hresetn`` to ``hreadyout`` more than the 300 ps
+left between the two bus budgets.
+
+Scan shift
 ----------
 
-================ ====== ======================== ==============================
-interface        edge   budget (outside delay)   notes
-================ ====== ======================== ==============================
-window stream    west   270 ps                   DMA adjacent
-result stream    east   335 ps                   ``res_tready`` reaches the
-                                                 output register's enable
-AHB-Lite, irq    south  1.1 ns                   address phase reaches the next
-                                                 ``hreadyout`` and read data
-scan             south  3.0 ns in shift          24 chains, ``scan_en`` high
-================ ====== ======================== ==============================
-
-Every output comes from a register. Ports are to be driven by a cell no
-stronger than ``BUFx2_ASAP7_75t_R`` and loaded with up to 5 fF.
+In shift mode (``lka_shift.sdc``) both clocks run at 10 ns from one
+waveform, ``scan_en`` is held high, and every port has a 3.0 ns budget. To
+time shift across the block, read the shift models at both corners with the
+same clocks and budgets, and time ``scan_in`` from the previous element of
+each chain and ``scan_out`` to the next one. The functional models also carry
+``scan_in`` checks and ``scan_out`` arcs, because a flip-flop's scan-input
+check stands whatever ``scan_en`` is, but a top that reads them times those
+ports against the functional clocks and budgets. Neither model has an arc on
+``scan_en`` itself, which both modes hold by case analysis, so the tester
+must hold ``scan_en`` steady for several cycles around each change, and the
+block's scan enable tree is not timed from the top. Hold is the check to
+watch: in the top run at FF it was 12.6 ps on the core inputs and 8.1 ps on
+the bus inputs. ``scan_out[18]`` comes from an ``hclk`` flip-flop, the others
+from ``clk`` flip-flops.
 
 Power and floor space
 ---------------------
@@ -64,6 +224,22 @@ The 25 by 25 um corner at the northeast is kept free of cells and of routing
 on M1 to M4 for the SoC's process and thermal monitor. Routing of the top
 above the block may use M8 and M9 only where it does not cut the power mesh;
 M1 to M7 carry the block's own signals.
+
+Drop with the bump grid shifted
+-------------------------------
+
+This table holds the static drop with both rails' bumps moved by half a
+pitch (25 um) in x and in y, so that VDD pads are centred at 50 + 50i,
+50 + 50j um and VSS pads at 25 + 50i, 25 + 50j um. An empty cell has not been
+measured yet.
+
+======== ============ ============== ========== ==============================
+rail     worst drop   worst drop     limit      run
+         (mV)         (% of 0.63 V)
+======== ============ ============== ========== ==============================
+VDD                                  3%
+VSS                                  3%
+======== ============ ============== ========== ==============================
 
 Software
 --------
