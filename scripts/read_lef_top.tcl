@@ -157,15 +157,19 @@ foreach box [$master getObstructions] {
 set open_layers [lmap layer $keepout_layers { if {[dict exists $over_keepout $layer]} continue; set layer }]
 check [expr {$open_layers eq $keepout_layers}] \
   "keep-out ([format %.0f $keepout_size] x [format %.0f $keepout_size] um, northeast) open on $keepout_layers (open on: $open_layers)"
-set closed_layers {}
-for {set level [expr {[lindex [split [lindex $keepout_layers end] M] 1] + 1}]} {$level <= [string range $max_signal_layer 1 end]} {incr level} {
-  set layer M$level
-  if {[dict exists $over_keepout $layer] && [tcl::mathop::+ 0 {*}[lmap rect [dict get $over_keepout $layer] { covers $rect $keepout }]]} {
-    lappend closed_layers $layer
-  }
-}
-check [expr {[llength $closed_layers] == [string range $max_signal_layer 1 end] - [llength $keepout_layers]}] \
-  "keep-out closed above M[llength $keepout_layers] up to $max_signal_layer (closed on: $closed_layers)"
+set routing_layers [lmap layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  $layer getName
+}]
+set upper_layers [lrange $routing_layers [expr {[lsearch $routing_layers [lindex $keepout_layers end]] + 1}] \
+  [lsearch $routing_layers $max_signal_layer]]
+set closed_layers [lmap layer $upper_layers {
+  if {![dict exists $over_keepout $layer]} continue
+  if {![tcl::mathop::+ 0 {*}[lmap rect [dict get $over_keepout $layer] { covers $rect $keepout }]]} continue
+  set layer
+}]
+check [expr {[llength $upper_layers] > 0 && $closed_layers eq $upper_layers}] \
+  "keep-out closed on $upper_layers, which the block's signals may cross (closed on: $closed_layers)"
 set bare {}
 foreach layer $keepout_layers {
   set area 0.0
