@@ -221,9 +221,10 @@ pads centred at 25 + 50i, 25 + 50j um from the block's origin, VSS at
 figures in the README do not hold for it.
 
 The 25 by 25 um corner at the northeast is kept free of cells and of routing
-on M1 to M4 for the SoC's process and thermal monitor. Routing of the top
-above the block may use M8 and M9 only where it does not cut the power mesh;
-M1 to M7 carry the block's own signals.
+on M1 to M4 for the SoC's process and thermal monitor. Elsewhere M1 to M7
+carry the block's own signals, and M8 and M9 its power mesh. The abstract
+blocks M8 and M9 over the whole block, so a top that must cross it there has
+to open that obstruction by hand where its wires leave the mesh intact.
 
 Drop with the bump grid shifted
 -------------------------------
@@ -235,7 +236,7 @@ measured yet.
 
 ======== ============ ============== ========== ==============================
 rail     worst drop   worst drop     limit      run
-         (mV)         (% of 0.63 V)
+         (mV)         (% of supply)
 ======== ============ ============== ========== ==============================
 VDD                                  3%
 VSS                                  3%

@@ -46,7 +46,7 @@ a 283.648 x 243.040 um die:
    pass: 140 pins of h* irq rst_n clk scan_* on the south edge, on M5 (140 on M5)
    note: clk at 121.836 um from the block's west edge, the south edge is 243.648 um long
    pass: keep-out (25 x 25 um, northeast) open on M1 M2 M3 M4 (open on: M1 M2 M3 M4)
-   pass: keep-out closed above M4 up to M7 (closed on: M5 M6 M7)
+   pass: keep-out closed on M5 M6 M7, which the block's signals may cross (closed on: M5 M6 M7)
    pass: the keep-out is the only opening below M5 (0 layers differ: )
 
 The pins were not checked against a top's routing tracks.
