@@ -2,9 +2,9 @@ Hand-off views read as a top
 ============================
 
 ``make views views-read views-read-catches`` ran on the routed, filled layout
-of the sign-off run (the same ``lka.def`` as ``signoff_1.rst``). Each view
-session takes about 20 seconds and each reader under 20, so the whole takes
-about five minutes. Every reader passed. Each ``-catches`` case failed as it
+of the sign-off run (the same ``lka.def`` as ``signoff_1.rst``). Each of the
+four view sessions takes about 20 seconds, and the readers and their catches
+together under a minute. Every reader passed. Each ``-catches`` case failed as it
 should, on a ``win_tvalid`` pin moved to the north edge, a model without the
 arcs of ``win_tready``, a SPEF without the net of ``output354/Y``, and a
 layout with a vector-store bank moved into the keep-out, over which the views
