@@ -23,8 +23,8 @@ item                               before                        after
 ================================== ============================= =============================
 abstract over the keep-out, M1-M4  blocked                       open
 timing models                      functional, SS and FF         functional and shift, SS and FF
-SDC in the views                   source copies, which need     written per mode, reference
-                                   the sign-off helper           registers named
+SDC in the views                   source copies, which source   written per mode, reference
+                                   the sign-off command's file   registers named
 model against the block alone,     +24.9 ps (outputs), +4.4 ps   -3.7 to +3.8 ps
 setup at SS                        (inputs)
 ================================== ============================= =============================
