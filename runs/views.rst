@@ -119,11 +119,18 @@ same steps with other sizes.
 - Sign-off to the flow's timer on the same parasitics: the flow's timer reads
   some AND-OR cells slower (``_133016_``, an ``AO332x1_ASAP7_75t_R``, 76.3 ps
   against 67.6 on the ``haddr[6]`` path), which costs the bus inputs 15.7 ps.
-  It also picks another reference register for the port budgets
-  (``u_front.g_lane[0].u_lane.transformed[2][8]`` against sign-off's
-  ``u_front.u_current_block.upper1[248]``), so the output budgets on ``clk``
-  count from another edge. The two together cost the ``clk`` outputs 26 to
-  29 ps, which was not split further.
+  On the outputs the two timers take opposite edges of the reference
+  register. The flow's timer captures an output's setup check at the
+  reference register's early arrival plus the common path credit, and
+  sign-off at its late arrival. On ``res_tdata[104]`` at SS that is 311.2 ps
+  against 270.3 + 15.0, which is the 25.9 ps between 92.8 and 66.9. At hold
+  the sides swap (on ``res_tdata[100]`` at FF, 196.4 - 6.2 against 173.4 on
+  the sign-off register, 16.8 of the 18.8 ps). The two registers that the
+  timers pick (``u_front.u_current_block.upper1[248]`` in sign-off,
+  ``u_front.g_lane[0].u_lane.transformed[2][8]`` in the flow) arrive within
+  0.3 ps of each other, so the choice does not matter. Sign-off's reading is
+  the optimistic one, by 26 to 29 ps on the ``clk`` outputs at SS and about
+  19 ps at FF.
 - Sign-off's extraction to the flow's: 7 to 12 ps on the outputs and 1 to
   9 ps on the inputs.
 - The common path credit: the flat timing credits the part of the tree that
