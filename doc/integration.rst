@@ -109,9 +109,10 @@ the clock path that the reference register shares with a port register is
 left out. The models cannot earn that credit, so a top reads the outputs up
 to 40 ps worse than flat timing of the same parasitics, and up to 56 ps worse
 than the block's sign-off (``runs/views.rst``). Every difference is on the
-safe side. Most of the gap to sign-off is sign-off's own reading of the
-output budgets, which captures setup at the reference register's late
-arrival and hold at its early one. Read the conservative way, the least
+safe side. On the bus outputs the gap is mostly the common path credit. On
+the ``clk`` outputs it is mostly sign-off's own reading of the output
+budgets, which captures setup at the reference register's late arrival and
+hold at its early one. Read the conservative way, the least
 output margins are 46.1 ps of setup at SS (``res_*``) and 29.2 ps of hold at
 FF, both from the top run.
 
