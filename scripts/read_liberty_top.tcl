@@ -1,0 +1,109 @@
+# Timing model in a top
+
+source flow/settings.tcl
+set mode $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
+set netlist $::env(VIEW_NETLIST)
+set work_dir $::env(VIEW_WORK)
+file mkdir $work_dir
+
+# Port groups and budgets
+if {$mode eq "func"} {
+  set budgets {
+    window {win_tdata* win_tvalid win_tlast win_tuser} {win_tready} clk 270
+    result {res_tready} {res_tdata* res_tvalid res_tlast res_tuser} clk 335
+    bus {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn} {hreadyout hrdata* hresp irq} hclk 1100
+    scan {scan_en scan_in*} {scan_out*} clk 270
+  }
+} else {
+  set budgets {
+    core {win_tdata* win_tvalid win_tlast win_tuser res_tready scan_en scan_in*} {win_tready res_tdata* res_tvalid res_tlast res_tuser scan_out*} clk 3000
+    bus {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn} {hreadyout hrdata* hresp irq} hclk 3000
+  }
+}
+
+# Time the netlist with its SPEF and the block's own constraints
+# This is the reference for the model: the same port groups, read in the block alone. With
+# VIEW_CRPR=0 the common clock path earns no credit, as in a top that sees only the model.
+if {[info exists ::env(VIEW_SPEF)]} {
+  set spef $::env(VIEW_SPEF)
+  set view block
+  puts "Timing $netlist with $spef, mode $mode, corner $corner"
+  set timing_corners $corner
+  source flow/libraries.tcl
+  read_verilog $netlist
+  link_design lka
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc constraints/lka_$mode.sdc
+  read_spef $spef
+  if {[info exists ::env(VIEW_CRPR)] && !$::env(VIEW_CRPR)} {
+    set sta_crpr_enabled 0
+    set view block_without_crpr
+  }
+} else {
+  set model $::env(VIEW_LIB)
+  set boundary $::env(VIEW_BOUNDARY)
+  set view model
+  puts "Timing $model in a top, mode $mode, corner $corner"
+  foreach lib [set ${corner}_libs] {
+    read_liberty $lib
+  }
+  read_liberty $model
+  source scripts/liberty_top_setup.tcl
+}
+
+# Report the worst slack of every port group
+# Word access reads neither the byte lanes of haddr nor the SEQ bit of htrans, so the model has
+# no arc from them. The scan enable is held by case analysis in both modes, and open scan ports
+# in functional operation are timed in shift.
+set unread {haddr[0] haddr[1] htrans[0]}
+set failures 0
+set report $work_dir/ports_${view}_${mode}_$corner.rpt
+set channel [open $report w]
+puts $channel "Block read as $view, $mode mode at $corner, slack in ps"
+puts $channel [format "%-8s %-10s %6s %10s %10s" group direction ports setup hold]
+foreach {group inputs outputs clock budget} [concat $budgets {reset rst_n {} clk 670}] {
+  foreach direction {input output} patterns [list $inputs $outputs] {
+    if {[llength $patterns] == 0} continue
+    set setup {}
+    set hold {}
+    set open {}
+    set port_list [get_ports $patterns]
+    foreach port $port_list {
+      if {[get_full_name $port] in $unread || [get_full_name $port] eq "scan_en"} continue
+      set port_setup [get_property $port slack_max]
+      set port_hold [get_property $port slack_min]
+      if {$port_setup eq "INF" || $port_setup > 1e20} {
+        lappend open [get_full_name $port]
+        continue
+      }
+      lappend setup $port_setup
+      if {!($port_hold eq "INF" || $port_hold > 1e20)} {
+        lappend hold $port_hold
+      }
+    }
+    set worst_setup [expr {[llength $setup] ? [format %.1f [tcl::mathfunc::min {*}$setup]] : "-"}]
+    set worst_hold [expr {[llength $hold] ? [format %.1f [tcl::mathfunc::min {*}$hold]] : "-"}]
+    set line [format "%-8s %-10s %6d %10s %10s" $group $direction [llength $port_list] $worst_setup $worst_hold]
+    if {[llength $open]} {
+      append line "  unconstrained: [llength $open] ([lrange $open 0 3])"
+      if {!($mode eq "func" && $group eq "scan")} {
+        incr failures
+      }
+    }
+    if {($worst_setup ne "-" && $worst_setup < 0) || ($worst_hold ne "-" && $worst_hold < 0)} {
+      append line "  negative"
+      incr failures
+    }
+    puts $channel $line
+    puts $line
+  }
+}
+close $channel
+puts "Wrote $report"
+if {$failures} {
+  puts "read_liberty_top: FAIL, $failures port groups unconstrained or negative"
+  exit 1
+}
+puts "read_liberty_top: PASS"
