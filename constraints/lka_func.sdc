@@ -45,8 +45,9 @@ set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
 # AHB-Lite
 set bus_edge [at_mean_arrival hclk]
-# hresetn is released on hclk and timed as a bus input. Its path to hreadyout, which is high
-# in reset, is then held to the bus budgets and needs no exception.
+# hresetn is released on hclk and timed as a bus input. Its assertion also reaches hreadyout,
+# hresp and irq through the clear pin of the bus reset synchroniser, an arc that the timer leaves
+# out, so that change is asynchronous and its delay is given in the integration notes.
 set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn}]
 set bus_outputs [get_ports {hreadyout hrdata* hresp irq}]
 set_input_delay {*}$bus_edge -max 1100 $bus_inputs
@@ -55,8 +56,10 @@ set_output_delay {*}$bus_edge -max 1100 $bus_outputs
 set_output_delay {*}$bus_edge -min 0 $bus_outputs
 
 # Core reset
-# rst_n is asserted without regard to clk. It clears the reset synchroniser and gates
-# win_tready and res_tvalid at once, so it is bounded to one core period less the port budget.
+# rst_n is asserted without regard to clk and drives only the clear pins of the reset
+# synchroniser, so its wire is bounded to one core period. The assertion gates win_tready and
+# res_tvalid through those clear pins, an arc that the timer leaves out, so that change is
+# asynchronous and its delay is given in the integration notes.
 set_max_delay 670 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

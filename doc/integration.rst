@@ -193,10 +193,11 @@ path                         SS        FF
 
 These outputs change at an arbitrary time after the reset is asserted, so the
 logic that reads them must be in reset as well, or must tolerate one
-unsynchronised change. Note that ``rst_n`` to ``win_tready`` takes more than
-the 400 ps that the block's constraints intend (one core period less the
-270 ps output budget), and ``hresetn`` to ``hreadyout`` more than the 300 ps
-left between the two bus budgets.
+unsynchronised change. The block's constraints bound only the reset's wire to
+the clear pins (one core period for ``rst_n``, the bus input budget for
+``hresetn``), not these paths. Note that ``hresetn`` to ``hreadyout`` takes
+more than the 300 ps left between the two bus budgets, so a top must not
+sample ``hreadyout`` on the first ``hclk`` edge after it asserts ``hresetn``.
 
 Scan shift
 ----------
