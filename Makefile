@@ -143,6 +143,14 @@ $(FLOW_DIR)/ir.sha: $(FLOW_DIR)/5_place.def flow/ir_drop.tcl $(FLOW_COMMON) FORC
 $(FLOW_DIR)/ir_drop.rpt: $(FLOW_DIR)/ir.sha
 	$(RUN_STAGE) flow/ir_drop.tcl 2>&1 | tee $(FLOW_DIR)/ir_drop.log
 
+# Early static drop with the bumps half a pitch off, in x, in y and in both
+IR_SHIFTS := x y xy
+.PHONY: ir-drop-shifted
+ir-drop-shifted: $(foreach shift,$(IR_SHIFTS),$(FLOW_DIR)/ir_drop_shift_$(shift).rpt)
+$(FLOW_DIR)/ir_drop_shift_%.rpt: $(FLOW_DIR)/ir.sha
+	IR_BUMP_SHIFT=$* $(RUN_STAGE) flow/ir_drop.tcl 2>&1 | tee $(FLOW_DIR)/ir_drop_shift_$*.log
+	@cat $@
+
 # Timing of the routed design, one mode and corner a session
 TIMING_RUNS := func_slow func_fast shift_slow shift_fast
 timing-routed: $(foreach run,$(TIMING_RUNS),$(FINAL_DIR)/timing_$(run).rpt)
