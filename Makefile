@@ -301,10 +301,10 @@ views: gds $(VIEWS_DIR)/lka_slow.lib $(VIEWS_DIR)/lka_fast.lib
 	cp constraints/lka_common.sdc constraints/lka_func.sdc constraints/lka_shift.sdc $(VIEWS_DIR)/
 	@ls -l $(VIEWS_DIR)
 
-# Supply feed points of the drop check, from the die size (committed; redo when the outline moves)
+# Supply feed points of the drop check, from the die and the M9 straps (committed; redo when either moves)
 .PHONY: bumps
-bumps: $(FLOW_DIR)/1_floorplan.def
-	python3 scripts/bump_sources.py $(FLOW_DIR)/1_floorplan.def signoff/lka.bumps.toml
+bumps: $(FLOW_DIR)/2_pdn.def
+	python3 scripts/bump_sources.py $(FLOW_DIR)/2_pdn.def signoff/lka.bumps.toml
 
 # Equivalence of the last netlist with the RTL
 EQUIV_DIR := build/equiv

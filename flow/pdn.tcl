@@ -24,18 +24,16 @@ foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8]
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
 
-# Put the M9 straps under the assumed bump pads
+# Interleave the M9 straps of both rails
 # The SoC bumps are assumed on a 50 um grid for each rail, VDD pads centred at (25 + 50i, 25 + 50j) um
-# and VSS pads at (50 + 50i, 50 + 50j) um from the die origin, each 16 um square. Every pad covers
-# a group of four straps, so the drop check can feed a pad-sized area instead of a point.
+# and VSS pads at (50 + 50i, 50 + 50j) um from the die origin, each 16 um square. The straps stand a
+# quarter pitch off the pad centres, so each pad covers three straps of its own rail, also with the
+# bumps half a pitch off. One command places both rails, because a second M9 stripe command for the
+# other rail at this pitch left that rail without straps.
 set core_x0 [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-foreach {net origin} [list VDD $vdd_bump_origin VSS $vss_bump_origin] {
-  for {set strap 0} {$strap < $m9_straps_per_pad} {incr strap} {
-    set centre [expr {$origin + ($strap - ($m9_straps_per_pad - 1) / 2.0) * $m9_strap_step}]
-    add_pdn_stripe -grid core -layer M9 -nets $net -width $m9_width -pitch $bump_pitch \
-      -offset [expr {$centre - $core_x0}]
-  }
-}
+set vss_centre [expr {$vss_bump_origin - $m9_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -nets {VSS VDD} -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset [expr {fmod($vss_centre - $core_x0, $m9_pitch)}]
 
 # Join the layers
 # The via cut pitches keep V6, V7 and V8 at the spacing of the kit's rule deck.

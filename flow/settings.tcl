@@ -77,9 +77,9 @@ set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.0}
 # M8 carries only power. Its straps are as wide as the pitch allows with the 1.0 um spacing that
 # the kit asks between straps over 1 um wide.
 set strap_m8 {width 1.7 spacing 1.0 pitch 5.4 offset 1.0}
-set m9_width 1.6
-set m9_straps_per_pad 4
-set m9_strap_step 4.0
+# VDD and VSS alternate on M9 every 2.5 um, at the 1.0 um spacing of wide straps.
+set m9_width 1.5
+set m9_pitch 5.0
 set bump_size 16.0
 
 # Early drop check
