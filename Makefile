@@ -229,6 +229,12 @@ scan-shift-catches: $(SCAN_DIR)/lka_stitched.v
 	  tail -30 $(SCAN_DIR)/faults_check.log; echo "FAIL: the scan check did not report both faults"; exit 1; \
 	fi
 
+# Hold buffers of a layout by the pins they protect, and the clock leaves of the scan links
+HOLD_CENSUS_DEF ?= $(FINAL_DIR)/lka.def
+.PHONY: hold-census
+hold-census: $(HOLD_CENSUS_DEF)
+	CENSUS_DEF=$(HOLD_CENSUS_DEF) $(RUN_STAGE) scripts/hold_census.tcl 2>&1 | tee $(FLOW_DIR)/hold_census.log
+
 # Sign-off of the sources: lock, design, bench and mutants
 SIGNOFF_THREADS ?= 6
 .PHONY: signoff-sources early route-check route-check-catches vt-mix vt-mix-catches ci signoff clean
