@@ -19,7 +19,7 @@ KLAYOUT ?= klayout
 OPENROAD ?= openroad
 
 .PHONY: synth floorplan pdn scan global place report check-floorplan check-floorplan-catches FORCE
-.PHONY: stitch cts groute route finish gds images ir-drop timing-routed layout
+.PHONY: cts groute route finish gds images ir-drop timing-routed layout
 
 # Stage hashes
 # A stage's .sha file holds the hashes of its inputs and is rewritten only when they change,
@@ -81,16 +81,9 @@ $(FLOW_DIR)/report.sha: $(FLOW_DIR)/5_place.def flow/report.tcl $(FLOW_COMMON) F
 $(FLOW_DIR)/timing_place.rpt: $(FLOW_DIR)/report.sha
 	$(RUN_STAGE) flow/report.tcl 2>&1 | tee $(FLOW_DIR)/report.log
 
-# Scan chain stitching
-stitch: $(FLOW_DIR)/6_stitch.def
-$(FLOW_DIR)/stitch.sha: $(FLOW_DIR)/5_place.def flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
-	$(hash_inputs)
-$(FLOW_DIR)/6_stitch.def: $(FLOW_DIR)/stitch.sha
-	$(RUN_STAGE) flow/scan_stitch.tcl 2>&1 | tee $(FLOW_DIR)/6_stitch.log
-
-# Clock trees and repair
+# Clock trees, scan chains along them, and repair
 cts: $(FLOW_DIR)/7_cts.def
-$(FLOW_DIR)/cts.sha: $(FLOW_DIR)/6_stitch.def flow/clock_tree.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/cts.sha: $(FLOW_DIR)/5_place.def flow/clock_tree.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 $(FLOW_DIR)/7_cts.def: $(FLOW_DIR)/cts.sha
 	$(RUN_STAGE) flow/clock_tree.tcl 2>&1 | tee $(FLOW_DIR)/7_cts.log
@@ -131,7 +124,7 @@ $(FINAL_DIR)/lka.gds: $(FLOW_DIR)/gds.sha
 
 # Pictures of the placed and the routed design
 images: $(FINAL_DIR)/lka_placed.png $(FINAL_DIR)/lka_routed.png
-$(FINAL_DIR)/lka_placed.png: $(FLOW_DIR)/6_stitch.def flow/images.tcl flow/settings.tcl
+$(FINAL_DIR)/lka_placed.png: $(FLOW_DIR)/5_place.def flow/images.tcl flow/settings.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/images.tcl
 $(FINAL_DIR)/lka_routed.png: $(FINAL_DIR)/lka.def flow/images.tcl flow/settings.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/images.tcl
@@ -196,9 +189,9 @@ xcheck-catches:
 	  tail -20 $(XCHECK_DIR)/no_reset.log; echo "FAIL: the X-check stopped without reporting an unknown output"; exit 1; \
 	fi
 
-# Scan shift through every chain of the stitched layout
+# Scan shift through every chain of the routed layout
 SCAN_DIR := build/scan
-SCAN_DEF ?= $(FLOW_DIR)/6_stitch.def
+SCAN_DEF ?= $(FINAL_DIR)/lka.def
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 SCAN_CHECK = python3 scripts/scan_shift.py --netlist $(SCAN_DIR)/lka_stitched.v --chains $(SCAN_CHAINS) \
   --cell-models $(PLATFORM_DIR)/verilog/stdcell --work $(SCAN_DIR) \

@@ -641,10 +641,12 @@ crossbar and the ingest staging.
 Scan
 ----
 
-There are 24 scan chains, balanced to within one flip-flop, stitched by
-placement after the first global placement. A chain that passes from one
-clock to the other has a lockup latch, and no chain ends on the first stage
-of a synchroniser. The reset synchronisers' flip-flops, which have an
+There are 24 scan chains, balanced to within one flip-flop. They are
+stitched once the clock trees are built, leaf by leaf in the order of the
+tree, so that neighbours on a chain share a clock leaf or hang on sibling
+leaves and a shift needs few hold buffers. A chain that passes from one clock
+to the other has a lockup latch on the leaf of the last flip-flop before it,
+and no chain ends on the first stage of a synchroniser. The reset synchronisers' flip-flops, which have an
 asynchronous clear, are not on a chain.
 
 Vt mix

@@ -4,7 +4,7 @@ source flow/settings.tcl
 set timing_corners {slow fast}
 source flow/libraries.tcl
 
-read_def $build_dir/6_stitch.def
+read_def $build_dir/5_place.def
 source flow/scenes.tcl
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -155,6 +155,12 @@ global_connect
 puts [format "hclk delayed by %d buffers: mean arrival %.1f ps against %.1f ps on clk" \
   $delay_stages [mean_clock_arrival hclk func_slow] $register_arrival]
 
+# Stitch the scan chains along the trees
+# Neighbours on a chain then share a clock leaf or hang on sibling leaves, so a scan link sees
+# little skew and needs no hold buffer. Chains stitched by location before the tree crossed
+# between leaves on almost half their links.
+source flow/scan_stitch.tcl
+
 # Report the tree before repair
 set report $build_dir/7_before_repair.rpt
 report_clock_skew > $report
@@ -163,6 +169,48 @@ report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_checks -path_delay max -format end -group_path_count 10 >> $report
 report_checks -path_delay min -format end -group_path_count 10 >> $report
+
+# Count the hold endpoints under the repair margin, by scene and by the pin they end on
+set labels {SI "scan SI" D "flop data" sram SRAM gate "clock gate" port port other other}
+set line [format "%-11s" scene]
+foreach {class label} $labels {
+  append line [format " %10s" $label]
+}
+set census [list "Hold endpoints under the margin of $hold_margin ps before repair" "$line  below 0      worst"]
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  set counts [dict create]
+  set worst $hold_margin
+  set negative 0
+  foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_margin -group_path_count 1000000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    set worst [expr {min($worst, $slack)}]
+    incr negative [expr {$slack < 0}]
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      dict incr counts port
+      continue
+    }
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {$cell in $macro_masters} {
+      dict incr counts sram
+    } elseif {[regexp {^(SDF|DFF)} $cell]} {
+      dict incr counts [expr {[get_property $pin lib_pin_name] eq "SI" ? "SI" : "D"}]
+    } elseif {[string match ICG* $cell]} {
+      dict incr counts gate
+    } else {
+      dict incr counts other
+    }
+  }
+  set line [format "%-11s" $scene]
+  foreach {class label} $labels {
+    append line [format " %10d" [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}]]
+  }
+  lappend census [format "%s %8d %10.1f" $line $negative $worst]
+}
+set output [open $report a]
+puts $output [join $census \n]
+close $output
+puts [join $census \n]
 
 # Repair setup and hold in both modes at both corners
 repair_timing -setup -setup_margin $setup_margin

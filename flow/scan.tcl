@@ -12,7 +12,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # Swap each plain flip-flop for the scan flip-flop of the same drive and threshold
 # DFFHQN and DFFLQN become SDFH and SDFL, which store the same value with SE low. Flip-flops with an
 # asynchronous reset (the reset synchronisers) have no scan twin and stay out of the chains.
-# SI stays open until the chains are stitched after global placement.
+# SI stays open until the chains are stitched along the clock tree.
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {

@@ -1,186 +1,300 @@
 # Scan chain stitching
 
-source flow/settings.tcl
-source flow/libraries.tcl
-
-read_def $build_dir/5_place.def
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
-set_dont_use $dont_use_cells
-
-set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# Find the clock port behind a clock pin
-# Clock gates and buffers are passed, so a gated register counts with its root clock.
-proc clock_root {net} {
-  global clock_roots
-  if {[dict exists $clock_roots $net]} {
-    return [dict get $clock_roots $net]
-  }
-  set root ""
-  foreach bterm [$net getBTerms] {
-    set root [$bterm getName]
-  }
-  foreach iterm [$net getITerms] {
-    if {$root ne "" || ![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    set master_name [[$driver getMaster] getName]
-    if {[string match ICG* $master_name]} {
-      set root [clock_root [[$driver findITerm CLK] getNet]]
-    } elseif {[regexp {^(BUF|HB)} $master_name]} {
-      set root [clock_root [[$driver findITerm A] getNet]]
-    }
-  }
-  dict set clock_roots $net $root
-  return $root
+# Find the centre of a cell in microns
+proc centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
 }
 
-# Collect the scan flip-flops by clock
-set clock_roots [dict create]
+# Walk each clock tree from its port
+# Buffers, inverters and clock gates lead on to the nets below them. A net's scan flip-flops
+# hang on it as its leaf, so a gated register counts under the net that drives its CLK pin.
 set flops [dict create]
+set tree_children [dict create]
+set leaf_flops [dict create]
+set tree_roots [dict create]
+foreach clock {clk hclk} {
+  set root [[$block findBTerm $clock] getNet]
+  dict set tree_roots $clock $root
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    dict set tree_children $net {}
+    dict set leaf_flops $net {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      set below ""
+      if {[string match SDF* $master_name] && $pin eq "CLK"} {
+        if {![string match SDFH* $master_name]} {
+          error "[$inst getName] ($master_name) is not a rising-edge scan flip-flop"
+        }
+        dict lappend leaf_flops $net [$inst getName]
+        dict set flops [$inst getName] [list {*}[centre $inst] $clock $inst $net]
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
+        set below [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master_name] && $pin eq "CLK"} {
+        set below [[$inst findITerm GCLK] getNet]
+      }
+      if {$below ne "" && $below ne "NULL" && ![dict exists $tree_children $below]} {
+        dict lappend tree_children $net $below
+        lappend pending $below
+      }
+    }
+  }
+}
+set scan_total 0
 foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {![string match SDF* $master_name]} continue
-  if {![string match SDFH* $master_name]} {
-    error "[$inst getName] ($master_name) is not a rising-edge scan flip-flop"
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_total
+    if {![dict exists $flops [$inst getName]]} {
+      error "no clock tree reaches [$inst getName]"
+    }
   }
-  set clock [clock_root [[$inst findITerm CLK] getNet]]
-  if {$clock ni {clk hclk}} {
-    error "no clock port found behind [$inst getName]"
+}
+set leaf_count [llength [lmap {net names} $leaf_flops { if {[llength $names]} { set net } else continue }]]
+puts "Scan flip-flops: $scan_total on $leaf_count clock leaves"
+
+# Total the position of each subtree's flip-flops
+proc subtree_centre {net} {
+  global tree_children leaf_flops flops subtree_centres
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach name [dict get $leaf_flops $net] {
+    lassign [dict get $flops $name] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
   }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
-  dict set flops [$inst getName] [list $x $y $clock $inst]
+  foreach child [dict get $tree_children $net] {
+    lassign [subtree_centre $child] x y size
+    set sum_x [expr {$sum_x + $x * $size}]
+    set sum_y [expr {$sum_y + $y * $size}]
+    incr count $size
+  }
+  set result [list [expr {$sum_x / max(1, $count)}] [expr {$sum_y / max(1, $count)}] $count]
+  dict set subtree_centres $net $result
+  return $result
+}
+
+# Take the nearest remaining item each time, starting from a point
+# Items are lists whose first two elements are x and y.
+proc nearest_first {items x y} {
+  set order {}
+  while {[llength $items]} {
+    set best 0
+    set best_distance 1e30
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $index
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lassign $item x y
+    lappend order $item
+  }
+  return $order
+}
+
+# Shorten an open path by reversing stretches of it, keeping its first item
+# The nearest-first order leaves a few stragglers that it reaches only by long jumps at the end.
+proc untangle {items} {
+  set count [llength $items]
+  set points [lmap item $items { lrange $item 0 1 }]
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set first 1} {$first < $count - 1} {incr first} {
+      lassign [lindex $points [expr {$first - 1}]] ax ay
+      lassign [lindex $points $first] bx by
+      for {set last [expr {$first + 1}]} {$last < $count} {incr last} {
+        lassign [lindex $points $last] cx cy
+        set before [expr {abs($bx - $ax) + abs($by - $ay)}]
+        set after [expr {abs($cx - $ax) + abs($cy - $ay)}]
+        if {$last + 1 < $count} {
+          lassign [lindex $points [expr {$last + 1}]] dx dy
+          set before [expr {$before + abs($dx - $cx) + abs($dy - $cy)}]
+          set after [expr {$after + abs($dx - $bx) + abs($dy - $by)}]
+        }
+        if {$after < $before - 1e-6} {
+          set items [lreplace $items $first $last {*}[lreverse [lrange $items $first $last]]]
+          set points [lreplace $points $first $last {*}[lreverse [lrange $points $first $last]]]
+          lassign [lindex $points $first] bx by
+          set improved 1
+        }
+      }
+    }
+  }
+  return $items
+}
+
+# Order a subtree's flip-flops leaf by leaf, depth first
+# Sibling subtrees follow one another from the nearest, so that a chain only leaves a branch
+# once it has visited every leaf below it.
+proc tree_order {net} {
+  global tree_children leaf_flops flops subtree_centres position
+  set order {}
+  lassign $position x y
+  set items [lmap name [dict get $leaf_flops $net] { list {*}[lrange [dict get $flops $name] 0 1] $name }]
+  foreach item [untangle [nearest_first [list [list $x $y start] {*}$items] $x $y]] {
+    if {[lindex $item 2] eq "start"} continue
+    lappend order [lindex $item 2]
+    set position [lrange $item 0 1]
+  }
+  set items {}
+  foreach child [dict get $tree_children $net] {
+    lassign [dict get $subtree_centres $child] child_x child_y size
+    if {$size} {
+      lappend items [list $child_x $child_y $child]
+    }
+  }
+  while {[llength $items]} {
+    lassign $position x y
+    set item [lindex [nearest_first $items $x $y] 0]
+    set items [lsearch -all -inline -not -exact $items $item]
+    lappend order {*}[tree_order [lindex $item 2]]
+  }
+  return $order
 }
 
 # Pair each synchroniser's stages
-# The second stage follows the first in its chain, so the first stage feeds nothing else.
-set second_stages [dict create]
-dict for {name flop} $flops {
-  if {[regexp {^(.*)\.stage2\$} $name -> prefix]} {
-    dict set second_stages $prefix $name
+# The second stage follows the first in its chain, so a chain never ends on a first stage.
+proc order_units {names} {
+  global flops
+  set units {}
+  set paired 0
+  foreach name $names {
+    if {[string match {*.stage2$*} $name] && [dict exists $flops [string map {.stage2$ .stage1$} $name]]} continue
+    set members [list $name]
+    if {[string match {*.stage1$*} $name]} {
+      set second [string map {.stage1$ .stage2$} $name]
+      if {![dict exists $flops $second]} {
+        error "$name has no second stage among the scan flip-flops"
+      }
+      lappend members $second
+      incr paired
+    }
+    lappend units $members
   }
+  return [list $units $paired]
 }
-set units [dict create clk {} hclk {}]
+
+set subtree_centres [dict create]
+set clock_units [dict create]
 set paired 0
-dict for {name flop} $flops {
-  lassign $flop x y clock
-  if {[regexp {^(.*)\.stage2\$} $name]} continue
-  set members [list $name]
-  if {[regexp {^(.*)\.stage1\$} $name -> prefix]} {
-    if {![dict exists $second_stages $prefix]} {
-      error "$name has no second stage among the scan flip-flops"
-    }
-    lappend members [dict get $second_stages $prefix]
-    incr paired
-  }
-  dict lappend units $clock [list $x $y $members]
+foreach clock {clk hclk} {
+  set root [dict get $tree_roots $clock]
+  subtree_centre $root
+  set port_box [[lindex [[lindex [$root getBTerms] 0] getBPins] 0] getBBox]
+  set position [list [expr {[$port_box xMin] / $dbu}] [expr {[$port_box yMin] / $dbu}]]
+  lassign [order_units [tree_order $root]] units count
+  dict set clock_units $clock $units
+  incr paired $count
 }
-dict for {prefix name} $second_stages {
-  if {![dict exists $flops [string map {stage2 stage1} $name]]} {
-    dict lappend units [lindex [dict get $flops $name] 2] [list {*}[lrange [dict get $flops $name] 0 1] [list $name]]
-  }
+set core_units [dict get $clock_units clk]
+set bus_units [dict get $clock_units hclk]
+set bus_flops [llength [concat {*}$bus_units]]
+set core_flops [llength [concat {*}$core_units]]
+if {$core_flops + $bus_flops != $scan_total} {
+  error "the tree walk ordered [expr {$core_flops + $bus_flops}] of $scan_total scan flip-flops"
 }
-proc unit_size {units} {
-  set size 0
-  foreach unit $units {
-    incr size [llength [lindex $unit 2]]
-  }
-  return $size
-}
-set core_units [dict get $units clk]
-set bus_units [dict get $units hclk]
-set core_flops [unit_size $core_units]
-set bus_flops [unit_size $bus_units]
-set total [dict size $flops]
-puts "Scan flip-flops: $total ($core_flops on clk, $bus_flops on hclk), $paired synchronisers kept in order"
-
-# Order units in bands of rows, turning at the end of each band
-proc serpentine {units band_height} {
-  set keyed {}
-  foreach unit $units {
-    lassign $unit x y
-    set band [expr {int(floor($y / $band_height))}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $unit]
-  }
-  set keyed [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
-  return [lmap entry $keyed { lindex $entry 2 }]
-}
-
-# Order a stripe up its west half and back down its east half
-# Both ends of a chain then lie at the south edge, where the scan ports are.
-proc up_and_back {units band_height} {
-  set middle [lindex [lsort -real [lmap unit $units { lindex $unit 0 }]] [expr {[llength $units] / 2}]]
-  set west {}
-  set east {}
-  foreach unit $units {
-    if {[lindex $unit 0] < $middle} {
-      lappend west $unit
-    } else {
-      lappend east $unit
-    }
-  }
-  concat [serpentine $west $band_height] [lreverse [serpentine $east $band_height]]
-}
+puts "Scan flip-flops: $core_flops on clk, $bus_flops on hclk, $paired synchronisers kept in order"
 
 # Size the chains
-# They differ by one flip-flop at most. The hclk flip-flops close the chain of the stripe they
-# sit in, so each chain crosses between the clocks once at most. At the end of the chain they
-# lie nearer the scan outputs than the inputs, which keeps the crossing from the port short.
-set base [expr {$total / $scan_chain_count}]
-set longer [expr {$total % $scan_chain_count}]
-set core_units [lsort -real -index 0 $core_units]
-set bus_x [expr {[tcl::mathop::+ {*}[lmap unit $bus_units { lindex $unit 0 }]] / max(1, [llength $bus_units])}]
-set west_of_bus 0
-foreach unit $core_units {
-  if {[lindex $unit 0] < $bus_x} {
-    incr west_of_bus [llength [lindex $unit 2]]
-  }
-}
-set bus_chain [expr {min($scan_chain_count - 1, $west_of_bus * $scan_chain_count / max(1, $core_flops))}]
+# They differ by one flip-flop at most. The hclk flip-flops close the chain whose clk part ends
+# nearest them, so exactly one chain crosses between the clocks.
+set base [expr {$scan_total / $scan_chain_count}]
+set longer [expr {$scan_total % $scan_chain_count}]
 set sizes {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lappend sizes [expr {$base + ($chain < $longer)}]
+}
+set core_order [concat {*}$core_units]
+set bus_start [lrange [dict get $flops [lindex $bus_units 0 0]] 0 1]
+set bus_chain 0
+set best 1e30
+for {set candidate 0} {$candidate < $scan_chain_count} {incr candidate} {
+  set end [expr {[tcl::mathop::+ 0 {*}[lrange $sizes 0 $candidate]] - $bus_flops - 1}]
+  lassign [dict get $flops [lindex $core_order $end]] x y
+  set distance [expr {abs($x - [lindex $bus_start 0]) + abs($y - [lindex $bus_start 1])}]
+  if {$distance < $best} {
+    set best $distance
+    set bus_chain $candidate
+  }
 }
 if {$bus_flops > [lindex $sizes $bus_chain]} {
   error "$bus_flops hclk flip-flops do not fit one chain of [lindex $sizes $bus_chain]"
 }
 
-# Cut the clk flip-flops into stripes from west to east
+# Cut the clk order into chains
 # A synchroniser pair that would overfill a chain waits for the next single flip-flop.
-set chains {}
+set segments {}
 set remaining $core_units
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set quota [lindex $sizes $chain]
   if {$chain == $bus_chain} {
     set quota [expr {$quota - $bus_flops}]
   }
-  set stripe {}
+  set segment {}
   set count 0
   while {$count < $quota} {
     if {![llength $remaining]} {
       error "chain $chain is short of flip-flops"
     }
     set pick 0
-    if {$count + [llength [lindex $remaining 0 2]] > $quota} {
-      set pick [lsearch -integer [lmap unit $remaining { llength [lindex $unit 2] }] 1]
+    if {$count + [llength [lindex $remaining 0]] > $quota} {
+      set pick [lsearch -integer [lmap unit $remaining { llength $unit }] 1]
       if {$pick < 0} {
         error "chain $chain cannot be filled to exactly $quota flip-flops"
       }
     }
-    lappend stripe [lindex $remaining $pick]
+    lappend segment [lindex $remaining $pick]
     set remaining [lreplace $remaining $pick $pick]
-    incr count [llength [lindex $stripe end 2]]
+    incr count [llength [lindex $segment end]]
   }
-  set order [up_and_back $stripe $scan_band_height]
+  set segment [concat {*}$segment]
   if {$chain == $bus_chain} {
-    set order [concat $order [list lockup] [serpentine $bus_units $scan_band_height]]
+    lappend segment lockup {*}[concat {*}$bus_units]
   }
-  lappend chains $order
+  lappend segments $segment
+}
+
+# Give the chains to the scan ports from west to east
+# The chains are sorted by the middle of their two ends, which keeps the port links short.
+proc port_x {name} {
+  global block dbu
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan port $name missing"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2 / $dbu}
+}
+set keyed {}
+foreach segment $segments {
+  set first [lindex [dict get $flops [lindex $segment 0]] 0]
+  set last [lindex [dict get $flops [lindex $segment end]] 0]
+  lappend keyed [list [expr {($first + $last) / 2}] $segment]
+}
+set ports {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  lappend ports [list [port_x "scan_in\[$chain\]"] $chain]
+}
+set ports [lsort -real -index 0 $ports]
+set chains [dict create]
+foreach entry [lsort -real -index 0 $keyed] port $ports {
+  dict set chains [lindex $port 1] [lindex $entry 1]
 }
 
 # Take a flip-flop's output net, making one where the output is open
@@ -223,6 +337,8 @@ proc isolate {net from to name} {
 # Each link runs from a flip-flop's QN to the next SI, so every flip-flop inverts the shifted data.
 set core_y0 [expr {[[$block getCoreArea] yMin] / $dbu}]
 set isolated_links 0
+set same_leaf_links 0
+set leaf_changes 0
 set listing [open $build_dir/scan_chains.txt w]
 puts $listing "# chain scan_in scan_out flip-flops lockup_latches inversion_parity"
 puts $listing "# then one line per element from scan_in to scan_out: instance, cell, clock"
@@ -242,36 +358,40 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
   set elements {}
   set previous ""
+  set latch_leaf ""
   set flop_count 0
   set latch_count 0
-  foreach unit [lindex $chains $chain] {
-    if {$unit eq "lockup"} {
-      # Hold the last bit of one clock for half a cycle, so the flip-flop of the other clock
-      # behind it sees no hold race
-      lassign [dict get $flops $previous] x y clock
+  foreach name [dict get $chains $chain] {
+    if {$name eq "lockup"} {
+      # Hold the last clk bit for half a cycle on the leaf of the flip-flop that launched it,
+      # so the hclk flip-flop behind it sees no hold race
+      lassign [dict get $flops $previous] x y clock inst latch_leaf
       set latch [put_cell $scan_lockup_cell scan_lockup_latch $x $y]
-      [$latch findITerm CLK] connect [[$block findBTerm $clock] getNet]
+      [$latch findITerm CLK] connect $latch_leaf
       [$latch findITerm D] connect $link
       set link [odb::dbNet_create $block scan_lockup_output]
       [$latch findITerm Q] connect $link
       lappend elements [list scan_lockup_latch $scan_lockup_cell $clock]
-      set previous ""
       incr latch_count
       continue
     }
-    foreach name [lindex $unit 2] {
-      lassign [dict get $flops $name] x y clock inst
-      if {$previous ne ""} {
-        set isolated [isolate $link [lrange [dict get $flops $previous] 0 1] [list $x $y] scan_chain${chain}_buffer$flop_count]
-        incr isolated_links [expr {$isolated ne $link}]
-        set link $isolated
+    lassign [dict get $flops $name] x y clock inst leaf
+    if {$previous ne ""} {
+      set isolated [isolate $link [lrange [dict get $flops $previous] 0 1] [list $x $y] scan_chain${chain}_buffer$flop_count]
+      incr isolated_links [expr {$isolated ne $link}]
+      set link $isolated
+      if {$latch_leaf eq "" && $leaf eq [lindex [dict get $flops $previous] 4]} {
+        incr same_leaf_links
+      } else {
+        incr leaf_changes
       }
-      [$inst findITerm SI] connect $link
-      set link [output_net $inst QN scan_chain${chain}_link$flop_count]
-      lappend elements [list $name [[$inst getMaster] getName] $clock]
-      set previous $name
-      incr flop_count
     }
+    [$inst findITerm SI] connect $link
+    set link [output_net $inst QN scan_chain${chain}_link$flop_count]
+    lappend elements [list $name [[$inst getMaster] getName] $clock]
+    set previous $name
+    set latch_leaf ""
+    incr flop_count
   }
 
   # Drive the output port from the last flip-flop
@@ -310,6 +430,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     $chain $flop_count $latch_count [expr {$flop_count % 2}]]
 }
 close $listing
+puts "Links within one clock leaf: $same_leaf_links, from one leaf to another: $leaf_changes"
 puts "Links over $scan_isolation_length um buffered: $isolated_links"
 
 # Tie the supply pins of the new cells
@@ -317,18 +438,6 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-# Buffer the long links and the scan enable
+# Buffer the long links
 estimate_parasitics -placement
 repair_design -case_ports
-
-# Legalise
-detailed_placement
-check_placement -verbose
-
-# Report
-estimate_parasitics -placement
-report_checks -path_delay max -format end -group_path_count 5 > $build_dir/6_stitch.rpt
-report_wns >> $build_dir/6_stitch.rpt
-report_tns >> $build_dir/6_stitch.rpt
-report_design_area >> $build_dir/6_stitch.rpt
-write_def $build_dir/6_stitch.def

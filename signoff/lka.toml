@@ -35,7 +35,7 @@ model = ["models/fakeram7_256x32.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after the first global placement"
+reason = "scan chains are stitched along the clock tree, once it is built"
 
 [[allow]]
 what = "latch"
