@@ -72,3 +72,12 @@ plus the 14,699 um2 of macros.
      - 0
      - 32,685
      - `signoff_1.rst <signoff_1.rst>`_
+   * - scan chains along the clock tree
+     - GDS
+     - +16.1
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 32,264
+     - `hold_buffers.rst <hold_buffers.rst>`_

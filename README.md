@@ -65,8 +65,10 @@ Open points:
   and SRAM timing on typical-only views.
 - Two mutants survive: one that the simulator evaluates as the original
   design (a negative byte-select index), and one that changes no output.
-- About 7,600 hold buffers sit on scan links between leaves of the clock
-  tree; ordering the chains again after the clock tree would remove most.
+- The scan chains are now stitched along the clock tree, which took the hold
+  buffers from 7,636 to 2,319 (`runs/hold_buffers.rst`). The targets table
+  above still gives the sign-off run before that change, until the next whole
+  sign-off run.
 - The lane count stays at the planned eight. Six lanes would come nearer the
   estimated 80,000 cells but take 232 cycles a block, which misses the 8K60
   frame time (see `runs/trial_synthesis.rst`).
