@@ -19,7 +19,7 @@ KLAYOUT ?= klayout
 OPENROAD ?= openroad
 
 .PHONY: synth floorplan pdn scan global place report check-floorplan check-floorplan-catches FORCE
-.PHONY: stitch cts groute route finish gds images ir-drop timing-routed layout
+.PHONY: cts groute route finish gds images ir-drop timing-routed layout
 
 # Stage hashes
 # A stage's .sha file holds the hashes of its inputs and is rewritten only when they change,
@@ -81,16 +81,9 @@ $(FLOW_DIR)/report.sha: $(FLOW_DIR)/5_place.def flow/report.tcl $(FLOW_COMMON) F
 $(FLOW_DIR)/timing_place.rpt: $(FLOW_DIR)/report.sha
 	$(RUN_STAGE) flow/report.tcl 2>&1 | tee $(FLOW_DIR)/report.log
 
-# Scan chain stitching
-stitch: $(FLOW_DIR)/6_stitch.def
-$(FLOW_DIR)/stitch.sha: $(FLOW_DIR)/5_place.def flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
-	$(hash_inputs)
-$(FLOW_DIR)/6_stitch.def: $(FLOW_DIR)/stitch.sha
-	$(RUN_STAGE) flow/scan_stitch.tcl 2>&1 | tee $(FLOW_DIR)/6_stitch.log
-
-# Clock trees and repair
+# Clock trees, scan chains along them, and repair
 cts: $(FLOW_DIR)/7_cts.def
-$(FLOW_DIR)/cts.sha: $(FLOW_DIR)/6_stitch.def flow/clock_tree.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/cts.sha: $(FLOW_DIR)/5_place.def flow/clock_tree.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 $(FLOW_DIR)/7_cts.def: $(FLOW_DIR)/cts.sha
 	$(RUN_STAGE) flow/clock_tree.tcl 2>&1 | tee $(FLOW_DIR)/7_cts.log
@@ -131,14 +124,14 @@ $(FINAL_DIR)/lka.gds: $(FLOW_DIR)/gds.sha
 
 # Pictures of the placed and the routed design
 images: $(FINAL_DIR)/lka_placed.png $(FINAL_DIR)/lka_routed.png $(FINAL_DIR)/lka_placed_units.png
-$(FINAL_DIR)/lka_placed.png: $(FLOW_DIR)/6_stitch.def flow/images.tcl flow/settings.tcl
+$(FINAL_DIR)/lka_placed.png: $(FLOW_DIR)/5_place.def flow/images.tcl flow/settings.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/images.tcl
 $(FINAL_DIR)/lka_routed.png: $(FINAL_DIR)/lka.def flow/images.tcl flow/settings.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/images.tcl
 
 # Placement by unit, and its copy in doc/
 .PHONY: unit-picture
-$(FLOW_DIR)/units.txt: $(FLOW_DIR)/6_stitch.def flow/unit_boxes.tcl flow/settings.tcl
+$(FLOW_DIR)/units.txt: $(FLOW_DIR)/5_place.def flow/unit_boxes.tcl flow/settings.tcl
 	UNITS_DEF=$< UNITS_FILE=$@ $(OPENROAD) -exit -no_init -no_splash flow/unit_boxes.tcl
 $(FINAL_DIR)/lka_placed_units.png: $(FLOW_DIR)/units.txt flow/unit_picture.py
 	@mkdir -p $(@D)
@@ -214,9 +207,9 @@ xcheck-catches:
 	  tail -20 $(XCHECK_DIR)/no_reset.log; echo "FAIL: the X-check stopped without reporting an unknown output"; exit 1; \
 	fi
 
-# Scan shift through every chain of the stitched layout
+# Scan shift through every chain of the routed layout
 SCAN_DIR := build/scan
-SCAN_DEF ?= $(FLOW_DIR)/6_stitch.def
+SCAN_DEF ?= $(FINAL_DIR)/lka.def
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 SCAN_CHECK = python3 scripts/scan_shift.py --netlist $(SCAN_DIR)/lka_stitched.v --chains $(SCAN_CHAINS) \
   --cell-models $(PLATFORM_DIR)/verilog/stdcell --work $(SCAN_DIR) \
@@ -246,6 +239,12 @@ scan-shift-catches: $(SCAN_DIR)/lka_stitched.v
 	else \
 	  tail -30 $(SCAN_DIR)/faults_check.log; echo "FAIL: the scan check did not report both faults"; exit 1; \
 	fi
+
+# Hold buffers of a layout by the pins they protect, and the clock leaves of the scan links
+HOLD_CENSUS_DEF ?= $(FINAL_DIR)/lka.def
+.PHONY: hold-census
+hold-census: $(HOLD_CENSUS_DEF)
+	CENSUS_DEF=$(HOLD_CENSUS_DEF) $(RUN_STAGE) scripts/hold_census.tcl 2>&1 | tee $(FLOW_DIR)/hold_census.log
 
 # Sign-off of the sources: lock, design, bench, mutants and coverage
 SIGNOFF_THREADS ?= 6

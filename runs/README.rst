@@ -81,6 +81,15 @@ Area is in um2, and each figure names its kind:
      - 0
      - 32,685 placed
      - `signoff_1.rst <signoff_1.rst>`_
+   * - scan chains along the clock tree
+     - GDS
+     - +16.1
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 32,264 placed
+     - `hold_buffers.rst <hold_buffers.rst>`_
 
 The second route and the two sign-off rows share one layout. Its overflow is
 read from the global router's log of that layout: 0 gcell edges short of
