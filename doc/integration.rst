@@ -220,7 +220,8 @@ from ``clk`` flip-flops.
 Power and floor space
 ---------------------
 
-The block's supply pins are the M9 straps of VDD and VSS. The static drop in
+The block's supply pins are the M9 straps of VDD and VSS, 1.5 um wide and
+alternating every 2.5 um across the core. The static drop in
 the block was computed with the SoC's bumps on a 50 um grid for each rail (VDD
 pads centred at 25 + 50i, 25 + 50j um from the block's origin, VSS at
 50 + 50i, 50 + 50j um), 16 um square pads. If your bump map differs, the drop
@@ -235,18 +236,28 @@ to open that obstruction by hand where its wires leave the mesh intact.
 Drop with the bump grid shifted
 -------------------------------
 
-This table holds the static drop with both rails' bumps moved by half a
-pitch (25 um) in x and in y, so that VDD pads are centred at 50 + 50i,
-50 + 50j um and VSS pads at 25 + 50i, 25 + 50j um. An empty cell has not been
-measured yet.
+The drop figures hold only for the block's position under the SoC's bumps.
+``make ir-drop-shifted`` runs the flow's early check (placed design, default
+activity, slow corner, 0.63 V) with both rails' bumps moved by half a pitch
+(25 um) in x, in y and in both. Pads that fall partly off the die, or cover no
+M9 strap of their own rail, are left out. The figures below come from that
+target on the grid of interleaved M9 straps (``runs/ir_drop.rst``):
 
-======== ============ ============== ========== ==============================
-rail     worst drop   worst drop     limit      run
-         (mV)         (% of supply)
-======== ============ ============== ========== ==============================
-VDD                                  3%
-VSS                                  3%
-======== ============ ============== ========== ==============================
+============ ================== ================== =============================
+bump shift   VDD worst          VSS worst          worst point
+============ ================== ================== =============================
+none         7.21 mV (1.14%)    11.95 mV (1.90%)   VSS, west end of the bank row
+25 um in x   8.73 mV (1.39%)    10.04 mV (1.59%)   VSS, bank 1
+25 um in y   10.43 mV (1.65%)   8.11 mV (1.29%)    VDD, west end of the bank row
+both         12.97 mV (2.06%)   5.67 mV (0.90%)    VDD, west end of the bank row
+============ ================== ================== =============================
+
+Every position stays under the 3% limit, with 2.06% as the worst. A shift
+in y moves the pad row that falls off the north edge from VSS to VDD. The
+sign-off check, with the workload's activity and the SRAM power added to
+their Liberty power, read 2.31% on VSS at the unshifted position. A top
+adds its own drop to the block's, so the block's share of the limit is
+for the SoC to set.
 
 Software
 --------
