@@ -286,14 +286,17 @@ vt-mix-catches:
 
 # The test command
 ci: signoff-sources layout check-floorplan check-floorplan-catches early route-check route-check-catches \
-    equiv equiv-catches xcheck xcheck-catches scan-shift scan-shift-catches vt-mix vt-mix-catches
+    equiv equiv-catches xcheck xcheck-catches scan-shift scan-shift-catches vt-mix vt-mix-catches \
+    views-read views-read-catches
 	@echo "ci: every step passed"
 
 # Everything from a clean build, then the whole sign-off and the own checks
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command.
+SIGNOFF_FLAGS ?=
 signoff: clean
 	$(MAKE) layout
-	$(MAKE) route-check vt-mix xcheck scan-shift equiv
-	signoff run signoff/lka.toml -j $(SIGNOFF_THREADS)
+	$(MAKE) route-check vt-mix hold-census ir-drop-shifted xcheck scan-shift equiv views-read
+	signoff run signoff/lka.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/synth build/flow build/scan build/xcheck build/equiv build/signoff
