@@ -19,7 +19,7 @@ KLAYOUT ?= klayout
 OPENROAD ?= openroad
 
 .PHONY: synth floorplan pdn scan global place report check-floorplan check-floorplan-catches FORCE
-.PHONY: stitch cts groute route finish gds images ir-drop timing-routed layout
+.PHONY: stitch cts groute route eco finish gds images ir-drop timing-routed layout
 
 # Stage hashes
 # A stage's .sha file holds the hashes of its inputs and is rewritten only when they change,
@@ -109,9 +109,27 @@ $(FLOW_DIR)/route.sha: $(FLOW_DIR)/8_groute.def flow/detailed_route.tcl $(FLOW_C
 $(FLOW_DIR)/9_route.def: $(FLOW_DIR)/route.sha
 	$(RUN_STAGE) flow/detailed_route.tcl 2>&1 | tee $(FLOW_DIR)/9_route.log
 
+# ECO: threshold swaps for leakage, and repair of late misses
+eco: $(FLOW_DIR)/9_eco.def
+$(FLOW_DIR)/eco.sha: $(FLOW_DIR)/9_route.def flow/eco_extract.tcl flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(FLOW_DIR)/9_eco.def: $(FLOW_DIR)/eco.sha
+	$(RUN_STAGE) flow/eco_extract.tcl 2>&1 | tee $(FLOW_DIR)/9_eco_extract.log
+	$(RUN_STAGE) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/9_eco.log
+
+# Power on the workload, before and after the ECO, at TT and SS
+# The activity is the one that sign-off writes from the bench's sustained workload.
+POWER_ACTIVITY ?= build/signoff/lka/activity/activity.tcl
+POWER_RUNS := route_typical route_slow eco_typical eco_slow
+.PHONY: power
+power: $(foreach run,$(POWER_RUNS),$(FLOW_DIR)/power_$(run).rpt)
+$(FLOW_DIR)/power_%.rpt: $(FLOW_DIR)/9_eco.def flow/power.tcl $(FLOW_COMMON)
+	POWER_DEF=$(FLOW_DIR)/9_$(word 1,$(subst _, ,$*)).def POWER_CORNER=$(word 2,$(subst _, ,$*)) \
+	  POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_REPORT=$@ $(RUN_STAGE) flow/power.tcl 2>&1 | tee $(FLOW_DIR)/power_$*.log
+
 # Fill, final DEF and netlist
 finish: $(FINAL_DIR)/lka.def
-$(FLOW_DIR)/finish.sha: $(FLOW_DIR)/9_route.def flow/finish.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/finish.sha: $(FLOW_DIR)/9_eco.def flow/finish.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 $(FINAL_DIR)/lka.def: $(FLOW_DIR)/finish.sha
 	$(RUN_STAGE) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/10_finish.log
@@ -241,7 +259,7 @@ early: $(FLOW_DIR)/5_place.def
 	signoff run signoff/lka.toml --early $(FLOW_DIR)/5_place.def -j $(SIGNOFF_THREADS) --out build/signoff_early
 
 # Routed layout: router violations and slack, unless listed as open
-ROUTE_CHECK = python3 scripts/check_route.py --route-log $(FLOW_DIR)/9_route.log \
+ROUTE_CHECK = python3 scripts/check_route.py --route-log $(FLOW_DIR)/9_route.log $(FLOW_DIR)/9_eco.log \
   --timing $(foreach run,$(TIMING_RUNS),$(FINAL_DIR)/timing_$(run).rpt)
 
 route-check: timing-routed

@@ -123,3 +123,13 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # Pictures
 # Cells under a pixel are not drawn, so the 0.27 um rows need about 900 pixels across the die.
 set image_width 1000
+
+# ECO after routing
+# Threshold swaps keep 10 ps of setup slack at SS (1.5% of the clk period). The flow's own
+# extraction read the worst setup 5 ps below the sign-off timer on the same layout, and the
+# rest allows for a layout from a later run. Hold at FF may not fall below 0.
+set eco_setup_margin 10
+set eco_hold_floor 0
+# Least setup slack in ps for a cell to move one threshold up, one pass each
+set eco_swap_slacks {200 140 100 70 50 35 25 18}
+set eco_keep_masters {ICG*}

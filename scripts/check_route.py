@@ -28,7 +28,7 @@ def listed(keys, check):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--route-log", required=True)
+    parser.add_argument("--route-log", nargs="+", required=True)
     parser.add_argument("--timing", nargs="+", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
@@ -37,16 +37,20 @@ def main():
     failures = []
 
     # Count the router's violations
-    print(f"check_route: reading {args.route_log}")
-    log = Path(args.route_log)
-    if not log.exists():
-        print(f"check_route: FAIL: {log} is missing")
+    # The logs come in flow order, and the last router run that one of them records counts.
+    violations = None
+    for name in args.route_log:
+        print(f"check_route: reading {name}")
+        log = Path(name)
+        if not log.exists():
+            print(f"check_route: FAIL: {log} is missing")
+            return 1
+        counts = re.findall(r"^Router violations left: (\d+)", log.read_text(), re.M)
+        if counts:
+            violations = int(counts[-1])
+    if violations is None:
+        print("check_route: FAIL: no 'Router violations left' line in the route logs")
         return 1
-    counts = re.findall(r"^Router violations left: (\d+)", log.read_text(), re.M)
-    if not counts:
-        print("check_route: FAIL: no 'Router violations left' line in the route log")
-        return 1
-    violations = int(counts[-1])
     print(f"  router violations left: {violations}")
     if violations > 0:
         failures.append(("routing", f"{violations} router violations"))
