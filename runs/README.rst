@@ -72,3 +72,12 @@ plus the 14,699 um2 of macros.
      - 0
      - 32,685
      - `signoff_1.rst <signoff_1.rst>`_
+   * - ECO, threshold swaps
+     - GDS
+     - +10.0
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 32,685
+     - `eco_1.rst <eco_1.rst>`_
