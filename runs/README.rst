@@ -90,6 +90,15 @@ Area is in um2, and each figure names its kind:
      - 0
      - 32,264 placed
      - `hold_buffers.rst <hold_buffers.rst>`_
+   * - ECO, threshold swaps (trial on the freeze layout)
+     - GDS
+     - +10.0
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 32,685 placed (on the layout of the second route)
+     - `eco_1.rst <eco_1.rst>`_
 
 The second route and the two sign-off rows share one layout. Its overflow is
 read from the global router's log of that layout: 0 gcell edges short of
