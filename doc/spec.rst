@@ -783,7 +783,26 @@ asynchronous clear, are not on a chain.
 Vt mix
 ------
 
-Synthesis may use SLVT, LVT and RVT cells. After routing, leakage recovery
-swaps cells to RVT where slack allows (a swap keeps the footprint). The final
-count over logic instances (not fill, tap, decap or macros) has at most 32%
-SLVT and at least 30% RVT, with every timing target met.
+Synthesis may use SLVT, LVT and RVT cells, and timing repair picks among
+them by slack. After detailed routing, the ECO stage (``make eco``,
+``flow/eco.tcl``) recovers leakage on the routed database before fill. It
+times both modes at SS and FF with extracted wires and moves SLVT and LVT
+cells one threshold up (SLVT to LVT, LVT to RVT) in passes of falling slack,
+from 200 ps down to 18 ps. After each pass it takes back every swap on a path
+whose setup slack at SS falls under 10 ps, whose hold slack at FF falls under
+0, or whose slew or load limit breaks. Clock-tree cells, the SRAM clock
+buffers and the clock gates keep their threshold, so skew and insertion
+delay do not move.
+
+A threshold swap keeps the cell's footprint and pins, so the stage moves no
+wire and needs no legalisation. Where the routed timing shows a miss, the
+same stage repairs it (``repair_timing``) and routes the changed nets again
+incrementally. The margin of 10 ps (1.5% of the ``clk`` period) covers the gap
+between the flow's extraction and the sign-off timer, which read the worst
+setup 5 ps apart on the layout of the RTL freeze.
+
+The final count over logic instances (not fill, tap, decap or macros), from
+``make vt-mix`` on the final routed database, must have at most 32% SLVT and
+at least 30% RVT, with every timing target met. Most of the block's leakage
+comes from the SRAM views, so the swaps cut the standard cells' leakage by
+about a quarter but total power by well under 1% (``runs/eco_1.rst``).
