@@ -62,16 +62,21 @@ proc higher_vt {master} {
 }
 
 # Collect the cells swapped in this pass on paths that lose their margin
-# Setup is held to the margin and hold to its floor. The swapped cells on a path are taken back
-# first. Where there are none, every swapped cell on a net of a cell of the path is, side inputs
-# and the leaf clock nets of its registers too, because the timer carries the slowest input's
-# slew to the output. A path under either limit that touches no swapped cell was there before
-# the ECO and is left to the repair below.
+# Setup is held to the margin, paths from and to the ports to the port margin, and hold to its
+# floor. The swapped cells on a path are taken back first. Where there are none, every swapped
+# cell on a net of a cell of the path is, side inputs and the leaf clock nets of its registers
+# too, because the timer carries the slowest input's slew to the output. A path under a limit
+# that touches no swapped cell was there before the ECO and is left to the repair below.
 proc failing_swaps {swapped} {
-  global eco_setup_margin eco_hold_floor
+  global eco_setup_margin eco_hold_floor eco_port_margin
   set culprits {}
-  foreach {side limit} [list max $eco_setup_margin min $eco_hold_floor] {
-    foreach end [find_timing_paths -path_delay $side -slack_max $limit -group_path_count 1000000 -endpoint_path_count 1] {
+  set checks [list \
+    [list -path_delay max -slack_max $eco_setup_margin] \
+    [list -path_delay min -slack_max $eco_hold_floor] \
+    [list -path_delay max -slack_max $eco_port_margin -from [all_inputs -no_clocks]] \
+    [list -path_delay max -slack_max $eco_port_margin -to [all_outputs]]]
+  foreach check $checks {
+    foreach end [find_timing_paths {*}$check -group_path_count 1000000 -endpoint_path_count 1] {
       set on_path {}
       set beside {}
       foreach point [get_property $end points] {

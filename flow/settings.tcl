@@ -130,6 +130,10 @@ set image_width 1000
 # rest allows for a layout from a later run. Hold at FF may not fall below 0.
 set eco_setup_margin 10
 set eco_hold_floor 0
+# Paths from and to the ports keep 25 ps. A top that reads the Liberty model with the 5% derates
+# and no common clock path credit read the outputs 13 ps below the flow's timing, and the
+# block's margin comes on top of that.
+set eco_port_margin 25
 # Least setup slack in ps for a cell to move one threshold up, one pass each
 set eco_swap_slacks {200 140 100 70 50 35 25 18}
 set eco_keep_masters {ICG*}
