@@ -130,9 +130,9 @@ the RTL was proved with ``scan_en`` at 0.
    * - Vt mix (SLVT, RVT)
      - 11.9%, 68.3%
      - 12.9%, 66.9%
-   * - workload power
-     - 197 mW (sign-off)
-     - not run
+   * - workload power, flow estimate at TT (``make power``)
+     - 115.1 mW
+     - 114.2 mW
 
 The hold buffers on functional paths (D, logic, SRAM) went from 2,481 to
 2,212, which is within what repair varies from run to run. Before repair at
@@ -193,6 +193,10 @@ clock slew stay within their limits.
 What was not run
 ----------------
 
-The whole sign-off run was not made on this layout, so workload power, DRC,
-LVS, IR drop and the checks of placement and routing stand as before. Power is
-left for the integrator's whole sign-off run.
+The whole sign-off run was not made on this layout alone, since the ECO
+stage followed it at once, so DRC, LVS, IR drop and sign-off's own power were
+read only on the final layout (``signoff_3.rst``). The power row is the
+flow's estimate (``make power``: workload activity written by sign-off,
+functional mode, TT, SRAM estimates left out) on the routed DEF before fill
+and ECO, against the same estimate on the freeze layout (``eco_1.rst``).
+The clock and combinational groups fell by 0.8 and 0.2 mW.
