@@ -5,8 +5,8 @@ The engine is delivered as one hard block, ``lka``, 243.648 by 203.040 um,
 with its views built by ``make views`` from the routed, filled layout in
 ``build/flow/views/``. ``make views-read`` reads each view as a top would and
 stops on the first one that does not hold. Figures on this page come from
-those two targets on the sign-off layout (``runs/views.rst``) unless a
-section names another run.
+those two targets on the final layout of commit ``3236673``, after the ECO
+stage (``runs/views.rst``), unless a section names another run.
 
 Views
 -----
@@ -62,16 +62,15 @@ and the 5% derates, without a driver on the pin:
 =========== ==================== ============= =============== ============= ===============
 clock       sinks                SS early mean SS late         FF early mean FF late
 =========== ==================== ============= =============== ============= ===============
-``clk``     711 port registers   266.9         296.1 to 323.3  175.5         192.2 to 207.9
-``clk``     every register       265.6         285.6 to 326.4  170.7         181.7 to 208.6
-``clk``     13 SRAM clock pins   247.7         258.8 to 292.4  163.4         168.2 to 191.8
-``hclk``    157 registers        275.7         314.5 to 316.1  171.8         193.9 to 195.8
+``clk``     711 port registers   255.7         288.1 to 318.1  165.0         178.7 to 206.3
+``clk``     every register       258.9         287.2 to 334.1  165.6         176.8 to 213.3
+``clk``     13 SRAM clock pins   227.2         237.6 to 281.0  151.6         163.9 to 186.7
+``hclk``    157 registers        258.8         295.2 to 297.1  161.6         182.4 to 184.4
 =========== ==================== ============= =============== ============= ===============
 
 The arrival at each SRAM is listed in ``lka_CORNER_boundary.rpt``. The SRAMs
 are clocked slightly early on purpose, which gives hold margin at their
-inputs. The models also hold clock tree delays (241.9 to 310.8 ps at SS for a
-sharp edge), which are narrower than the spread above and carry no derate, so
+inputs. The models also hold clock tree delays, which carry no derate, so
 balance against this table rather than against the models.
 
 Port budgets
@@ -94,9 +93,9 @@ from its model:
 
 1. Put the budgets on a virtual clock whose latency is your arrival at the
    block's clock pin plus the reference register's early and late arrival
-   from ``lka_CORNER_boundary.rpt``. At SS these are 265.9 and 304.7 ps on
-   ``clk`` and 275.7 and 315.2 ps on ``hclk``, at FF 170.8 and 194.5 ps, and
-   171.8 and 194.8 ps.
+   from ``lka_CORNER_boundary.rpt``. At SS these are 259.7 and 297.1 ps on
+   ``clk`` and 258.8 and 296.0 ps on ``hclk``, at FF 166.0 and 188.7 ps, and
+   161.6 and 183.3 ps.
 2. Derate the model's arcs by 5% early and late. The models are written
    without the block's derates, and without them a top reads the outputs up
    to 25 ps optimistic at SS.
@@ -112,9 +111,10 @@ than the block's sign-off (``runs/views.rst``). Every difference is on the
 safe side. On the bus outputs the gap is mostly the common path credit. On
 the ``clk`` outputs it is mostly sign-off's own reading of the output
 budgets, which captures setup at the reference register's late arrival and
-hold at its early one. Read the conservative way, the least
-output margins are 46.1 ps of setup at SS (``res_*``) and 29.2 ps of hold at
-FF, both from the top run.
+hold at its early one. These comparisons were made on the layout of the RTL
+freeze. On the final layout, read the conservative way, the least output
+margins are 16.8 ps of setup at SS (``res_*``) and 35.5 ps of hold at FF,
+both from the top run of ``make views-read``.
 
 Drivers and loads
 -----------------
@@ -129,12 +129,12 @@ the top run with the specified driver and load:
 ========================= ======================= ==========================
 check                     where                   slack with BUFx2 and 5 fF
 ========================= ======================= ==========================
-setup at SS               ``res_tready``          28.8 ps
-setup at SS               ``win_*`` inputs        44.1 ps
-setup at SS               ``res_*`` outputs       46.1 ps
-hold at FF                AHB inputs              8.1 ps
-hold at FF                ``scan_in``             12.6 ps
-hold at FF                ``res_tready``          23.4 ps
+setup at SS               ``res_*`` outputs       16.8 ps
+setup at SS               ``res_tready``          29.5 ps
+setup at SS               ``win_*`` inputs        35.4 ps
+hold at FF                AHB inputs              7.7 ps
+hold at FF                ``scan_in``             14.9 ps
+hold at FF                ``res_tready``          21.6 ps
 ========================= ======================= ==========================
 
 The models give each input's capacitance and each output's delay against
@@ -169,11 +169,11 @@ derates, without a port driver:
 =============== ============ ======================== ============ ==========================
 output          late at SS   late start point         early at FF  early start point
 =============== ============ ======================== ============ ==========================
-``win_tready``  578.7        ``u_core_reset`` stage 2 270.2        ``win_tready`` register
-``res_tvalid``  491.8        ``u_core_reset`` stage 2 248.2        ``res_tvalid`` register
-``hreadyout``   666.5        ``bus_ready``            286.2        ``bus_reset_wait``
-``hresp``       573.0        ``u_bus_reset`` stage 2  259.4        ``hresp`` register
-``irq``         573.2        ``u_bus_reset`` stage 2  264.9        ``irq`` register
+``win_tready``  600.5        ``u_core_reset`` stage 2 257.9        ``win_tready`` register
+``res_tvalid``  550.3        ``u_core_reset`` stage 2 234.8        ``res_tvalid`` register
+``hreadyout``   629.2        ``bus_ready``            272.1        ``bus_reset_wait``
+``hresp``       560.7        ``u_bus_reset`` stage 2  251.9        ``hresp`` register
+``irq``         568.9        ``u_bus_reset`` stage 2  260.4        ``irq`` register
 =============== ============ ======================== ============ ==========================
 
 The path from the reset pin through the synchroniser's clear pin is timed
@@ -184,11 +184,11 @@ the block's pin is:
 ============================ ========= =========
 path                         SS        FF
 ============================ ========= =========
-``rst_n`` to ``win_tready``  418.1 ps  235.1 ps
-``rst_n`` to ``res_tvalid``  331.2 ps  178.2 ps
-``hresetn`` to ``hreadyout`` 503.2 ps  234.6 ps
-``hresetn`` to ``hresp``     426.9 ps  203.3 ps
-``hresetn`` to ``irq``       427.1 ps  203.4 ps
+``rst_n`` to ``win_tready``  446.2 ps  244.2 ps
+``rst_n`` to ``res_tvalid``  396.0 ps  211.3 ps
+``hresetn`` to ``hreadyout`` 486.0 ps  226.7 ps
+``hresetn`` to ``hresp``     423.9 ps  202.0 ps
+``hresetn`` to ``irq``       431.3 ps  204.8 ps
 ============================ ========= =========
 
 These outputs change at an arbitrary time after the reset is asserted, so the
@@ -213,7 +213,7 @@ ports against the functional clocks and budgets. Neither model has an arc on
 ``scan_en`` itself, which both modes hold by case analysis, so the tester
 must hold ``scan_en`` steady for several cycles around each change, and the
 block's scan enable tree is not timed from the top. Hold is the check to
-watch: in the top run at FF it was 12.6 ps on the core inputs and 8.1 ps on
+watch: in the top run at FF it was 14.9 ps on the core inputs and 7.7 ps on
 the bus inputs. ``scan_out[18]`` comes from an ``hclk`` flip-flop, the others
 from ``clk`` flip-flops.
 
