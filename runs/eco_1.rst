@@ -107,3 +107,45 @@ added 2,644 hold buffers (the flow's hold margin of 10 ps), and the
 incremental route left 0 router violations on the 6,324 nets that it took up.
 That layout was not timed with extracted wires and is not kept. The rest of
 sign-off (layout, DRC, LVS, drop and power) was not run on the ECO's layout.
+
+Port paths, on the final layout
+-------------------------------
+
+On the layout with the scan chains stitched along the clock tree and the new
+power grid (``hold_buffers.rst``, ``ir_drop.rst``), the stage as first
+written brought the ``res_*`` outputs to +11.7 ps of setup at SS in the
+flow's timing. The block's own checks allowed that, but the top run of
+``make views-read``, which reads the Liberty model with the 5% derates and no
+common clock path credit, read them at -1.0 ps and failed. The model read the
+outputs about 13 ps below the flow's timing (``win_tready`` 10.8 against
+23.6 ps, ``res_*`` -1.0 against 11.7 ps). Paths from and to the ports now keep
+25 ps in the flow's timing (``eco_port_margin``), the block's 10 ps plus that
+gap, and swaps on them are taken back like any other.
+
+================================== ================== ==================
+figure (flow, SS)                  10 ps everywhere   25 ps at the ports
+================================== ================== ==================
+``res_*`` outputs, flow            +11.7 ps           +29.5 ps
+``res_*`` outputs, model at a top  -1.0 ps            +16.8 ps
+``win_tready``, flow               +23.6 ps           +45.8 ps
+threshold steps kept               16,135             16,044
+================================== ================== ==================
+
+On that layout the stage found 33,002 cells that may change threshold (1,502
+clock cells keep theirs), 59.4% of them with 50 ps of setup slack or more.
+It kept 16,044 threshold steps and had no miss to repair, so no wire changed.
+The flow's power estimate (``make power``, workload activity, functional
+mode, SRAM estimates left out) read:
+
+========================= ============== ==============
+figure                    before the ECO after the ECO
+========================= ============== ==============
+cell leakage, TT          0.197 mW       0.145 mW
+cell leakage, SS          1.379 mW       1.045 mW
+leakage with SRAMs, TT    1.873 mW       1.821 mW
+total power, TT           114.2 mW       113.6 mW
+SLVT / LVT / RVT          12.9 / 20.2 /  9.3 / 11.9 /
+                          66.9%          78.8%
+========================= ============== ==============
+
+The sign-off figures of this layout are in ``signoff_3.rst``.
