@@ -195,3 +195,33 @@ The GDS was copied, not read. No top was routed to the pins, and no top
 with other blocks was timed flat against the models. The reference register
 that sign-off picks was not read from a file of the views, only from the
 sign-off reports.
+
+Final layout
+------------
+
+``make views views-read views-read-catches`` ran again on the final layout of
+commit ``3236673`` (scan chains stitched along the clock tree, interleaved M9
+straps, ECO stage). The first reading of that layout failed: the ECO had
+brought the ``res_*`` outputs to +11.7 ps in the flow's timing, and the top
+run read them at -1.0 ps from the model. The ECO now keeps 25 ps on port
+paths (``eco_1.rst``), and every reader passed. Port slack in ps from the
+top run, the worst of each group:
+
+======== ========= ============== ============== ============== ==============
+group    direction setup, func SS hold, func FF  setup, shift SS hold, shift FF
+======== ========= ============== ============== ============== ==============
+window   input     35.4           17.8           6635.4 (core)  14.9 (core)
+window   output    32.6           61.9           6604.8 (core)  35.5 (core)
+result   input     29.5           21.6
+result   output    16.8           35.5
+bus      input     260.2          7.7            5860.2         7.7
+bus      output    949.7          55.3           6549.7         55.3
+scan     input     51.9           14.9
+scan     output    4.8            51.3
+======== ========= ============== ============== ============== ==============
+
+In shift mode the reader groups the stream and scan ports as core ports. The
+scan ports in the functional mode are read for information only, since
+``scan_en`` is low there, and ``scan_out[20]``, which ends on an ``hclk``
+flip-flop, has no functional budget. The comparisons with the block timed
+alone and with sign-off above were not repeated on this layout.
