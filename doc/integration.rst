@@ -214,7 +214,7 @@ ports against the functional clocks and budgets. Neither model has an arc on
 must hold ``scan_en`` steady for several cycles around each change, and the
 block's scan enable tree is not timed from the top. Hold is the check to
 watch: in the top run at FF it was 14.9 ps on the core inputs and 7.7 ps on
-the bus inputs. ``scan_out[18]`` comes from an ``hclk`` flip-flop, the others
+the bus inputs. ``scan_out[20]`` comes from an ``hclk`` flip-flop, the others
 from ``clk`` flip-flops.
 
 Power and floor space
