@@ -18,6 +18,6 @@ the ``make signoff`` run in a fresh clone of commit ``3236673``
    vt_mix: PASS
 
 The specification allows at most 32% SLVT and asks for at least 30% RVT. The
-clock tree and the clock gates keep their SLVT cells, about 1,500 of the
-9,735. Before the ECO stage the same layout had 12.9% SLVT and 66.9% RVT
+ECO stage leaves the threshold of the 1,502 clock-tree cells and clock gates
+as the tree builder chose it (SLVT buffers). Before the ECO stage the same layout had 12.9% SLVT and 66.9% RVT
 (``eco_1.rst``), and the layout of the RTL freeze 11.9% and 68.3%.
