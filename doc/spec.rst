@@ -718,8 +718,7 @@ output fill the space between the search control and the output buffers, by
 the ``res_*`` pins, and the AHB slave and the crossings lie just north of the
 cost matrix.
 
-``make unit-picture`` draws the picture from the placed and scan-stitched
-layout and copies it to ``doc/lka_placed_units.png``. Registers, clock gates
+``make unit-picture`` draws the picture from the placed layout and copies it to ``doc/lka_placed_units.png``. Registers, clock gates
 and macros keep their RTL instance path (``u_front.g_lane[3].u_lane...``),
 which gives their unit. Every other cell takes the unit that most of its neighbours have,
 over nets of at most 24 pins, one logic level a pass. On the freeze layout
@@ -740,9 +739,13 @@ which carry only power. The supply pins are the M9 straps. The SoC feeds the
 block through bumps: VDD and VSS each on a 50 um square grid, offset from
 each other by 25 um in both directions, with 16 um square pads. The drop
 check feeds each rail only at its pads. The window bank row is the densest
-load (48 mW over 145.7 by 84 um), so the M8 and M9 straps are sized
-there first. The static drop is at most 3% per rail with the macros at 8, 5,
-6 and 3 mW.
+load (48 mW over 145.7 by 84 um). The north row of VSS pads falls off the
+die, so the bank row's ground current must reach the pads further south. M9
+therefore holds 1.5 um straps of VDD and VSS that alternate every 2.5 um
+across the whole core, and every pad covers three straps of its own rail,
+also with the bump grid half a pitch off in either direction. M8 has 1.7 um
+straps of both rails at a 5.4 um pitch. The static drop is at most 3% per
+rail with the macros at 8, 5, 6 and 3 mW.
 
 Clocks
 ------
