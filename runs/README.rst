@@ -3,17 +3,18 @@ Runs
 
 One row for each run that decided something, newest last, with the record
 that describes it. Timing is setup slack at SS and hold slack at FF, in ps.
-The first four rows take it from the flow's own reports of the run, the two
-sign-off rows from the report of the whole sign-off run
-(``signoff run signoff/lka.toml``) on the layout of the RTL freeze.
+Rows whose stage is SIGNOFF PASS take it from the report of the whole
+sign-off run (``signoff run signoff/lka.toml``) on the layout that the row
+names; the other rows take it from the flow's own routed timing of the run.
 
 Area is in um2, and each figure names its kind:
 
 - synthesis is the total area in the synthesis report of the run's netlist,
   which counts the 13 macros at their Liberty area (14,386 um2);
 - placed is the standard-cell area of the routed layout in the sign-off
-  report (17,986 um2, tap and end-cap cells not counted) plus the 14,699 um2
-  of the macros' LEF outlines.
+  report (tap and end-cap cells not counted; 17,986 um2 on the freeze layout,
+  17,565 um2 on the closed one) plus the 14,699 um2 of the macros' LEF
+  outlines.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +100,33 @@ Area is in um2, and each figure names its kind:
      - 0
      - 32,685 placed (on the layout of the second route)
      - `eco_1.rst <eco_1.rst>`_
+   * - interleaved M9 straps (flow; sign-off ``--only grid,ir``)
+     - GDS
+     - +17.3
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 32,685 placed (on the layout of the second route)
+     - `ir_drop.rst <ir_drop.rst>`_
+   * - clean ``make signoff``, freeze layout (commit 97f78d4)
+     - SIGNOFF PASS
+     - +22.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 32,685 placed
+     - `signoff_2.rst <signoff_2.rst>`_
+   * - clean ``make signoff``, closed layout (commit 3236673)
+     - SIGNOFF PASS
+     - +12.8
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 32,264 placed
+     - `signoff_3.rst <signoff_3.rst>`_
 
 The second route and the two sign-off rows share one layout. Its overflow is
 read from the global router's log of that layout: 0 gcell edges short of
