@@ -1,0 +1,76 @@
+Release 1.0
+===========
+
+Release 1.0 of ``lka`` is the lookahead frame-type engine hardened as one flat
+ASAP7 block at 670 ps, 243.648 by 203.040 um, with 13 SRAM macros and eight
+SATD lanes. Its layout and figures come from commit ``3236673``, which ``make signoff``
+built in a fresh clone with SIGNOFF PASS and every own check passing
+(``runs/signoff_3.rst``). The release commit adds the recorded figures and
+the documents, and ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
+of it gives the release verdict (``runs/release.rst``).
+
+Delivered views
+---------------
+
+``make views`` writes every view into ``build/flow/views/`` from the final
+routed database, which is the output of the ECO stage after fill.
+``make views-read`` reads each one as a top would (``runs/views.rst``), and
+``doc/integration.rst`` says how to use them.
+
+======================= =======================================================
+view                    what it is for
+======================= =======================================================
+``lka.gds``             the layout, fill included, with the kit's cells merged;
+                        the SRAMs stay black boxes for the SoC's own views
+``lka.lef``             abstract for the top's floorplan and routing; open
+                        on M1 to M4 over the 25 by 25 um keep-out corner
+``lka_func_slow.lib``,  timing models of the functional mode at SS and FF,
+``lka_func_fast.lib``   each written with one corner loaded and no port driver
+``lka_shift_slow.lib``, timing models of scan shift at SS and FF
+``lka_shift_fast.lib``
+``lka.v``               routed netlist, fill and taps left out
+``lka_slow.spef``,      extracted parasitics at SS and FF
+``lka_fast.spef``
+``lka_func.sdc``,       the block's constraints of each mode as read, with the
+``lka_shift.sdc``       reference registers of the port budgets named
+``vt_mix.rpt``          Vt mix by instance count (``make vt-mix``)
+======================= =======================================================
+
+Figures
+-------
+
+All from the whole sign-off run of ``runs/signoff_3.rst`` unless named.
+
+================================ ==========================================
+figure                           value
+================================ ==========================================
+setup slack, SS                  +12.8 ps (func), +542.6 ps (shift)
+hold slack, FF                   +8.5 ps in both modes
+clock skew, port skew, slew      43.4 ps, 16.8 ps, 34.3 ps
+cells                            94,665 synthesized, 104,257 placed
+standard-cell area, utilisation  17,565 um2, 68.2%
+power on the workload            195.8 mW, of which 137.1 mW SRAM (estimate)
+static drop                      2.31% VSS, 1.30% VDD at the assumed bumps
+Vt mix (``make vt-mix``)         9.3% SLVT, 11.9% LVT, 78.8% RVT
+cycles per block, 8K frame       184 cycles, 23,908,583 cycles at 670 ps
+================================ ==========================================
+
+Open points and estimates
+-------------------------
+
+- The SRAMs are the kit's fakeram macros, with typical-only timing views.
+  Paths to and from them are timed with the typical view at every corner,
+  with a 10% derate, so their slacks are estimates.
+- SRAM power is the specification's estimate (8, 5, 6 and 3 mW for the four
+  sizes), added to the macros' own Liberty power. Power and static drop rest
+  on it.
+- The block has eight lanes, as planned, and 94,665 synthesized cells, against the
+  specification's estimate of about 80,000. Fewer lanes would come nearer the
+  estimate but miss the 8K60 frame time (``runs/trial_synthesis.rst``).
+- The reset assertion reaches five outputs through a synchroniser's clear
+  pin, a path that no timing view covers; its delay is given in the
+  integration notes.
+- The Liberty models carry none of the block's 5% derates, which a top must
+  add.
+- DRC is judged by the sign-off command on a sample of the die's 10 um
+  windows, and the rules that stock ASAP7 blocks also break are not judged.
