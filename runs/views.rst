@@ -207,18 +207,18 @@ run read them at -1.0 ps from the model. The ECO now keeps 25 ps on port
 paths (``eco_1.rst``), and every reader passed. Port slack in ps from the
 top run, the worst of each group:
 
-======== ========= ============== ============== ============== ==============
-group    direction setup, func SS hold, func FF  setup, shift SS hold, shift FF
-======== ========= ============== ============== ============== ==============
-window   input     35.4           17.8           6635.4 (core)  14.9 (core)
-window   output    32.6           61.9           6604.8 (core)  35.5 (core)
-result   input     29.5           21.6
-result   output    16.8           35.5
-bus      input     260.2          7.7            5860.2         7.7
-bus      output    949.7          55.3           6549.7         55.3
-scan     input     51.9           14.9
-scan     output    4.8            51.3
-======== ========= ============== ============== ============== ==============
+======== ========= ================ ================ ================ ================
+group    direction setup, func SS   hold, func FF    setup, shift SS  hold, shift FF
+======== ========= ================ ================ ================ ================
+window   input     35.4             17.8             6635.4 (core)    14.9 (core)
+window   output    32.6             61.9             6604.8 (core)    35.5 (core)
+result   input     29.5             21.6
+result   output    16.8             35.5
+bus      input     260.2            7.7              5860.2           7.7
+bus      output    949.7            55.3             6549.7           55.3
+scan     input     51.9             14.9
+scan     output    4.8              51.3
+======== ========= ================ ================ ================ ================
 
 In shift mode the reader groups the stream and scan ports as core ports. The
 scan ports in the functional mode are read for information only, since
