@@ -5,9 +5,10 @@ Release 1.0 of ``lka`` is the lookahead frame-type engine hardened as one flat
 ASAP7 block at 670 ps, 243.648 by 203.040 um, with 13 SRAM macros and eight
 SATD lanes. Its layout and figures come from commit ``3236673``, which ``make signoff``
 built in a fresh clone with SIGNOFF PASS and every own check passing
-(``runs/signoff_3.rst``). The release commit adds the recorded figures and
-the documents, and ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
-of it gives the release verdict (``runs/release.rst``).
+(``runs/signoff_3.rst``). The release commit ``3efcdf9`` adds the recorded
+figures and the documents, and ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of it gave SIGNOFF PASS with
+every own check passing and the same figures (``runs/release.rst``).
 
 Delivered views
 ---------------

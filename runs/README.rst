@@ -127,9 +127,20 @@ Area is in um2, and each figure names its kind:
      - 0
      - 32,264 placed
      - `signoff_3.rst <signoff_3.rst>`_
+   * - release ``make signoff --release`` (commit 3efcdf9)
+     - SIGNOFF PASS
+     - +12.8
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 32,264 placed
+     - `release.rst <release.rst>`_
 
-The second route and the two sign-off rows share one layout. Its overflow is
-read from the global router's log of that layout: 0 gcell edges short of
+The second route, the two whole sign-off rows and the clean ``make signoff``
+of the freeze share one layout; the clean ``make signoff`` of the closed
+layout and the release row share another. The second route's overflow is read from the global
+router's log of that layout: 0 gcell edges short of
 tracks, and 5 edges over the capacity that the flow's 25% adjustment leaves,
 all with free tracks. The sign-off rows' TNS is 0 because their worst setup
 slack is positive, and their DRC count is the sign-off routing check's (0

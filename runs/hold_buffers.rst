@@ -186,9 +186,34 @@ entry in ``signoff/lka.toml`` was moved to it with the same reason, and
 chain order can move that flip-flop again, so the entry must follow
 ``scan_chains.txt``.
 
-The clock skew figure rose from 29 to 43 ps. The tree is built on the same
-placement as before, and the cause was not found in this run. Port skew and
-clock slew stay within their limits.
+The clock skew figure rose from 29 to 43 ps. Port skew and clock slew stay
+within their limits. The cause was looked for afterwards on the final routed
+layouts of commits ``97f78d4`` (freeze) and ``3efcdf9`` (closed; the same
+layout as ``3236673``), each rebuilt by ``make layout``, with a scratch script
+of the layout tool's timer (not committed) that read the flow's extraction at SS in
+the functional mode and listed the clock arrival at every register clock pin:
+
+- The tree builder saw the same sinks. Global and detailed placement are
+  identical in the two runs (106,125 cells at equal positions); the stitch
+  before the tree at the freeze moved 7 flip-flops and added 81 slew buffers
+  on scan nets. The legalisation after the tree moved 1,314 flip-flops at the
+  freeze and 1,110 in the closed run, none of them among the latest ones
+  below, so stitching after the tree did not move the late sinks.
+- The tree it built is different: 1,476 buffers of which 708 BUFx4, against
+  1,506 of which 378 BUFx4 at the freeze.
+- Arrivals of the 24,101 scan flip-flops at SS spread from 300.0 to 335.5 ps
+  at the freeze and from 297.6 to 344.6 ps now; the mean fell from 314.1 to
+  308.4 ps. The latest are the read registers of window bank 5, behind their
+  clock gate: 322 ps at the freeze, 344.6 ps now. Their gated leaf is a BUFx4
+  driving 23 sinks (35 ps of slew), where the freeze had a BUFx8 driving 20,
+  and the branch above the clock gate ends in a BUFx8 with 9 loads and 57 ps
+  of slew.
+
+So the rise comes from the tree builder's choice of buffers on gated
+branches, which it balances coarsely against free ones, and not from the
+order of the chains. The read registers of bank 5 capture the SRAM's read
+data, so their late clock adds setup slack to that path. Nothing was changed
+for it, since no limit applies to the figure.
 
 What was not run
 ----------------

@@ -65,10 +65,10 @@ DRC markers in judged rules     0                 0
 Setup slack fell by the design of the ECO stage, which spends slack above
 10 ps (25 ps on port paths) on higher thresholds. Leakage fell by a quarter in
 the standard cells, but the SRAM views give 1.676 of the 1.821 mW. The clock
-skew rose with the chains stitched after the tree (``hold_buffers.rst``); no
-limit applies to it, and port skew and clock slew stay within theirs. Wire
-length rose by 2%, because links along the tree are longer than links by
-location.
+skew rose with a tree that the builder made differently on the same sinks
+(``hold_buffers.rst``); no limit applies to it, and port skew and clock slew
+stay within theirs. Wire length rose by 2%, because links along the tree are
+longer than links by location.
 
 What this run did not cover: the deck sampled 105 of the die's 525 windows
 (108,627 markers in 17 rules that stock blocks also break are not judged),

@@ -1,0 +1,54 @@
+Release 1.0 verdict
+===================
+
+``make signoff SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--release`` ran as one command
+in a fresh clone of the release commit ``3efcdf9``, with build/ a link to an
+empty folder, and took 62 minutes. It rebuilt the layout from the committed
+files, ran the project's own checks, which all passed, and then
+``signoff run signoff/lka.toml -j 6 --release``:
+
+.. code-block:: text
+
+   check_route: PASS
+   vt_mix: PASS
+   class                       buffers       (make hold-census)
+   total                          2319
+   xcheck: PASS
+   scan_shift: PASS, 24 chains
+   equiv: PASS: build/flow/final/lka.v equals the RTL (21 s)
+   views-read: every reader passed
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 342 s
+   PASS  lvs          7 of 7 items passed, 497 s
+   PASS  coverage     3 of 3 items passed, 516 s
+   PASS  slack        48 of 48 items passed, 572 s
+   PASS  clocks       16 of 16 items passed, 1536 s
+   PASS  power        4 of 4 items passed, 1624 s
+   PASS  ir           2 of 2 items passed, 1861 s
+   PASS  routing      5 of 5 items passed, 2178 s
+   PASS  gatesim      24 of 24 items passed, 2532 s
+   PASS  drc          3 of 3 items passed, 2677 s
+   PASS  mutants      2 of 2 items passed, 2869 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: setup_slack_ns=0.012839 hold_slack_ns=0.008488 cell_area_um2=17565
+            power_mw=195.82 die_area_um2=49470 synth_cells=94652
+   SIGNOFF PASS lka: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The check ``record`` compared the run's figures with ``runs/signoff.csv``,
+which the clean run of commit ``3236673`` wrote (``signoff_3.rst``), and
+passed. The figures printed are those of the csv file (setup and hold slack
+to the femtosecond, wire length to the micrometre), so the release rebuilt
+the layout of that run.
+The drop check with the bumps half a pitch off gave the same worst figures as
+there (2.06% on VDD, shifted in x and y).
+
+The same commit passed ``.ci/run`` in another fresh clone with an empty HOME,
+in 24 minutes while the run above was going. That clone lay outside the
+folder that holds the lock, so its ``lock`` check was not applicable there;
+the run above compared the lock and passed.
+
+What the release leaves open is listed in ``doc/release.rst``: the typical-only
+SRAM timing views, the specification's SRAM power estimates, the 105 of 525
+windows that the DRC deck sampled, and the cell count against the estimate.

@@ -12,7 +12,10 @@ lanes.
 
 This is release 1.0. Its figures come from commit `3236673`, built by
 `make signoff SIGNOFF_FLAGS=--record` in a fresh clone, which ended in SIGNOFF
-PASS with every own check passing (`runs/signoff_3.rst`). The release note is
+PASS with every own check passing (`runs/signoff_3.rst`). The release commit
+`3efcdf9` then passed `make signoff SIGNOFF_FLAGS=--release` from a fresh
+clone: SIGNOFF PASS, every own check passing, the same figures
+(`runs/release.rst`). The release note is
 [doc/release.rst](doc/release.rst). The specification is
 [doc/spec.rst](doc/spec.rst), the ports, records and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -33,7 +36,7 @@ so timing through the SRAMs, power and drop are estimates.
 | fabric clock `hclk` | 2.5 ns | met in both modes | sign-off slack |
 | cycles per block | <= 192 | 184 | sign-off bench, `test=workload` |
 | 8K frame at 670 ps | <= 24,875,622 cycles | 23,908,583 | sign-off bench figures in the limits' formula |
-| clock skew / slew / port skew | ASAP7 limits | 43.4 ps / 34.3 ps / 16.8 ps | sign-off clocks |
+| clock skew / slew / port skew | none / 60 ps / 5% of the period or 30 ps | 43.4 ps / 34.3 ps / 16.8 ps | sign-off clocks |
 | outline | 1.2:1, 63% at the floorplan | 243.648 x 203.040 um (49,470 um2), 62.6% | sign-off goals; floorplan check |
 | keep-out, pin sides, macros | as specified | clean | floorplan check (`make check-floorplan`), sign-off placement and macros |
 | routing | M1 to M7, no DRC | 0 router violations, 0 markers in judged rules | sign-off routing and drc |
@@ -89,8 +92,10 @@ Open points:
 - Two mutants survive in the whole sign-off run (8 and 11): one that the
   simulator evaluates as the original design (a negative byte-select index),
   and one that changes no output.
-- Clock skew rose from 29 to 43 ps with the chains stitched after the tree.
-  No limit applies to it and its cause was not found.
+- Clock skew rose from 29 to 43 ps. No limit applies to it. The tree
+  builder saw the same sinks as at the freeze but chose smaller buffers on
+  gated branches; the latest registers are window bank 5's read registers
+  behind their clock gate (`runs/hold_buffers.rst`).
 - The reset assertion reaches five outputs through a synchroniser's clear
   pin, which no timing view covers; the integration notes give the delay.
 - The lane count stays at the planned eight. Six lanes would come nearer the
@@ -121,8 +126,9 @@ built; make it a link to a roomy folder if you like.
 | `make xcheck`, `make scan-shift`, `make vt-mix`, `make equiv` | the project's own checks, each with a `-catches` target that shows it failing on a bad input |
 
 Each layout stage reads the previous stage's DEF and is redone only when the
-content of its inputs changes. `make ci` took 20 minutes before the ECO stage
-and the view readers joined it, which add about 10.
+content of its inputs changes. `make ci` (through `.ci/run`, with an empty
+HOME) took 24 minutes in a fresh clone of commit `3efcdf9`, beside a running
+`make signoff`.
 
 ## Layout of the repository
 
