@@ -11,8 +11,10 @@ PNR_THREADS ?= 4
 # Synthesis: output folder, constraints, RTL
 SYNTHESIZE = $(GATESYN) tools/synth.tcl
 
-# Layout stages: one Tcl script each, OpenROAD commands
-RUN_STAGE = $(LAYPNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
+# Layout stages: one Tcl script each, OpenROAD commands, with the settings of the layout tool
+# beyond them in LAYOUT_HOOKS
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+RUN_STAGE = FLOW_HOOKS=$(LAYOUT_HOOKS) $(LAYPNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
 
 # Reset X-check: four-state run of the RTL, with the kit's clock gate model as a library file
 XCHECK_SIM = $(POPPY) sim --top xcheck_tb --seed 1 --threads 1 --build-threads 2 -nospecify -v $(CLOCK_GATE_MODEL)
