@@ -11,7 +11,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FILES := constraints/lka_common.sdc constraints/lka_func.sdc constraints/lka_shift.sdc
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/scenes.tcl $(SDC_FILES)
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/scenes.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 FINAL_DIR := $(FLOW_DIR)/final
@@ -179,8 +179,33 @@ $(FINAL_DIR)/timing_%.rpt: $(FINAL_DIR)/lka.def flow/routed_timing.tcl $(FLOW_CO
 	TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(RUN_STAGE) flow/routed_timing.tcl 2>&1 | tee $(FLOW_DIR)/timing_$*.log
 
+# Clock arrivals at every register and SRAM clock pin of the routed layout, by clock, gated and
+# free apart, at SS and FF, on the parasitics of the routed timing; and at SS on the tree stage's
+# own estimates
+SKEW_CORNERS := slow fast
+.PHONY: clock-skew
+clock-skew: $(foreach corner,$(SKEW_CORNERS),$(FINAL_DIR)/clock_skew_$(corner).rpt) $(FLOW_DIR)/clock_skew_tree.rpt
+$(FLOW_DIR)/clock_skew_tree.rpt: $(FLOW_DIR)/7_cts.def scripts/clock_skew.tcl $(FLOW_COMMON)
+	SKEW_DEF=$< SKEW_CORNER=slow SKEW_SPEF= SKEW_REPORT=$@ $(RUN_STAGE) scripts/clock_skew.tcl 2>&1 | tee $(FLOW_DIR)/clock_skew_tree.log
+$(FINAL_DIR)/clock_skew_%.rpt: $(FINAL_DIR)/timing_func_%.rpt scripts/clock_skew.tcl
+	SKEW_DEF=$(FINAL_DIR)/lka.def SKEW_CORNER=$* SKEW_SPEF=$(FLOW_DIR)/timing_func_$*.spef SKEW_REPORT=$@ \
+	  $(RUN_STAGE) scripts/clock_skew.tcl 2>&1 | tee $(FLOW_DIR)/clock_skew_$*.log
+
+# The clock skew report must refuse a layout with a register clock pin left open
+.PHONY: clock-skew-catches
+clock-skew-catches: $(FINAL_DIR)/lka.def
+	SKEW_GOOD_DEF=$< SKEW_BAD_DEF=$(FLOW_DIR)/skew_bad.def $(RUN_STAGE) tests/skew_bad.tcl > $(FLOW_DIR)/skew_bad.log 2>&1
+	@if SKEW_DEF=$(FLOW_DIR)/skew_bad.def SKEW_CORNER=slow SKEW_SPEF= SKEW_REPORT=$(FLOW_DIR)/skew_bad.rpt \
+	    $(RUN_STAGE) scripts/clock_skew.tcl > $(FLOW_DIR)/skew_bad_check.log 2>&1; then \
+	  echo "FAIL: the clock skew report passed a register without a clock"; exit 1; \
+	elif grep -q "clock skew: 1 register or SRAM clock pins have no clock arrival" $(FLOW_DIR)/skew_bad_check.log; then \
+	  echo "PASS: the clock skew report refuses a register without a clock"; \
+	else \
+	  tail -20 $(FLOW_DIR)/skew_bad_check.log; echo "FAIL: the clock skew report stopped without naming the open clock pin"; exit 1; \
+	fi
+
 # Everything after placement
-layout: gds images ir-drop timing-routed
+layout: gds images ir-drop timing-routed clock-skew
 
 # Floorplan and scan targets on the floorplan and the placed layout
 check-floorplan: $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/5_place.def
@@ -305,7 +330,7 @@ vt-mix-catches:
 # The test command
 ci: signoff-sources layout check-floorplan check-floorplan-catches early route-check route-check-catches \
     equiv equiv-catches xcheck xcheck-catches scan-shift scan-shift-catches vt-mix vt-mix-catches \
-    views-read views-read-catches
+    views-read views-read-catches clock-skew-catches
 	@echo "ci: every step passed"
 
 # Everything from a clean build, then the whole sign-off and the own checks

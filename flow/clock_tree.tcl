@@ -9,6 +9,7 @@ source flow/scenes.tcl
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+estimate_as_extracted
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
@@ -26,7 +27,7 @@ foreach inst [$block getInsts] {
 puts "Clock pins of [llength $macros] SRAMs taken off the tree"
 
 # Build the trees
-clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers
+clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers {*}$clock_tree_options
 report_cts -out_file $build_dir/7_clock_tree.rpt
 
 # Time the built tree
@@ -85,10 +86,26 @@ foreach inst [$block getInsts] {
   dict set branches $leaf $nets
 }
 
-# Hang each SRAM clock on the register tree next to it, a little early
-# A buffer of its own beside each SRAM clock pin (25 fF) is fed from the nearest ungated branch,
-# one level higher at a time, until the SRAM sees its clock at least the lead before the mean
-# register arrival. That leaves hold margin at its inputs and setup margin on its read path.
+# Worst slack at the data inputs of an SRAM, hold at FF in both modes or setup at SS
+proc sram_input_slack {inst side} {
+  set pins [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  set pins [lmap pin $pins { if {[get_property $pin lib_pin_name] eq "clk"} continue; set pin }]
+  set scenes [expr {$side eq "min" ? {func_fast shift_fast} : {func_slow shift_slow}}]
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $side -to $pins -scenes $scenes -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# Hang each SRAM clock on the register tree next to it, early enough for hold at its inputs
+# The SRAM views ask 50 ps of hold at every input, so an SRAM clocked with the registers needs
+# hold buffers on most inputs. A buffer of its own beside each SRAM clock pin (25 fF) is fed from
+# the nearest ungated branch, one level higher at a time, until the worst hold slack at the
+# SRAM's inputs at FF reaches the tree stage's hold margin, or until a level up would take the
+# setup slack at its inputs at SS below the setup margin (or below that of the level under it,
+# where that is lower still). An earlier SRAM clock gives its read path setup slack, and the read
+# data keep their hold through the SRAM's own clock-to-output delay (218 ps in its view).
 set register_arrival [mean_clock_arrival clk func_slow]
 foreach inst $macros {
   set pin_box [[$inst findITerm clk] getBBox]
@@ -114,16 +131,32 @@ foreach inst $macros {
   [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net
 
-  # Climb the branch until the SRAM clock leads the registers
+  # Climb the branch until hold at the SRAM's inputs is met, as far as setup allows
   # The net of the clock port is left out, so that no SRAM hangs ahead of the root buffer.
+  set chosen ""
+  # The buffer stands at the driver of the net that it taps, so that the wire to the SRAM loads
+  # the SRAM's own net and not the registers' branch.
   foreach branch [lrange [dict get $branches $nearest] 0 end-1] {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $branch
+    $buffer setLocation {*}[[driver_of $branch] getLocation]
     estimate_parasitics -placement
-    set arrival [clock_arrival [$inst getName]/clk]
-    if {$arrival <= $register_arrival - $macro_clock_lead} break
+    set hold [sram_input_slack $inst min]
+    set setup [sram_input_slack $inst max]
+    if {$chosen ne "" && $setup < min($setup_margin, $chosen_setup)} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $chosen
+      $buffer setLocation {*}[[driver_of $chosen] getLocation]
+      estimate_parasitics -placement
+      break
+    }
+    set chosen $branch
+    set chosen_setup $setup
+    set chosen_hold $hold
+    if {$hold >= $hold_margin_tree} break
   }
-  puts [format "  %-45s on %-24s %6.1f ps, registers %6.1f ps" [$inst getName] [$branch getName] $arrival $register_arrival]
+  puts [format "  %-45s on %-24s %6.1f ps (registers %6.1f ps), input hold at FF %6.1f ps, setup at SS %6.1f ps" \
+    [$inst getName] [$chosen getName] [clock_arrival [$inst getName]/clk] $register_arrival $chosen_hold $chosen_setup]
 }
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -176,12 +209,12 @@ set line [format "%-11s" scene]
 foreach {class label} $labels {
   append line [format " %10s" $label]
 }
-set census [list "Hold endpoints under the margin of $hold_margin ps before repair" "$line  below 0      worst"]
+set census [list "Hold endpoints under the margin of $hold_margin_tree ps before repair" "$line  below 0      worst"]
 foreach scene {func_slow func_fast shift_slow shift_fast} {
   set counts [dict create]
-  set worst $hold_margin
+  set worst $hold_margin_tree
   set negative 0
-  foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_margin -group_path_count 1000000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_margin_tree -group_path_count 1000000 -endpoint_path_count 1] {
     set slack [get_property $path slack]
     set worst [expr {min($worst, $slack)}]
     incr negative [expr {$slack < 0}]
@@ -214,7 +247,7 @@ puts [join $census \n]
 
 # Repair setup and hold in both modes at both corners
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin_tree
 repair_scan_enable placement
 
 # Legalise

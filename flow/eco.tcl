@@ -250,7 +250,7 @@ if {$setup_worst < 0 || $hold_worst < 0} {
   if {$setup_worst < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin_route
 
   # Let only new and changed cells move
   set locked {}

@@ -10,6 +10,7 @@ source flow/scenes.tcl
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+estimate_as_extracted
 set_dont_use $dont_use_cells
 
 # Route on M2 to M7
@@ -23,7 +24,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max > $build_dir/8_before_repair.rpt
 report_worst_slack -min >> $build_dir/8_before_repair.rpt
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin_route
 repair_scan_enable global_routing
 
 # Legalise and route the changed nets again

@@ -26,3 +26,11 @@ proc repair_scan_enable {estimate} {
   read_sdc -mode func $sdc_file
   read_sdc -mode shift $shift_sdc_file
 }
+
+# Repair hold, with the delay cells allowed for this repair alone
+proc repair_hold {margin} {
+  global hold_cells hold_repair_options
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin {*}$hold_repair_options
+  set_dont_use $hold_cells
+}

@@ -29,6 +29,9 @@ set corner_voltage {slow 0.63 fast 0.77}
 # Flip-flops without a scan twin and latches stay out, and the smallest drives are left out
 # because their pins crowd the lower metals.
 set dont_use_cells {DFFHQx4_* DFFLQx4_* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+# Hold repair alone may also pad with the kit's RVT delay cells. At FF an HB4xp67 gives about
+# 35 ps for the area of a BUFx4, which gives 18 ps, so a path needs fewer and smaller cells.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Inputs and outputs
 set build_dir build/flow
@@ -110,7 +113,12 @@ set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set macro_clock_lead 10
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
 set clock_balance_tolerance 10
-set hold_margin 10
+# Hold repair aims at a margin of its own at each stage. Global routing keeps about twice the 1.5
+# to 2.1 ps by which the routed timing and sign-off read hold below the global routes. The tree
+# stage keeps that and the drift from its estimates to global routing, both read with the
+# extraction rules.
+set hold_margin_tree 6
+set hold_margin_route 4
 
 # Global routing
 set routing_adjustment 0.25
@@ -137,3 +145,14 @@ set eco_port_margin 25
 # Least setup slack in ps for a cell to move one threshold up, one pass each
 set eco_swap_slacks {200 140 100 70 50 35 25 18}
 set eco_keep_masters {ICG*}
+
+# Options of the layout tool beyond OpenROAD's commands
+# They stand in the file that FLOW_HOOKS names, in the tools folder. Without it every stage runs
+# on OpenROAD's commands alone: estimates go by the wire values of the platform, the tree is
+# built as the tool likes, and hold repair keeps its own defaults.
+set clock_tree_options {}
+set hold_repair_options {}
+proc estimate_as_extracted {} {}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
