@@ -5,8 +5,10 @@ The engine is delivered as one hard block, ``lka``, 243.648 by 203.040 um,
 with its views built by ``make views`` from the routed, filled layout in
 ``build/flow/views/``. ``make views-read`` reads each view as a top would and
 stops on the first one that does not hold. Figures on this page come from
-those two targets on the final layout of commit ``3236673``, after the ECO
-stage (``runs/views.rst``), unless a section names another run.
+those two targets on the final layout of commit ``06f7f49`` (release 1.1),
+after the ECO stage, in the ``make signoff`` run of ``runs/signoff_4.rst``,
+unless a section names another run. ``runs/views.rst`` describes the readers
+and compares them with sign-off on earlier layouts.
 
 Views
 -----
@@ -62,16 +64,19 @@ and the 5% derates, without a driver on the pin:
 =========== ==================== ============= =============== ============= ===============
 clock       sinks                SS early mean SS late         FF early mean FF late
 =========== ==================== ============= =============== ============= ===============
-``clk``     711 port registers   255.7         288.1 to 318.1  165.0         178.7 to 206.3
-``clk``     every register       258.9         287.2 to 334.1  165.6         176.8 to 213.3
-``clk``     13 SRAM clock pins   227.2         237.6 to 281.0  151.6         163.9 to 186.7
-``hclk``    157 registers        258.8         295.2 to 297.1  161.6         182.4 to 184.4
+``clk``     713 port registers   262.5         294.7 to 312.7  170.0         187.2 to 203.7
+``clk``     every register       262.8         288.3 to 319.4  169.3         180.0 to 206.7
+``clk``     13 SRAM clock pins   207.4         198.5 to 301.7  143.9         141.5 to 192.2
+``hclk``    157 registers        258.5         294.9 to 296.3  161.1         181.8 to 183.2
 =========== ==================== ============= =============== ============= ===============
 
-The arrival at each SRAM is listed in ``lka_CORNER_boundary.rpt``. The SRAMs
-are clocked slightly early on purpose, which gives hold margin at their
-inputs. The models also hold clock tree delays, which carry no derate, so
-balance against this table rather than against the models.
+Release 1.0 had ``clk`` registers from 287.2 to 334.1 ps late at SS and SRAM
+clock pins from 237.6 to 281.0 ps. The arrival at each SRAM is listed in
+``lka_CORNER_boundary.rpt``. The SRAMs are clocked early on purpose, by up
+to about 100 ps, because their views ask for 50 ps of hold at every input;
+the early clock also gives their read paths setup margin. The models also
+hold clock tree delays, which carry no derate, so balance against this
+table rather than against the models.
 
 Port budgets
 ------------
@@ -93,9 +98,9 @@ from its model:
 
 1. Put the budgets on a virtual clock whose latency is your arrival at the
    block's clock pin plus the reference register's early and late arrival
-   from ``lka_CORNER_boundary.rpt``. At SS these are 259.7 and 297.1 ps on
-   ``clk`` and 258.8 and 296.0 ps on ``hclk``, at FF 166.0 and 188.7 ps, and
-   161.6 and 183.3 ps.
+   from ``lka_CORNER_boundary.rpt``. At SS these are 263.1 and 302.7 ps on
+   ``clk`` and 258.5 and 295.5 ps on ``hclk``, at FF 169.1 and 193.9 ps, and
+   161.1 and 182.5 ps.
 2. Derate the model's arcs by 5% early and late. The models are written
    without the block's derates, and without them a top reads the outputs up
    to 25 ps optimistic at SS.
@@ -112,9 +117,9 @@ safe side. On the bus outputs the gap is mostly the common path credit. On
 the ``clk`` outputs it is mostly sign-off's own reading of the output
 budgets, which captures setup at the reference register's late arrival and
 hold at its early one. These comparisons were made on the layout of the RTL
-freeze. On the final layout, read the conservative way, the least output
-margins are 16.8 ps of setup at SS (``res_*``) and 35.5 ps of hold at FF,
-both from the top run of ``make views-read``.
+freeze. On the layout of release 1.1, read the conservative way, the least
+output margins are 17.2 ps of setup at SS (``res_*``) and 39.0 ps of hold at
+FF, both from the top run of ``make views-read``.
 
 Drivers and loads
 -----------------
@@ -129,13 +134,20 @@ the top run with the specified driver and load:
 ========================= ======================= ==========================
 check                     where                   slack with BUFx2 and 5 fF
 ========================= ======================= ==========================
-setup at SS               ``res_*`` outputs       16.8 ps
-setup at SS               ``res_tready``          29.5 ps
-setup at SS               ``win_*`` inputs        35.4 ps
+setup at SS               ``res_*`` outputs       17.2 ps
+setup at SS               ``res_tready``          31.2 ps
+setup at SS               ``win_*`` inputs        33.5 ps
+hold at FF                ``scan_in``             3.3 ps
+hold at FF                ``win_*`` inputs        4.5 ps
 hold at FF                AHB inputs              7.7 ps
-hold at FF                ``scan_in``             14.9 ps
-hold at FF                ``res_tready``          21.6 ps
+hold at FF                ``res_tready``          12.1 ps
 ========================= ======================= ==========================
+
+Hold at the inputs is smaller than in release 1.0 (``win_*`` 17.8 ps,
+``scan_in`` 14.9 ps, ``res_tready`` 21.6 ps), because hold repair now aims
+at 4 ps at global routing rather than 10 ps. A stronger driver than
+``BUFx2_ASAP7_75t_R`` or a shorter wire on these inputs needs a hold check
+in the top.
 
 The models give each input's capacitance and each output's delay against
 its load, up to the 92 fF of their tables and the 320 ps slew limit.
@@ -169,11 +181,11 @@ derates, without a port driver:
 =============== ============ ======================== ============ ==========================
 output          late at SS   late start point         early at FF  early start point
 =============== ============ ======================== ============ ==========================
-``win_tready``  600.5        ``u_core_reset`` stage 2 257.9        ``win_tready`` register
-``res_tvalid``  550.3        ``u_core_reset`` stage 2 234.8        ``res_tvalid`` register
-``hreadyout``   629.2        ``bus_ready``            272.1        ``bus_reset_wait``
-``hresp``       560.7        ``u_bus_reset`` stage 2  251.9        ``hresp`` register
-``irq``         568.9        ``u_bus_reset`` stage 2  260.4        ``irq`` register
+``win_tready``  596.2        ``u_core_reset`` stage 2 259.7        ``win_tready`` register
+``res_tvalid``  547.4        ``u_core_reset`` stage 2 241.4        ``res_tvalid`` register
+``hreadyout``   628.1        ``bus_ready``            270.6        ``bus_reset_wait``
+``hresp``       554.1        ``u_bus_reset`` stage 2  251.6        ``hresp`` register
+``irq``         591.6        ``u_bus_reset`` stage 2  267.7        ``irq`` register
 =============== ============ ======================== ============ ==========================
 
 The path from the reset pin through the synchroniser's clear pin is timed
@@ -184,11 +196,11 @@ the block's pin is:
 ============================ ========= =========
 path                         SS        FF
 ============================ ========= =========
-``rst_n`` to ``win_tready``  446.2 ps  244.2 ps
-``rst_n`` to ``res_tvalid``  396.0 ps  211.3 ps
-``hresetn`` to ``hreadyout`` 486.0 ps  226.7 ps
-``hresetn`` to ``hresp``     423.9 ps  202.0 ps
-``hresetn`` to ``irq``       431.3 ps  204.8 ps
+``rst_n`` to ``win_tready``  432.4 ps  237.8 ps
+``rst_n`` to ``res_tvalid``  383.6 ps  202.4 ps
+``hresetn`` to ``hreadyout`` 493.5 ps  228.4 ps
+``hresetn`` to ``hresp``     432.6 ps  207.2 ps
+``hresetn`` to ``irq``       462.2 ps  221.1 ps
 ============================ ========= =========
 
 These outputs change at an arbitrary time after the reset is asserted, so the

@@ -1,5 +1,61 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 keeps the RTL, the outline, the bump grid, the pins and the
+macro positions of release 1.0, and rebuilds the clock tree and hold repair
+on the same placement (``runs/clock_tree_2.rst``). Its layout and figures
+come from commit ``06f7f49``, which ``make signoff SIGNOFF_FLAGS=--record``
+built in a fresh clone with SIGNOFF PASS and every own check passing
+(``runs/signoff_4.rst``). The release commit adds the recorded figures and
+the documents; ``runs/release.rst`` records its ``make signoff
+SIGNOFF_FLAGS=--release``.
+
+What changed:
+
+- The tree is built for skew alone, and the tree stage and global routing
+  time with estimates that follow the extraction rules. Sign-off clock skew
+  30.0 ps (1.0: 43.4 ps).
+- Each SRAM clock is hung early enough for the 50 ps of hold that its view
+  asks at every input, as far as setup at its inputs allows. This skew is
+  kept on purpose and stated in the integration notes.
+- Hold repair keeps 6 ps at the tree stage and 4 ps at global routing,
+  pads only the ends that miss, and may use the kit's RVT delay cells.
+  306 hold cells (1.0: 2,319).
+- ``make clock-skew`` reports the clock arrivals by clock, gated and free
+  apart; the crossing entry of the scan chain from ``clk`` to ``hclk``
+  follows the new stitch.
+
+================================ ========================= =========================
+figure                           1.1                       1.0
+================================ ========================= =========================
+setup slack, SS                  +11.9 ps (func),          +12.8 ps, +542.6 ps
+                                 +544.7 ps (shift)
+hold slack, FF                   +2.7 ps in both modes     +8.5 ps
+clock skew, port skew, slew      30.0 ps, 7.9 ps, 38.9 ps  43.4 ps, 16.8 ps, 34.3 ps
+hold cells, hold census          306                       2,319
+cells                            94,652 synthesized,       94,652, 104,257
+                                 101,893 placed
+standard-cell area, utilisation  17,316 um2, 67.7%         17,565 um2, 68.2%
+power on the workload            194.5 mW (clock 10.5 mW)  195.8 mW (clock 11.4 mW)
+leakage, all and standard cells  1.809 mW, 0.133 mW        1.821 mW, 0.145 mW
+static drop                      2.30% VSS                 2.31% VSS, 1.30% VDD
+Vt mix (``make vt-mix``)         8.4% SLVT, 13.0% LVT,     9.3%, 11.9%, 78.8%
+                                 78.7% RVT
+================================ ========================= =========================
+
+Both power and standard-cell area are below 1.0's with every target met,
+which was the condition for this release. The views of 1.1 were read as a
+top again: every reader passed, with the least port hold at FF 3.3 ps
+(``scan_in``) and 4.5 ps (``win_*``), and the least output setup at SS
+17.2 ps (``res_*``); ``doc/integration.rst`` gives the new insertion delays
+and port timing. The open points of 1.0 below still hold, and hold at FF
+now has 2.7 ps where 1.0 had 8.5 ps.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``lka`` is the lookahead frame-type engine hardened as one flat
 ASAP7 block at 670 ps, 243.648 by 203.040 um, with 13 SRAM macros and eight
@@ -11,7 +67,7 @@ SIGNOFF_FLAGS=--release`` in a fresh clone of it gave SIGNOFF PASS with
 every own check passing and the same figures (``runs/release.rst``).
 
 Delivered views
----------------
+~~~~~~~~~~~~~~~
 
 ``make views`` writes every view into ``build/flow/views/`` from the final
 routed database, which is the output of the ECO stage after fill.
@@ -38,7 +94,7 @@ view                    what it is for
 ======================= =======================================================
 
 Figures
--------
+~~~~~~~
 
 All from the whole sign-off run of ``runs/signoff_3.rst`` unless named.
 
@@ -57,7 +113,7 @@ cycles per block, 8K frame       184 cycles, 23,908,583 cycles at 670 ps
 ================================ ==========================================
 
 Open points and estimates
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The SRAMs are the kit's fakeram macros, with typical-only timing views.
   Paths to and from them are timed with the typical view at every corner,

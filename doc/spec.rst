@@ -763,10 +763,23 @@ chain steps between them are timed. Uncertainty is 20 ps for setup and 8 ps
 for hold on ``clk``, 75 ps and 8 ps on ``hclk``, in both modes. Setup is
 signed off at SS (0.63 V, 100 C) and hold at FF, with 5% on-chip variation.
 
-``clk`` has one tree from the south centre. The macros' clock pins are taken
-off the macro tree and balanced with the registers beside them, slightly
-early, which gives hold margin at their inputs and setup margin on their
-read path.
+``clk`` has one tree from the south centre, built for skew alone: the tree
+builder spends no skew on data paths, and its skew limit is 30 ps. The
+SRAMs' clock pins are taken off the tree and hung on it afterwards, each
+through a buffer of its own at the driver of the branch it taps. Their
+views ask for 50 ps of hold at every input, so each SRAM clock climbs its
+branch one level at a time until hold at its inputs at FF reaches the tree
+stage's hold margin, or until setup at its inputs at SS would fall under the
+setup margin. This early clock is kept on purpose: it also gives the read
+path setup margin, and the read data keep their hold through the SRAM's
+clock-to-output delay. ``hclk`` is delayed at its root to the mean arrival
+of ``clk``, because in scan shift both come from one waveform.
+
+Hold repair keeps 6 ps at the clock tree stage and 4 ps at global routing,
+both timed with estimates that follow the extraction rules. It pads only
+the ends that miss, and may use the kit's RVT delay cells as well as
+buffers. ``make clock-skew`` reports the arrival at every register and
+SRAM clock pin, by clock, gated and free apart.
 
 Clock gates (ICG cells behind a wrapper, test enable on ``scan_en``) sit on
 every lane's registers and on the buffer registers: the current block, the

@@ -13,7 +13,7 @@ Area is in um2, and each figure names its kind:
   which counts the 13 macros at their Liberty area (14,386 um2);
 - placed is the standard-cell area of the routed layout in the sign-off
   report (tap and end-cap cells not counted; 17,986 um2 on the freeze layout,
-  17,565 um2 on the closed one) plus the 14,699 um2 of the macros' LEF
+  17,565 um2 on the closed one, 17,316 um2 in release 1.1) plus the 14,699 um2 of the macros' LEF
   outlines.
 
 .. list-table::
@@ -136,13 +136,34 @@ Area is in um2, and each figure names its kind:
      - 0
      - 32,264 placed
      - `release.rst <release.rst>`_
+   * - clock tree and hold trials from the 1.0 placement, trial 3a
+       (flow; sign-off ``--only slack,electrical,clocks``)
+     - GDS
+     - +11.9
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 32,015 placed
+     - `clock_tree_2.rst <clock_tree_2.rst>`_
+   * - clean ``make signoff --record``, release 1.1 (commit 06f7f49)
+     - SIGNOFF PASS
+     - +11.9
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 32,015 placed
+     - `signoff_4.rst <signoff_4.rst>`_
 
 The second route, the two whole sign-off rows and the clean ``make signoff``
 of the freeze share one layout; the clean ``make signoff`` of the closed
-layout and the release row share another. The second route's overflow is read from the global
+layout and the release row share another, and the clock tree trial 3a and
+the record run of release 1.1 a third. The second route's overflow is read from the global
 router's log of that layout: 0 gcell edges short of
 tracks, and 5 edges over the capacity that the flow's 25% adjustment leaves,
-all with free tracks. The sign-off rows' TNS is 0 because their worst setup
+all with free tracks; the release 1.1 layout ends global routing with 21
+such edges and none short of tracks. The sign-off rows' TNS is 0 because their worst setup
 slack is positive, and their DRC count is the sign-off routing check's (0
 violations) and DRC deck's (0 markers in the rules that it judges, on the
 105 of the die's 525 windows that it ran).
