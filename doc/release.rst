@@ -10,8 +10,9 @@ on the same placement (``runs/clock_tree_2.rst``). Its layout and figures
 come from commit ``06f7f49``, which ``make signoff SIGNOFF_FLAGS=--record``
 built in a fresh clone with SIGNOFF PASS and every own check passing
 (``runs/signoff_4.rst``). The release commit adds the recorded figures and
-the documents; ``runs/release.rst`` records its ``make signoff
-SIGNOFF_FLAGS=--release``.
+the documents: ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+the release commit ``972f655`` gave SIGNOFF PASS with every own check passing
+and the same figures (``runs/release.rst``).
 
 What changed:
 

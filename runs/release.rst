@@ -1,3 +1,33 @@
+Release 1.1 verdict
+===================
+
+``make signoff SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--release`` ran as one command
+in a fresh clone of the release commit ``972f655``, with build/ a link to an
+empty folder, and took 57 minutes. It rebuilt the layout from the committed
+files, ran the project's own checks, which all passed, and then
+``signoff run signoff/lka.toml -j 6 --release``:
+
+.. code-block:: text
+
+   check_route: PASS
+   vt_mix: PASS
+   total                           306       (make hold-census)
+   xcheck: PASS
+   scan_shift: PASS, 24 chains
+   equiv: PASS: build/flow/final/lka.v equals the RTL (22 s)
+   views-read: every reader passed
+   PASS  record       19 of 19 items passed, 0 s
+   figures: cell_area_um2=17316 wire_length_um=7.891e+05 power_mw=194.5
+            setup_slack_ns=0.011932 hold_slack_ns=0.002746 synth_cells=94652
+   SIGNOFF PASS lka: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The check ``record`` compared the run's figures with ``runs/signoff.csv``,
+which the record run of commit ``06f7f49`` wrote (``signoff_4.rst``, where
+the 1.0-against-1.1 table stands), and passed, so the release rebuilt that
+layout. The drop with the bumps half a pitch off gave the same worst figure
+(2.06% on VDD, shifted in x and y). The same commit passed ``.ci/run`` in
+another fresh clone with an empty HOME, in 22 minutes, beside this run.
+
 Release 1.0 verdict
 ===================
 

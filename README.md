@@ -18,6 +18,9 @@ tree and hold repair: 306 hold cells instead of 2,319, 30.0 ps of clock
 skew instead of 43.4 ps, less area and less power (`runs/clock_tree_2.rst`).
 Release 1.0 (commit `3efcdf9`, figures from `3236673`, `runs/release.rst`)
 stays buildable from its commit; its figures stand beside 1.1's below.
+The release commit `972f655` passed `make signoff SIGNOFF_FLAGS=--release`
+from a fresh clone: SIGNOFF PASS, every own check passing, the same figures
+(`runs/release.rst`).
 The release note is
 [doc/release.rst](doc/release.rst). The specification is
 [doc/spec.rst](doc/spec.rst), the ports, records and registers are in
@@ -147,7 +150,7 @@ built; make it a link to a roomy folder if you like.
 
 Each layout stage reads the previous stage's DEF and is redone only when the
 content of its inputs changes. `make ci` (through `.ci/run`, with an empty
-HOME) took 24 minutes in a fresh clone of commit `3efcdf9`, beside a running
+HOME) took 22 minutes in a fresh clone of commit `972f655`, beside a running
 `make signoff`.
 
 ## Layout of the repository
