@@ -11,14 +11,14 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FILES := constraints/lka_common.sdc constraints/lka_func.sdc constraints/lka_shift.sdc
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/scenes.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/scenes.tcl flow/keep_spares.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 FINAL_DIR := $(FLOW_DIR)/final
 KLAYOUT ?= klayout
 OPENROAD ?= openroad
 
-.PHONY: synth floorplan pdn scan global place report check-floorplan check-floorplan-catches FORCE
+.PHONY: synth floorplan pdn scan global spares place report check-floorplan check-floorplan-catches FORCE
 .PHONY: cts groute route eco finish gds images ir-drop timing-routed layout
 
 # Stage hashes
@@ -67,9 +67,16 @@ $(FLOW_DIR)/global.sha: $(FLOW_DIR)/3_scan.def flow/global_place.tcl $(FLOW_COMM
 $(FLOW_DIR)/4_global.def: $(FLOW_DIR)/global.sha
 	$(RUN_STAGE) flow/global_place.tcl 2>&1 | tee $(FLOW_DIR)/4_global.log
 
+# Spare cells
+spares: $(FLOW_DIR)/4_spares.def
+$(FLOW_DIR)/spares.sha: $(FLOW_DIR)/4_global.def flow/spares.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(FLOW_DIR)/4_spares.def: $(FLOW_DIR)/spares.sha
+	$(RUN_STAGE) flow/spares.tcl 2>&1 | tee $(FLOW_DIR)/4_spares.log
+
 # Repair and detailed placement
 place: $(FLOW_DIR)/5_place.def
-$(FLOW_DIR)/place.sha: $(FLOW_DIR)/4_global.def flow/repair.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/place.sha: $(FLOW_DIR)/4_spares.def flow/repair.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 $(FLOW_DIR)/5_place.def: $(FLOW_DIR)/place.sha
 	$(RUN_STAGE) flow/repair.tcl 2>&1 | tee $(FLOW_DIR)/5_place.log
@@ -204,6 +211,25 @@ clock-skew-catches: $(FINAL_DIR)/lka.def
 	  tail -20 $(FLOW_DIR)/skew_bad_check.log; echo "FAIL: the clock skew report stopped without naming the open clock pin"; exit 1; \
 	fi
 
+# Spare cells of the routed layout against the plan of the spares stage
+SPARE_DEF ?= $(FINAL_DIR)/lka.def
+.PHONY: check-spares check-spares-catches
+check-spares: $(SPARE_DEF)
+	SPARE_DEF=$(SPARE_DEF) SPARE_PLAN=$(FLOW_DIR)/spares.txt $(RUN_STAGE) scripts/check_spares.tcl 2>&1 | tee $(FLOW_DIR)/check_spares.log
+
+# The spare check must refuse a layout with one group taken out
+check-spares-catches: $(FINAL_DIR)/lka.def
+	SPARE_GOOD_DEF=$< SPARE_BAD_DEF=$(FLOW_DIR)/spares_bad.def SPARE_PLAN=$(FLOW_DIR)/spares.txt \
+	  $(RUN_STAGE) tests/spares_bad.tcl > $(FLOW_DIR)/spares_bad.log 2>&1
+	@if SPARE_DEF=$(FLOW_DIR)/spares_bad.def SPARE_PLAN=$(FLOW_DIR)/spares.txt \
+	    $(RUN_STAGE) scripts/check_spares.tcl > $(FLOW_DIR)/spares_bad_check.log 2>&1; then \
+	  echo "FAIL: the spare check passed a layout without a group"; exit 1; \
+	elif grep -q "^FAIL: spare_g[0-9]*: .* is missing" $(FLOW_DIR)/spares_bad_check.log; then \
+	  grep -m 3 "^FAIL" $(FLOW_DIR)/spares_bad_check.log; echo "PASS: the spare check refuses a layout without a group"; \
+	else \
+	  tail -20 $(FLOW_DIR)/spares_bad_check.log; echo "FAIL: the spare check stopped without naming the missing group"; exit 1; \
+	fi
+
 # Everything after placement
 layout: gds images ir-drop timing-routed clock-skew
 
@@ -330,7 +356,7 @@ vt-mix-catches:
 # The test command
 ci: signoff-sources layout check-floorplan check-floorplan-catches early route-check route-check-catches \
     equiv equiv-catches xcheck xcheck-catches scan-shift scan-shift-catches vt-mix vt-mix-catches \
-    views-read views-read-catches clock-skew-catches
+    views-read views-read-catches clock-skew-catches check-spares check-spares-catches
 	@echo "ci: every step passed"
 
 # Everything from a clean build, then the whole sign-off and the own checks
@@ -338,7 +364,7 @@ ci: signoff-sources layout check-floorplan check-floorplan-catches early route-c
 SIGNOFF_FLAGS ?=
 signoff: clean
 	$(MAKE) layout
-	$(MAKE) route-check vt-mix hold-census ir-drop-shifted xcheck scan-shift equiv views-read
+	$(MAKE) route-check vt-mix hold-census check-spares ir-drop-shifted xcheck scan-shift equiv views-read
 	signoff run signoff/lka.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 clean:

@@ -5,6 +5,7 @@ set timing_corners {slow fast}
 source flow/libraries.tcl
 
 read_def $build_dir/5_place.def
+source flow/keep_spares.tcl
 source flow/scenes.tcl
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

@@ -5,6 +5,7 @@ set timing_corners {slow fast}
 source flow/libraries.tcl
 
 read_def $build_dir/9_route.def
+source flow/keep_spares.tcl
 set ::clock_tree_built 1
 source flow/scenes.tcl
 source $platform_dir/setRC.tcl

@@ -3,7 +3,8 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 
-read_def $build_dir/4_global.def
+read_def $build_dir/4_spares.def
+source flow/keep_spares.tcl
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer

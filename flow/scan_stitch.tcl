@@ -50,7 +50,7 @@ foreach clock {clk hclk} {
 }
 set scan_total 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
     incr scan_total
     if {![dict exists $flops [$inst getName]]} {
       error "no clock tree reaches [$inst getName]"

@@ -96,6 +96,26 @@ set ir_corner slow
 set place_density 0.72
 set setup_margin 10
 
+# Spare cells
+# Each group holds the gates that a late fix of this design's control logic is likely to need:
+# wide zero and equality tests of configuration fields (four-input NAND and NOR), enables and
+# selects (AOI, OAI, AO22), parity and compares (XOR, XNOR), a scan flip-flop of the design's own
+# kind and spare constants. Every spare is RVT, because it leaks for the life of the part, and
+# the inverter, NOR2 and buffer come in a stronger drive to reach a net up to a group pitch away.
+set spare_prefix spare_
+set spare_vt R
+set spare_cells {
+  NAND2xp5 2 NAND3xp33 1 NAND4xp25 1 NOR2x1 2 NOR3xp33 1 NOR4xp25 1 INVx1 2 INVx2 1
+  AOI22xp5 1 OAI22xp5 1 AO22x1 1 XOR2xp5 1 XNOR2xp5 1 BUFx4 1 SDFHx1 1 TIEHIx1 1 TIELOx1 1
+}
+set spare_tie_cell TIELOx1
+# One group a tile of 21.6 um, two in a tile that holds this many registers of the control units
+set spare_pitch 21.6
+set spare_control_units {u_ahb_regs u_core_regs u_bus_reset u_core_reset u_cost_unit u_viterbi u_front.u_search_control}
+set spare_control_registers 40
+# No point of the standard-cell area lies farther than this from a spare of each type
+set spare_reach 20.0
+
 # Scan chains
 set scan_chain_count 24
 set scan_lockup_cell DLLx1_ASAP7_75t_R

@@ -243,7 +243,7 @@ if {$stage ne "floorplan"} {
     set master_name [[$inst getMaster] getName]
     if {[regexp {^DFF[HL]QNx} $master_name]} {
       lappend plain [$inst getName]
-    } elseif {[string match SDF* $master_name]} {
+    } elseif {[string match SDF* $master_name] && ![string match $spare_prefix* [$inst getName]]} {
       set net [[$inst findITerm SE] getNet]
       if {$net eq "NULL" || [from_scan_enable $net] ne "0"} {
         lappend loose [$inst getName]

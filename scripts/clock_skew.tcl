@@ -103,6 +103,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set kind sram
     set iterm [$inst findITerm clk]
+  } elseif {[string match $spare_prefix* [$inst getName]]} {
+    continue
   } elseif {[regexp {^(SDF|DFF|DHL|DLL)} $name]} {
     set kind register
     set iterm [$inst findITerm CLK]

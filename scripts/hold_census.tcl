@@ -127,7 +127,7 @@ foreach root $chain_roots {
 }
 set links [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} continue
   set input [[$inst findITerm SI] getNet]
   set launch [expr {$input eq "NULL" ? "" : [launching_flop $input]}]
   if {$launch eq ""} {

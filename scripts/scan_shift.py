@@ -448,6 +448,7 @@ def main():
     parser.add_argument("--build-command", required=True)
     parser.add_argument("--run-command", required=True)
     parser.add_argument("--faults")
+    parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--name", default="scan_shift")
     args = parser.parse_args()
 
@@ -459,8 +460,11 @@ def main():
         # Read the netlist and the chain list
         say(f"reading {args.netlist}")
         netlist = Netlist(args.netlist)
-        all_flops = sorted(name for name, master in netlist.masters.items() if FLOP.match(master))
-        say(f"{len(netlist.masters)} instances, {len(all_flops)} scan flip-flops")
+        all_flops = sorted(name for name, master in netlist.masters.items()
+                           if FLOP.match(master) and not name.startswith(args.spare_prefix))
+        spare_flops = sorted(name for name, master in netlist.masters.items()
+                             if FLOP.match(master) and name.startswith(args.spare_prefix))
+        say(f"{len(netlist.masters)} instances, {len(all_flops)} scan flip-flops, {len(spare_flops)} spare ones")
         say(f"reading {args.chains}")
         listed = read_chain_list(args.chains)
         if args.faults:
@@ -507,6 +511,9 @@ def main():
         unstitched = [name for name in all_flops if name not in stitched]
         if unstitched:
             failures.append(f"{len(unstitched)} scan flip-flops on no chain, first {unstitched[0]}")
+        chained_spares = [name for name in spare_flops if name in stitched]
+        if chained_spares:
+            failures.append(f"{len(chained_spares)} spare flip-flops on a chain, first {chained_spares[0]}")
         say(f"chain lengths {min(lengths)} to {max(lengths)}")
 
         # Build the simulation when its sources changed
