@@ -224,6 +224,28 @@ check-floorplan-catches: $(FLOW_DIR)/1_floorplan.def
 	  cat $(FLOW_DIR)/floorplan_bad.log; echo "FAIL: the floorplan check stopped without naming the keep-out"; exit 1; \
 	fi
 
+# Signal pins on the kit's routing tracks, as a top builds them, in the floorplan, the final
+# layout and the abstract
+.PHONY: check-pins check-pins-catches
+PIN_CHECK = python3 scripts/check_pin_tracks.py --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+check-pins: $(FLOW_DIR)/1_floorplan.def $(FINAL_DIR)/lka.def views
+	$(PIN_CHECK) $(FLOW_DIR)/1_floorplan.def $(FINAL_DIR)/lka.def $(VIEWS_DIR)/lka.lef 2>&1 | tee $(FLOW_DIR)/check_pins.log
+
+# The pin check must reject pins moved along their edge by a fraction of the pitch
+PIN_MOVES := --move win_tvalid y 0.016 --move 'haddr[0]' x 0.024 --move 'res_tdata[100]' y 0.008
+check-pins-catches: $(FLOW_DIR)/1_floorplan.def
+	python3 tests/pin_off_track.py $< $(FLOW_DIR)/pins_bad.def $(PIN_MOVES)
+	@if $(PIN_CHECK) $(FLOW_DIR)/pins_bad.def > $(FLOW_DIR)/pins_bad.log 2>&1; then \
+	  echo "FAIL: the pin check passed pins off their tracks"; exit 1; \
+	elif grep -qF "FAIL: win_tvalid " $(FLOW_DIR)/pins_bad.log && grep -qF "FAIL: haddr[0] " $(FLOW_DIR)/pins_bad.log \
+	    && grep -qF "FAIL: res_tdata[100] " $(FLOW_DIR)/pins_bad.log \
+	    && grep -qE "^pin tracks: FAIL: 1 file, [0-9]+ signal pins, 3 misses$$" $(FLOW_DIR)/pins_bad.log; then \
+	  grep "FAIL" $(FLOW_DIR)/pins_bad.log; echo "PASS: the pin check rejects the three pins off their tracks"; \
+	else \
+	  tail -20 $(FLOW_DIR)/pins_bad.log; echo "FAIL: the pin check stopped without naming the three moved pins"; exit 1; \
+	fi
+
 FORCE:
 
 # Reset X-check
@@ -330,7 +352,7 @@ vt-mix-catches:
 # The test command
 ci: signoff-sources layout check-floorplan check-floorplan-catches early route-check route-check-catches \
     equiv equiv-catches xcheck xcheck-catches scan-shift scan-shift-catches vt-mix vt-mix-catches \
-    views-read views-read-catches clock-skew-catches
+    views-read views-read-catches clock-skew-catches check-pins check-pins-catches
 	@echo "ci: every step passed"
 
 # Everything from a clean build, then the whole sign-off and the own checks
