@@ -245,6 +245,34 @@ carry the block's own signals, and M8 and M9 its power mesh. The abstract
 blocks M8 and M9 over the whole block, so a top that must cross it there has
 to open that obstruction by hand where its wires leave the mesh intact.
 
+Placement grid and pin tracks
+-----------------------------
+
+Every signal pin is centred on a routing track of its layer as the kit's
+``openRoad/make_tracks.tcl`` lays them out, counted from the block's origin:
+
+======= =========== ================================ ===========
+layer   edges       track centres                    pin width
+======= =========== ================================ ===========
+M4      west, east  y = 0.012 + 0.048 n um           0.024 um
+M5      south       x = 0.012 + 0.048 n um           0.024 um
+M6      west, east  y = 0.016 + 0.064 n um           0.032 um
+======= =========== ================================ ===========
+
+A top that makes its tracks from the same file sees every pin on one of its
+own tracks when you place the block in R0 with its origin x a multiple of
+0.048 um and y a multiple of 0.192 um, the least common multiple of the M4
+and M6 pitches. A 0.192 um grid in both directions is the simplest choice.
+Mirrored in x (MY), the origin x must be 0.024 um plus a multiple of
+0.048 um instead. Do not flip the block in y (MX or R180), because its
+203.04 um height is a whole number of M4 pitches but not of M6 pitches, so
+no origin puts both layers on tracks. Note that the technology LEF gives
+other offsets (M4 0.003 um, M5 0), and a top that makes its tracks from
+those sees the M4 pins 0.009 um and the M5 pins 0.012 um off its tracks.
+``make check-pins`` checks every signal pin of the floorplan, the final
+layout and the abstract against these tracks. On the final layout and the
+abstract of release 1.1 it found all 532 on track.
+
 Drop with the bump grid shifted
 -------------------------------
 

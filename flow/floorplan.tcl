@@ -176,7 +176,16 @@ set_io_pin_constraint -pin_names $south_ports \
   -region [format "bottom:%.3f-%.3f" [expr {$core_x0 + $clear}] [expr {$matrix_x - $clear}]]
 
 # The core clock enters at the middle of the south edge, under the tree's root.
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+# The middle itself lies a quarter pitch off the M5 tracks, so the pin goes on the nearest track
+# rather than where the pin placer would snap it.
+set clock_middle [expr {round($die_width / 2 * $dbu)}]
+set clock_x {}
+foreach track [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_vertical]] getGridX] {
+  if {$clock_x eq "" || abs($track - $clock_middle) < abs($clock_x - $clock_middle)} {
+    set clock_x $track
+  }
+}
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$clock_x / double($dbu)}] 0] -force_to_die_boundary
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $clear
 
 # Insert taps and end caps
