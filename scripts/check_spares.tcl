@@ -138,7 +138,7 @@ dict for {name entry} $plan {
 dict for {master count} $counts {
   puts [format "check_spares: %-22s %4d" $master $count]
 }
-puts [format "check_spares: %d spare cells, %.1f um2" [dict size $plan] $area]
+puts [format "check_spares: %d spare cells, %.1f um2" [tcl::mathop::+ 0 {*}[dict values $counts]] $area]
 
 # Find the standard-cell area: rows less the macros with their halos and the blockages
 set obstacles {}
