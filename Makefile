@@ -360,14 +360,14 @@ views: gds $(foreach run,$(VIEW_RUNS),$(VIEWS_DIR)/lka_$(run).lib)
 	cp $(FINAL_DIR)/lka.gds $(VIEWS_DIR)/lka.gds
 	@ls -l $(VIEWS_DIR)
 
-# Read the views as a top would: the abstract in an empty floorplan, each timing model in a
-# top with the specification's drivers and budgets, the netlist with each SPEF, and the netlist
-# timed alone as the reference for the models, with and without the common clock path credit
+# Read the views as a top would: the abstract in an empty floorplan, the netlist with each SPEF,
+# the netlist timed alone with and without the common clock path credit, and each timing model
+# in a top with the specification's drivers and budgets, held to the netlist timed alone
 READ_LEF = VIEW_LEF=$(1) VIEW_WORK=$(2) $(RUN_STAGE) scripts/read_lef_top.tcl
 READ_LIBERTY = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB=$(3) VIEW_BOUNDARY=$(VIEWS_DIR)/lka_$(2)_boundary.rpt \
   VIEW_NETLIST=$(VIEWS_DIR)/lka.v VIEW_WORK=$(4) $(RUN_STAGE) scripts/read_liberty_top.tcl
 READ_BLOCK = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEWS_DIR)/lka_$(2).spef VIEW_CRPR=$(3) \
-  VIEW_NETLIST=$(VIEWS_DIR)/lka.v VIEW_WORK=$(VIEW_READ_DIR) $(RUN_STAGE) scripts/read_liberty_top.tcl
+  VIEW_NETLIST=$(VIEWS_DIR)/lka.v VIEW_WORK=$(4) $(RUN_STAGE) scripts/read_liberty_top.tcl
 CHECK_SPEF = VIEW_CORNER=$(1) VIEW_NETLIST=$(2) VIEW_SPEF=$(3) VIEW_DEF=$(FINAL_DIR)/lka.def \
   $(RUN_STAGE) scripts/check_spef.tcl
 
@@ -375,17 +375,18 @@ views-read: views
 	rm -rf $(VIEW_READ_DIR)
 	@mkdir -p $(VIEW_READ_DIR)
 	$(call READ_LEF,$(VIEWS_DIR)/lka.lef,$(VIEW_READ_DIR)) 2>&1 | tee $(VIEW_READ_DIR)/lef.log
-	$(foreach run,$(VIEW_RUNS),$(call READ_LIBERTY,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(VIEWS_DIR)/lka_$(run).lib,$(VIEW_READ_DIR)) \
-	  2>&1 | tee $(VIEW_READ_DIR)/liberty_$(run).log &&) true
 	$(foreach corner,slow fast,$(call CHECK_SPEF,$(corner),$(VIEWS_DIR)/lka.v,$(VIEWS_DIR)/lka_$(corner).spef) \
 	  2>&1 | tee $(VIEW_READ_DIR)/spef_$(corner).log &&) true
-	$(foreach run,$(VIEW_RUNS),$(foreach crpr,1 0,$(call READ_BLOCK,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(crpr)) \
+	$(foreach run,$(VIEW_RUNS),$(foreach crpr,1 0,$(call READ_BLOCK,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(crpr),$(VIEW_READ_DIR)) \
 	  2>&1 | tee $(VIEW_READ_DIR)/block_$(run)_$(crpr).log &&)) true
+	$(foreach run,$(VIEW_RUNS),$(call READ_LIBERTY,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(VIEWS_DIR)/lka_$(run).lib,$(VIEW_READ_DIR)) \
+	  2>&1 | tee $(VIEW_READ_DIR)/liberty_$(run).log &&) true
 	@echo "views-read: every reader passed"
 
 # Each reader must reject a view with one fault: a west pin moved to the north edge, a model
-# without the arcs of win_tready, a SPEF without one loaded net. The abstract must not be
-# opened over a keep-out that holds a macro.
+# without the arcs of win_tready, a model written without the derates on its clock-to-output
+# arcs, a SPEF without one loaded net. The abstract must not be opened over a keep-out that
+# holds a macro.
 views-read-catches: views $(FLOW_DIR)/1_floorplan.def
 	rm -rf $(VIEW_BAD_DIR)
 	@mkdir -p $(VIEW_BAD_DIR)
@@ -410,12 +411,23 @@ views-read-catches: views $(FLOW_DIR)/1_floorplan.def
 	awk '/pin\("win_tready"\)/ {pin = 1} pin && /timing\(\)/ {skip = 1; depth = 0} \
 	  skip {depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0 && /\}/) skip = 0; next} \
 	  pin && /^    \}$$/ {pin = 0} {print}' $(VIEWS_DIR)/lka_func_slow.lib > $(VIEW_BAD_DIR)/lka_func_slow.lib
+	$(foreach crpr,1 0,$(call READ_BLOCK,func,slow,$(crpr),$(VIEW_BAD_DIR)) > $(VIEW_BAD_DIR)/block_func_slow_$(crpr).log 2>&1 &&) true
 	@if $(call READ_LIBERTY,func,slow,$(VIEW_BAD_DIR)/lka_func_slow.lib,$(VIEW_BAD_DIR)) > $(VIEW_BAD_DIR)/liberty.log 2>&1; then \
 	  echo "FAIL: the timing model reader passed a model without the arcs of win_tready"; exit 1; \
 	elif grep -q "^window .*output.*unconstrained: 1" $(VIEW_BAD_DIR)/liberty.log; then \
 	  grep "unconstrained" $(VIEW_BAD_DIR)/liberty.log; echo "PASS: the timing model reader rejects the model"; \
 	else \
 	  tail -20 $(VIEW_BAD_DIR)/liberty.log; echo "FAIL: the timing model reader stopped without naming win_tready"; exit 1; \
+	fi
+	@mkdir -p $(VIEW_BAD_DIR)/underated
+	VIEW_DERATES=0 VIEW_DIR=$(VIEW_BAD_DIR)/underated VIEW_MODE=func VIEW_CORNER=slow \
+	  $(RUN_STAGE) flow/views.tcl > $(VIEW_BAD_DIR)/underated/views.log 2>&1
+	@if $(call READ_LIBERTY,func,slow,$(VIEW_BAD_DIR)/underated/lka_func_slow.lib,$(VIEW_BAD_DIR)) > $(VIEW_BAD_DIR)/underated/liberty.log 2>&1; then \
+	  echo "FAIL: the timing model reader passed a model without the derates"; exit 1; \
+	elif grep -q "^result .*output .*setup .*FAIL, optimistic" $(VIEW_BAD_DIR)/underated/liberty.log; then \
+	  grep "FAIL" $(VIEW_BAD_DIR)/underated/liberty.log; echo "PASS: the timing model reader rejects the model without the derates"; \
+	else \
+	  tail -30 $(VIEW_BAD_DIR)/underated/liberty.log; echo "FAIL: the timing model reader stopped without naming the optimistic outputs"; exit 1; \
 	fi
 	awk '/^\*D_NET/ && !done {seen++; if (seen == 100) {skip = 1; done = 1}} skip && /^\*END/ {skip = 0; next} !skip {print}' \
 	  $(VIEWS_DIR)/lka_slow.spef > $(VIEW_BAD_DIR)/lka_slow.spef

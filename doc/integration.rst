@@ -36,9 +36,19 @@ CORNER is ``slow`` (SS, 0.63 V) or ``fast`` (FF, 0.77 V), and MODE is
 Each model is written in a session with one corner loaded and without the
 port driver, so the fast model has the fast clock-to-output and no arc counts
 the driver twice. The written SDC leaves out ``set_driving_cell`` for the
-same reason, so add your own drivers when you time the block from it. The
-models carry no on-chip variation derate, which the top must add (see Port
-budgets).
+same reason, so add your own drivers when you time the block from it.
+
+The models carry the block's on-chip variation derates as its sign-off sets
+them: 5% late on data and the launching clock and 5% early on the capturing
+clock for setup, and the reverse for hold. Their arcs to the outputs and their
+clock tree delays are scaled by 5% once written, because the model writer
+puts the derates only into the setup, hold and pulse width checks. Leave the
+block's cell out of your own derates, or its variation is counted twice:
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -cell_check -early 1.0 [get_lib_cells */lka]
+   set_timing_derate -cell_delay -cell_check -late 1.0 [get_lib_cells */lka]
 
 The abstract blocks M1 to M9 over the die, except M1 to M4 over the 25 by
 25 um corner at the northeast, which is left to the SoC's process and thermal
@@ -74,9 +84,9 @@ Release 1.0 had ``clk`` registers from 287.2 to 334.1 ps late at SS and SRAM
 clock pins from 237.6 to 281.0 ps. The arrival at each SRAM is listed in
 ``lka_CORNER_boundary.rpt``. The SRAMs are clocked early on purpose, by up
 to about 100 ps, because their views ask for 50 ps of hold at every input;
-the early clock also gives their read paths setup margin. The models also
-hold clock tree delays, which carry no derate, so balance against this
-table rather than against the models.
+the early clock also gives their read paths setup margin. The models' clock
+tree delays give only the earliest and the latest sink, so balance against
+this table rather than against the models.
 
 Port budgets
 ------------
@@ -98,19 +108,29 @@ from its model:
 
 1. Put the budgets on a virtual clock whose latency is your arrival at the
    block's clock pin plus the reference register's early and late arrival
-   from ``lka_CORNER_boundary.rpt``. At SS these are 263.1 and 302.7 ps on
-   ``clk`` and 258.5 and 295.5 ps on ``hclk``, at FF 169.1 and 193.9 ps, and
-   161.1 and 182.5 ps.
-2. Derate the model's arcs by 5% early and late. The models are written
-   without the block's derates, and without them a top reads the outputs up
-   to 25 ps optimistic at SS.
+   from the ``reference`` lines at the end of ``lka_CORNER_boundary.rpt``.
+   These are measured with the specified ``BUFx2_ASAP7_75t_R`` on the clock
+   pin, less its own delay, because the tree's first stage is slower on the
+   driver's slew than on an ideal edge. At SS they are 266.1 and 306.6 ps
+   on ``clk`` and 261.5 and 299.0 ps on ``hclk``, at FF 170.3 and 195.4 ps,
+   and 162.2 and 183.8 ps.
+2. Keep your derates off the model, as shown under Views.
 3. Bound the paths between ``clk`` and ``hclk`` to 670 ps in functional
    mode, as the block does, and leave ``scan_out`` from ``hclk`` out there.
 
-Read that way, the models agree with the block's netlist and SPEF timed
-alone to within 4 ps at SS and 2 ps at FF, once the flat timing's credit for
-the clock path that the reference register shares with a port register is
-left out. The models cannot earn that credit, so a top reads the outputs up
+Read that way, the models of release 1.2 agree with the block's netlist and
+SPEF timed alone with the derates to within 0.4 ps in both modes and at both
+corners, once the flat timing's credit for the clock path that the reference
+register shares with a port register is left out (``make views-read`` on the
+layout of release 1.1). The most any port group reads better than the block
+is 0.1 ps. ``make views-read`` makes this
+comparison for every model and stops if a port group reads more than 0.5 ps
+better than the block, with or without the credit, or lies more than 2 ps
+from the block without it. Release 1.1's models, read in a top without a
+derate, read the outputs up to 28.3 ps optimistic at SS and 16.2 ps at FF,
+and ``make views-read-catches`` shows the reader rejecting such a model.
+
+The models cannot earn the common path credit, so a top reads the outputs up
 to 40 ps worse than flat timing of the same parasitics, and up to 56 ps worse
 than the block's sign-off (``runs/views.rst``). Every difference is on the
 safe side. On the bus outputs the gap is mostly the common path credit. On
@@ -118,8 +138,9 @@ the ``clk`` outputs it is mostly sign-off's own reading of the output
 budgets, which captures setup at the reference register's late arrival and
 hold at its early one. These comparisons were made on the layout of the RTL
 freeze. On the layout of release 1.1, read the conservative way, the least
-output margins are 17.2 ps of setup at SS (``res_*``) and 39.0 ps of hold at
-FF, both from the top run of ``make views-read``.
+output margins are 20.2 ps of setup at SS (``res_*``) and 37.5 ps of hold at
+FF, both from the top run of ``make views-read`` with the views of release
+1.2.
 
 Drivers and loads
 -----------------

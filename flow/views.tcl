@@ -186,12 +186,6 @@ if {$mode eq "func"} {
     }
   }
 
-  # Record the register that the port budgets count from
-  foreach clock {clk hclk} {
-    set pin [lindex [at_mean_arrival $clock] end]
-    puts $channel [format "reference %-6s %-50s early %8.1f late %8.1f" $clock [get_full_name $pin] \
-      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
-  }
   puts $channel ""
   puts $channel "SRAM clock pins, late arrival"
   foreach pin $sram_pins {
@@ -238,5 +232,111 @@ if {$mode eq "func"} {
 
 # Write the timing model of this mode and corner
 # One corner a session, so that the fast view gets the fast clock-to-output.
-write_timing_model -library_name lka_${mode}_$corner $views_dir/lka_${mode}_$corner.lib
-puts "Wrote $views_dir/lka_${mode}_$corner.lib"
+set model $views_dir/lka_${mode}_$corner.lib
+write_timing_model -library_name lka_${mode}_$corner $model
+
+# Derate the clock-to-output arcs and the clock tree delays
+# The model writer derates the setup, hold and pulse width checks, but writes the arcs to the
+# outputs and the clock tree delays without the constraints' derates. Their delay tables are
+# scaled here by the constraints' 5%, late in the plain groups and early in the groups with an
+# sdf_cond, which hold the early times. Slews take no derate. VIEW_DERATES=0 leaves the model as
+# the writer gives it, which the top run must reject.
+set derate_early 0.95
+set derate_late 1.05
+
+# Stop where an output's path crosses an SRAM
+set srams [lmap cell [get_fanin -to [all_outputs] -only_cells] {
+  if {![string match fakeram* [get_property $cell ref_name]]} continue
+  get_full_name $cell
+}]
+if {[llength $srams]} {
+  error "views: outputs are timed through SRAMs ([lrange $srams 0 3]), whose 10% derate the model can't take"
+}
+if {![info exists ::env(VIEW_DERATES)] || $::env(VIEW_DERATES)} {
+  set channel [open $model]
+  set lines [split [read $channel] \n]
+  close $channel
+  set output {}
+  set group {}
+  set depth 0
+  set derated {}
+  foreach line $lines {
+    if {![llength $group] && [regexp {^(\s*)comment\s*:} $line -> indent]} {
+      lappend output "${indent}comment : \"clock-to-output arcs and clock tree delays derated $derate_early early, $derate_late late\";"
+      continue
+    }
+    if {![llength $group] && ![regexp {^\s*timing\(\)\s*\{} $line]} {
+      lappend output $line
+      continue
+    }
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth > 0} continue
+
+    # Scale the delay tables of one timing group
+    set text [join $group \n]
+    set factor 1.0
+    set type ""
+    regexp {timing_type\s*:\s*(\w+)} $text -> type
+    if {$type in {rising_edge falling_edge combinational}} {
+      set factor [expr {[regexp {sdf_cond} $text] ? $derate_early : $derate_late}]
+    } elseif {$type eq "max_clock_tree_path"} {
+      set factor $derate_late
+    } elseif {$type eq "min_clock_tree_path"} {
+      set factor $derate_early
+    }
+    if {$factor != 1.0} {
+      dict incr derated $type
+    }
+    set table ""
+    foreach entry $group {
+      if {[regexp {^\s*(\w+)\s*\(.*\{\s*$} $entry -> name]} {
+        set table $name
+      }
+      if {$factor != 1.0 && $table in {cell_rise cell_fall} && [regexp {^\s*(values\()?"} $entry]} {
+        set parts [split $entry \"]
+        for {set index 1} {$index < [llength $parts]} {incr index 2} {
+          set values [lmap value [split [lindex $parts $index] ,] { format %.3f [expr {$value * $factor}] }]
+          lset parts $index [join $values ,]
+        }
+        set entry [join $parts \"]
+      }
+      lappend output $entry
+    }
+    set group {}
+  }
+  if {![dict exists $derated rising_edge] || ![dict exists $derated max_clock_tree_path]} {
+    error "views: $model has no clock-to-output arc or clock tree delay to derate ($derated)"
+  }
+  set channel [open $model w]
+  puts -nonewline $channel [join $output \n]
+  close $channel
+  puts "Derated the delay tables of $model, early $derate_early, late $derate_late: $derated"
+}
+puts "Wrote $model"
+
+# Record the register that the port budgets count from
+# A top adds its own arrival at the clock pin to these figures. They are measured with the
+# specification's driver on the clock pins, whose slew the tree's first stage sees in sign-off,
+# less the driver's own delay, which is the change in arrival at the pin's first load. The driver
+# is put on only now, because the model writer would count it into every arc.
+if {$mode eq "func"} {
+  set loads {}
+  foreach clock {clk hclk} {
+    set load [lindex [get_pins -of_objects [get_nets -of_objects [get_ports $clock]] -filter "direction == input"] 0]
+    dict set loads $clock [list $load [get_property $load arrival_min_rise] [get_property $load arrival_max_rise]]
+  }
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk hclk}]
+  set channel [open $report a]
+  puts $channel ""
+  puts $channel "Reference registers, arrival in ps from the block's clock pin with BUFx2_ASAP7_75t_R on it, less its delay"
+  foreach clock {clk hclk} {
+    set pin [lindex [at_mean_arrival $clock] end]
+    lassign [dict get $loads $clock] load early late
+    set early [expr {[get_property $pin arrival_min_rise] - ([get_property $load arrival_min_rise] - $early)}]
+    set late [expr {[get_property $pin arrival_max_rise] - ([get_property $load arrival_max_rise] - $late)}]
+    puts $channel [format "reference %-6s %-50s early %8.1f late %8.1f" $clock [get_full_name $pin] $early $late]
+  }
+  close $channel
+  puts "Wrote the reference registers to $report"
+}

@@ -44,10 +44,12 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 
-# Derate the model's arcs as the block is derated
-# The model is written without the block's derates, so the top puts the same 5% on its arcs.
+# Derate the top's own cells and wires
+# The model carries the block's derates in its tables, so the top's derates leave it out.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+set_timing_derate -cell_delay -cell_check -early 1.0 [get_lib_cells */lka]
+set_timing_derate -cell_delay -cell_check -late 1.0 [get_lib_cells */lka]
 
 # Count the budgets from the block's reference registers
 # Each port budget counts from the clock arrival at the register that the block's constraints

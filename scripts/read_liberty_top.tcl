@@ -59,6 +59,8 @@ if {[info exists ::env(VIEW_SPEF)]} {
 # in functional operation are timed in shift.
 set unread {haddr[0] haddr[1] htrans[0]}
 set failures 0
+set mismatches 0
+set worst {}
 set report $work_dir/ports_${view}_${mode}_$corner.rpt
 set channel [open $report w]
 puts $channel "Block read as $view, $mode mode at $corner, slack in ps"
@@ -85,6 +87,7 @@ foreach {group inputs outputs clock budget} [concat $budgets {reset rst_n {} clk
     }
     set worst_setup [expr {[llength $setup] ? [format %.1f [tcl::mathfunc::min {*}$setup]] : "-"}]
     set worst_hold [expr {[llength $hold] ? [format %.1f [tcl::mathfunc::min {*}$hold]] : "-"}]
+    dict set worst "$group $direction" [list $worst_setup $worst_hold]
     set line [format "%-8s %-10s %6d %10s %10s" $group $direction [llength $port_list] $worst_setup $worst_hold]
     if {[llength $open]} {
       append line "  unconstrained: [llength $open] ([lrange $open 0 3])"
@@ -100,10 +103,80 @@ foreach {group inputs outputs clock budget} [concat $budgets {reset rst_n {} clk
     puts $line
   }
 }
+
+# Compare the model with the block timed alone
+# The model must come within 2 ps of the block timed without the common path credit, which it
+# can't earn, and may read no group better than either block run by more than 0.5 ps, which
+# covers the rounding of the reports and the top's lighter load on the clock driver. rst_n has
+# only a recovery arc in the model, which compares with none of the block's bound.
+if {$view eq "model"} {
+  set reference_dir $work_dir
+  if {[info exists ::env(VIEW_REFERENCE)]} {
+    set reference_dir $::env(VIEW_REFERENCE)
+  }
+  set tolerance 2.0
+  set rounding 0.5
+  set references {}
+  foreach reference {block block_without_crpr} {
+    set file $reference_dir/ports_${reference}_${mode}_$corner.rpt
+    if {![file exists $file]} {
+      error "read_liberty_top: no reference run $file to compare the model with"
+    }
+    set reference_channel [open $file]
+    while {[gets $reference_channel line] >= 0} {
+      if {[regexp {^(\S+)\s+(input|output)\s+\d+\s+(\S+)\s+(\S+)} $line -> group direction setup hold]} {
+        dict set references $reference "$group $direction" [list $setup $hold]
+      }
+    }
+    close $reference_channel
+  }
+  set lines [list "" "Model against the block alone, slack in ps, tolerance $tolerance, optimism allowed $rounding" \
+    [format "%-8s %-10s %-6s %8s %8s %10s %8s  %s" group direction check model block "no credit" model-nc result]]
+  dict for {key slacks} $worst {
+    lassign $key group direction
+    if {$group eq "reset"} continue
+    foreach check {setup hold} slack $slacks {
+      set with "-"
+      set without "-"
+      if {[dict exists $references block $key] && [dict exists $references block_without_crpr $key]} {
+        set with [lindex [dict get $references block $key] [expr {$check eq "hold"}]]
+        set without [lindex [dict get $references block_without_crpr $key] [expr {$check eq "hold"}]]
+      }
+      if {$slack eq "-" && $with eq "-" && $without eq "-"} continue
+      set difference "-"
+      if {"-" in [list $slack $with $without]} {
+        set result "FAIL, not compared"
+      } else {
+        set difference [format %.1f [expr {$slack - $without}]]
+        if {$slack - $without > $rounding || $slack - $with > $rounding} {
+          set result "FAIL, optimistic"
+        } elseif {abs($slack - $without) > $tolerance} {
+          set result "FAIL, outside the tolerance"
+        } else {
+          set result "pass"
+        }
+      }
+      if {$result ne "pass"} {
+        incr mismatches
+      }
+      lappend lines [format "%-8s %-10s %-6s %8s %8s %10s %8s  %s" $group $direction $check $slack $with $without \
+        $difference $result]
+    }
+  }
+  foreach line $lines {
+    puts $channel $line
+    puts $line
+  }
+}
 close $channel
 puts "Wrote $report"
 if {$failures} {
   puts "read_liberty_top: FAIL, $failures port groups unconstrained or negative"
+}
+if {$mismatches} {
+  puts "read_liberty_top: FAIL, the model disagrees with the block alone in $mismatches checks"
+}
+if {$failures || $mismatches} {
   exit 1
 }
 puts "read_liberty_top: PASS"
