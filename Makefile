@@ -204,6 +204,63 @@ clock-skew-catches: $(FINAL_DIR)/lka.def
 	  tail -20 $(FLOW_DIR)/skew_bad_check.log; echo "FAIL: the clock skew report stopped without naming the open clock pin"; exit 1; \
 	fi
 
+# The block flat in a test top: each mode at FF and SS, in the top and alone on the same netlist
+# and parasitics, then the internal ends compared
+FLAT_DIR := $(FLOW_DIR)/flat_top
+FLAT_RUNS := func_fast shift_fast func_slow shift_slow
+FLAT_TIME = FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _, ,$(1))) \
+  FLAT_NETLIST=$(FINAL_DIR)/lka.v FLAT_SPEF=$(FLOW_DIR)/timing_$(1).spef FLAT_TOP=$(2) FLAT_TOP_SPEF=$(3) \
+  FLAT_REPORT=$(4).rpt FLAT_TABLE=$(4).tsv $(RUN_STAGE) scripts/flat_top.tcl
+FLAT_COMPARE = python3 scripts/flat_top_compare.py compare --mode $(word 1,$(subst _, ,$(1))) \
+  --corner $(word 2,$(subst _, ,$(1))) --alone $(2)/alone_$(1).tsv --alone-report $(2)/alone_$(1).rpt \
+  --top $(2)/top_$(1).tsv --top-report $(2)/top_$(1).rpt --out $(3)
+.PHONY: flat-top flat-top-catches
+.SECONDARY: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/alone_$(run).tsv $(FLAT_DIR)/top_$(run).tsv)
+
+$(FLAT_DIR)/lka_top.v: $(FINAL_DIR)/lka.v scripts/flat_top.py
+	python3 scripts/flat_top.py --netlist $< --verilog $@ --spef $(FLAT_DIR)/lka_top.spef
+$(FLAT_DIR)/alone_%.tsv: $(FINAL_DIR)/timing_%.rpt scripts/flat_top.tcl $(FLOW_COMMON)
+	@mkdir -p $(FLAT_DIR)
+	$(call FLAT_TIME,$*,,,$(FLAT_DIR)/alone_$*) 2>&1 | tee $(FLAT_DIR)/alone_$*.log
+$(FLAT_DIR)/top_%.tsv: $(FINAL_DIR)/timing_%.rpt $(FLAT_DIR)/lka_top.v scripts/flat_top.tcl $(FLOW_COMMON)
+	$(call FLAT_TIME,$*,$(FLAT_DIR)/lka_top.v,$(FLAT_DIR)/lka_top.spef,$(FLAT_DIR)/top_$*) 2>&1 | tee $(FLAT_DIR)/top_$*.log
+$(FLOW_DIR)/flat_top_%.rpt: $(FLAT_DIR)/alone_%.tsv $(FLAT_DIR)/top_%.tsv scripts/flat_top_compare.py
+	$(call FLAT_COMPARE,$*,$(FLAT_DIR),$@)
+
+flat-top: $(foreach run,$(FLAT_RUNS),$(FLOW_DIR)/flat_top_$(run).rpt)
+	python3 scripts/flat_top_compare.py verdict $^
+
+# The flat timing must fail on a top that delays clk by about 41 ps (three BUFx2 at FF), which puts
+# the hclk to clk ends of shift far below 0, and on a top whose SPEF lacks the wires to the block's
+# clock pins
+FLAT_BAD_DIR := $(FLAT_DIR)/bad
+flat-top-catches: $(FINAL_DIR)/timing_shift_fast.rpt $(FLAT_DIR)/lka_top.v $(FLAT_DIR)/alone_shift_fast.tsv
+	@mkdir -p $(FLAT_BAD_DIR)
+	python3 scripts/flat_top.py --netlist $(FINAL_DIR)/lka.v --verilog $(FLAT_BAD_DIR)/lka_top.v \
+	  --spef $(FLAT_BAD_DIR)/lka_top.spef --delay clk=3
+	$(call FLAT_TIME,shift_fast,$(FLAT_BAD_DIR)/lka_top.v,$(FLAT_BAD_DIR)/lka_top.spef,$(FLAT_BAD_DIR)/top_shift_fast) \
+	  > $(FLAT_BAD_DIR)/top_shift_fast.log 2>&1
+	@if $(call FLAT_COMPARE,shift_fast,$(FLAT_DIR),$(FLAT_BAD_DIR)/flat_top_shift_fast.rpt) \
+	    --top $(FLAT_BAD_DIR)/top_shift_fast.tsv --top-report $(FLAT_BAD_DIR)/top_shift_fast.rpt \
+	    && python3 scripts/flat_top_compare.py verdict $(FLAT_BAD_DIR)/flat_top_shift_fast.rpt > $(FLAT_BAD_DIR)/verdict.log 2>&1; then \
+	  echo "FAIL: the flat timing passed a top that delays clk by 41 ps"; exit 1; \
+	elif grep -Eq "^worst internal hold flat: -([3-9][0-9])\.[0-9]+ ps at u_core_regs\." $(FLAT_BAD_DIR)/flat_top_shift_fast.rpt \
+	    && grep -q "^flat_top: FAIL: internal hold is negative" $(FLAT_BAD_DIR)/verdict.log; then \
+	  grep "^flat_top" $(FLAT_BAD_DIR)/verdict.log; echo "PASS: the flat timing rejects the delayed clk"; \
+	else \
+	  cat $(FLAT_BAD_DIR)/verdict.log; echo "FAIL: the flat timing did not name hclk to clk ends 30 ps or more below 0"; exit 1; \
+	fi
+	awk '/^\*D_NET (clk|hclk)_leaf_0 / {skip = 1} !skip {print} /^\*END/ {skip = 0}' $(FLAT_DIR)/lka_top.spef \
+	  > $(FLAT_BAD_DIR)/no_block_wires.spef
+	@if $(call FLAT_TIME,shift_fast,$(FLAT_DIR)/lka_top.v,$(FLAT_BAD_DIR)/no_block_wires.spef,$(FLAT_BAD_DIR)/no_block_wires) \
+	    > $(FLAT_BAD_DIR)/no_block_wires.log 2>&1; then \
+	  echo "FAIL: the flat timing passed a top without the wires to the block's clock pins"; exit 1; \
+	elif grep -q "^flat_top: FAIL: 2 top nets without parasitics .*(clk_leaf_0 hclk_leaf_0)" $(FLAT_BAD_DIR)/no_block_wires.log; then \
+	  grep "^flat_top: FAIL" $(FLAT_BAD_DIR)/no_block_wires.log; echo "PASS: the flat timing rejects the top without the wires to the block"; \
+	else \
+	  tail -20 $(FLAT_BAD_DIR)/no_block_wires.log; echo "FAIL: the flat timing stopped without naming the two wires"; exit 1; \
+	fi
+
 # Everything after placement
 layout: gds images ir-drop timing-routed clock-skew
 
