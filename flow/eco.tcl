@@ -18,6 +18,12 @@ proc worst_slack {side} {
   expr {[sta::worst_slack_cmd $side] * 1e12}
 }
 
+# Worst path end over both modes at one corner
+proc worst_end {side corner} {
+  lindex [find_timing_paths -path_delay $side -scenes [list func_$corner shift_$corner] \
+    -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0
+}
+
 # Count logic cells by threshold
 proc vt_counts {} {
   global block
@@ -31,11 +37,16 @@ proc vt_counts {} {
   return $counts
 }
 
-# Print the worst slacks and the Vt mix
+# Print the worst slacks, the worst hold at each corner and the Vt mix
 proc report_state {label} {
   set counts [vt_counts]
   puts [format "ECO %s: setup %.2f ps, hold %.2f ps, SLVT %d, LVT %d, RVT %d" $label \
     [worst_slack max] [worst_slack min] [dict get $counts SL] [dict get $counts L] [dict get $counts R]]
+  set slow [worst_end min slow]
+  set fast [worst_end min fast]
+  puts [format "ECO %s: hold %.2f ps at SS (%s), %.2f ps at FF (%s)" $label \
+    [get_property $slow slack] [get_full_name [get_property $slow endpoint]] \
+    [get_property $fast slack] [get_full_name [get_property $fast endpoint]]]
 }
 
 # Worst setup slack in ps at the signal pins of a cell
@@ -63,22 +74,27 @@ proc higher_vt {master} {
 
 # Collect the cells swapped in this pass on paths that lose their margin
 # Setup is held to the margin, paths from and to the ports to the port margin, and hold to its
-# floor. The swapped cells on a path are taken back first. Where there are none, every swapped
-# cell on a net of a cell of the path is, side inputs and the leaf clock nets of its registers
-# too, because the timer carries the slowest input's slew to the output. A path under a limit
-# that touches no swapped cell was there before the ECO and is left to the repair below.
+# floor. For setup the swapped cells on a path are taken back first. Where there are none, every
+# swapped cell on a net of a cell of the path is, side inputs and the leaf clock nets of its
+# registers too, because the timer carries the slowest input's slew to the output. A step up
+# only slows a cell, so on a hold path the swaps of its logic help and are kept. There the
+# swapped registers on the clock nets of its registers are taken back, the capture register
+# among them, because they move the clock arrival and the hold time. A path under a limit with
+# no such swap was there before the pass and is left to the repair below.
 proc failing_swaps {swapped} {
   global eco_setup_margin eco_hold_floor eco_port_margin
   set culprits {}
   set checks [list \
-    [list -path_delay max -slack_max $eco_setup_margin] \
-    [list -path_delay min -slack_max $eco_hold_floor] \
-    [list -path_delay max -slack_max $eco_port_margin -from [all_inputs -no_clocks]] \
-    [list -path_delay max -slack_max $eco_port_margin -to [all_outputs]]]
+    [list max -slack_max $eco_setup_margin] \
+    [list min -slack_max $eco_hold_floor] \
+    [list max -slack_max $eco_port_margin -from [all_inputs -no_clocks]] \
+    [list max -slack_max $eco_port_margin -to [all_outputs]]]
   foreach check $checks {
-    foreach end [find_timing_paths {*}$check -group_path_count 1000000 -endpoint_path_count 1] {
+    set options [lassign $check side]
+    foreach end [find_timing_paths -path_delay $side {*}$options -group_path_count 1000000 -endpoint_path_count 1] {
       set on_path {}
       set beside {}
+      set on_clock {}
       foreach point [get_property $end points] {
         set inst [sta::sta_to_db_inst [get_cells -quiet -of_objects [get_property $point pin]]]
         if {$inst eq "NULL"} continue
@@ -91,11 +107,19 @@ proc failing_swaps {swapped} {
           foreach other [$net getITerms] {
             if {[dict exists $swapped [[$other getInst] getName]]} {
               lappend beside [[$other getInst] getName]
+              if {[$net getSigType] eq "CLOCK"} {
+                lappend on_clock [[$other getInst] getName]
+              }
             }
           }
         }
       }
-      foreach name [expr {[llength $on_path] ? $on_path : $beside}] {
+      if {$side eq "min"} {
+        set names $on_clock
+      } else {
+        set names [expr {[llength $on_path] ? $on_path : $beside}]
+      }
+      foreach name $names {
         dict set culprits $name 1
       }
     }
@@ -129,6 +153,11 @@ proc limit_swaps {swapped} {
   }
   return [dict keys $culprits]
 }
+
+# Read the constraints again on the extracted wires
+# The port budgets count from the register nearest the mean clock arrival. The first reading
+# picked it before there were wires, and on release 1.1's layout read input hold 8 ps high at SS.
+read_constraints
 
 # Note the starting point
 # The power report at SS serves for leakage only, because switching is at default activity here.
@@ -198,6 +227,7 @@ foreach least $eco_swap_slacks {
   dict for {name master} $swapped {
     replace_cell $name [higher_vt $master]
   }
+  report_state "pass at $least ps, [dict size $swapped] swapped"
 
   set taken_back 0
   set fresh 0
@@ -210,15 +240,18 @@ foreach least $eco_swap_slacks {
       if {$fresh} break
       read_constraints
       set fresh 1
+      report_state "pass at $least ps, constraints read again"
       continue
     }
     set fresh 0
-    foreach name [lsort -unique $culprits] {
+    set culprits [lsort -unique $culprits]
+    foreach name $culprits {
       replace_cell $name [dict get $swapped $name]
       dict unset swapped $name
       dict set held $name 1
       incr taken_back
     }
+    report_state "pass at $least ps, [llength $culprits] taken back"
   }
   incr swap_total [dict size $swapped]
   puts "ECO pass at $least ps: [expr {[dict size $swapped] + $taken_back}] swapped, $taken_back taken back"
