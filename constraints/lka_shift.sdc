@@ -9,6 +9,13 @@ create_clock -name hclk -period 10000 -waveform {0 5000} [get_ports hclk]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
+# Chain steps between the clocks
+# In a top the two clocks reach the block through trees that share no path, and each step between
+# them loses a tenth of that unshared insertion to the derates. The extra 10 ps of hold covers
+# 90 ps of it, the bound that the integration notes give.
+set_clock_uncertainty -hold 18 -from [get_clocks hclk] -to [get_clocks clk]
+set_clock_uncertainty -hold 18 -from [get_clocks clk] -to [get_clocks hclk]
+
 # Every flip-flop shifts while the scan enable is high.
 set_case_analysis 1 [get_ports scan_en]
 

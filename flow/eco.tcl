@@ -261,12 +261,12 @@ foreach least $eco_swap_slacks {
 puts "ECO: $swap_total threshold steps kept"
 report_power -scene func_slow
 
-# Repair what the routed timing still misses
+# Repair what the routed timing still misses, and hold under its final margin
 # Only new, moved or resized cells are placed and routed again. Threshold swaps keep the
 # footprint and pins, so they need neither.
 set setup_worst [worst_slack max]
 set hold_worst [worst_slack min]
-if {$setup_worst < 0 || $hold_worst < 0} {
+if {$setup_worst < 0 || $hold_worst < $eco_hold_margin} {
   puts "ECO: repairing setup $setup_worst ps, hold $hold_worst ps"
 
   # Note every cell and the pins of every net
@@ -284,7 +284,7 @@ if {$setup_worst < 0 || $hold_worst < 0} {
   if {$setup_worst < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
-  repair_hold $hold_margin_route
+  repair_hold $eco_hold_margin
 
   # Let only new and changed cells move
   set locked {}
