@@ -213,9 +213,11 @@ clock-skew-catches: $(FINAL_DIR)/lka.def
 
 # Spare cells of the routed layout against the plan of the spares stage
 SPARE_DEF ?= $(FINAL_DIR)/lka.def
+SPARE_CHANGES ?=
 .PHONY: check-spares check-spares-catches
 check-spares: $(SPARE_DEF)
-	SPARE_DEF=$(SPARE_DEF) SPARE_PLAN=$(FLOW_DIR)/spares.txt $(RUN_STAGE) scripts/check_spares.tcl 2>&1 | tee $(FLOW_DIR)/check_spares.log
+	SPARE_DEF=$(SPARE_DEF) SPARE_PLAN=$(FLOW_DIR)/spares.txt SPARE_CHANGES=$(SPARE_CHANGES) \
+	  $(RUN_STAGE) scripts/check_spares.tcl 2>&1 | tee $(FLOW_DIR)/check_spares.log
 
 # The spare check must refuse a layout with one group taken out
 check-spares-catches: $(FINAL_DIR)/lka.def

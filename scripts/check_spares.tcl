@@ -39,6 +39,22 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 set planned_groups [lsort -unique [lmap {name entry} $plan { lindex $entry 0 }]]
+
+# Spares that a metal-only change has taken keep their place and master, not their ties
+set used [dict create]
+if {[info exists ::env(SPARE_CHANGES)] && $::env(SPARE_CHANGES) ne ""} {
+  set channel [open $::env(SPARE_CHANGES)]
+  while {[gets $channel line] >= 0} {
+    if {[lindex $line 0] eq "use"} {
+      if {![dict exists $plan [lindex $line 1]]} {
+        error "the change list uses [lindex $line 1], which is no planned spare"
+      }
+      dict set used [lindex $line 1] 1
+    }
+  }
+  close $channel
+  puts "check_spares: [dict size $used] spares are taken by $::env(SPARE_CHANGES)"
+}
 puts "check_spares: the plan has [dict size $plan] cells in [llength $planned_groups] groups"
 if {![llength $planned_groups]} {
   error "the plan holds no group"
@@ -69,7 +85,7 @@ dict for {name entry} $plan {
 
   # Inputs on the group's tie nets, outputs open
   set tie [regexp {_tie[01]$} $name]
-  foreach iterm [$inst getITerms] {
+  foreach iterm [expr {[dict exists $used $name] ? {} : [$inst getITerms]}] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
@@ -88,7 +104,7 @@ dict for {name entry} $plan {
   }
   if {[llength $problems]} {
     fail "$group: $name: [join $problems {, }]"
-  } elseif {!$tie} {
+  } elseif {!$tie && ![dict exists $used $name]} {
     dict lappend intact $group [regsub {_\d+$} [string range $name [string length $group]+1 end] {}]
   }
 }
@@ -242,4 +258,4 @@ if {[llength $failures]} {
   puts "check_spares: FAIL, [llength $failures] problems"
   exit 1
 }
-puts "check_spares: PASS, [llength $planned_groups] groups present, tied, fixed and unchanged"
+puts "check_spares: PASS, [llength $planned_groups] groups present, fixed and in place, every spare tied but the [dict size $used] that the change list takes"
