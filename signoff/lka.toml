@@ -49,7 +49,7 @@ reason = "every register access is a word (hsize 2), so the byte lanes of haddr 
 
 [[crossing]]
 scheme = "other"
-from = ["u_ahb_regs.cfg_width_m1"]
+from = ["u_ahb_regs.ctx_request_wdata"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the flip-flop ends the scan chain that passes from clk to hclk, as the clock tree stage stitches it; in functional operation scan_en is 0 and scan_out carries no data, and the chain step is timed in shift"
