@@ -187,3 +187,84 @@ Second round
      - The SoC releases ``hresetn`` synchronously to ``hclk``, and the release
        is timed as an ``hclk`` input to every address-phase flip-flop.
      - sign-off timing of ``hresetn`` in ``func`` and ``test=bus_reset``
+
+Review of release 1.1
+---------------------
+
+The signed-off layout of release 1.1 (commit ``972f655``) was read for
+faults in its flow and hand-off. Each row was traced to its cause and fixed
+in release 1.2. The figures of the failing cases come from runs on the
+release 1.1 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1.1-a
+     - The ECO stage timed from port budgets read before its parasitics.
+       Its first pass read them again, every input moved 7.95 ps earlier at
+       SS, and the take-back rule then undid the step up of the scan input
+       buffer of ``scan_in[3]``, which gave that chain head
+       (``g_lane[1]`` ``lower_first[12]/SI``) 6.8 ps of hold. The end fell
+       to -9.87 ps and the repair branch needed 3 cells.
+     - moderate
+     - The ECO reads the constraints again on the extracted wires before it
+       starts. For hold it takes back only swapped registers on the clock
+       nets of the path's registers, since a step up of a logic cell only
+       adds hold. It prints the worst hold at SS and FF after every round.
+     - the ECO log of every layout run (hold never falls below its floor
+       after a pass)
+   * - R-1.1-b
+     - Global routing read -4.74 ps of hold at ``func_slow`` after its
+       repair found no end under 4 ps. The scan enable repair ran after hold
+       repair and read the constraints again on the wire estimates, which
+       chose another reference register 9.5 ps earlier at SS and moved the
+       input budgets with it. The stage report showed only the first scene.
+     - moderate
+     - The stage reads the constraints after the global route estimates,
+       repairs setup, then the scan enable tree, then hold last, and
+       reports the worst hold of every scene.
+     - the ``worst hold`` lines of ``8_groute.rpt``
+   * - R-1.1-c
+     - Hold at FF fell from +8.5 to +2.7 ps at sign-off. The block timed
+       flat in a test top (``make flat-top``) read every end within one
+       clock as alone, to 0.01 ps, but the chain steps between ``hclk`` and
+       ``clk`` in ``shift`` lost a tenth of the top's unshared insertion to
+       the derates: -2.80 ps flat against +4.63 ps alone with a 75 ps top
+       tree.
+     - serious
+     - Hold is repaired to 7 ps on the extracted layout in the ECO stage
+       and to 8 ps at global routing. The ``shift`` constraints add 10 ps of
+       hold uncertainty between the two clocks, which covers 90 ps of
+       unshared insertion, and the integration notes give that bound.
+     - sign-off slack, ``make flat-top`` and ``make flat-top-catches``
+       (``runs/flat_top.rst``)
+   * - R-1.1-d
+     - The timing models carried the derates on their checks but not on
+       the clock-to-output arcs and clock tree delays, and the reference
+       arrivals were measured on an ideal clock edge. A top that read the
+       release 1.1 models without a derate saw the outputs up to 28.3 ps
+       optimistic at SS.
+     - serious
+     - The views scale those tables by 1.05 late and 0.95 early, measure the
+       reference registers with the port driver on the clock pin, and the
+       top leaves the block out of its own derates.
+     - ``make views-read`` (every model within 2 ps of the netlist timed
+       alone, never more than 0.5 ps better) and ``make views-read-catches``
+       (a model written without the derates is rejected)
+   * - R-1.1-e
+     - Nothing checked the pins against a top's routing tracks, and nothing
+       told a top where the block's origin must lie. All 532 signal pins of
+       release 1.1 were on the kit's tracks from the block's origin, but
+       ``clk`` was asked for 0.012 um off its M5 track and only the pin
+       placer's snap put it on.
+     - minor
+     - The floorplan places ``clk`` on its track itself. The integration
+       notes give the track grid and the origin grid that keeps every pin
+       on it.
+     - ``make check-pins`` and ``make check-pins-catches``

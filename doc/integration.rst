@@ -250,6 +250,14 @@ watch: in the top run at FF it was 14.9 ps on the core inputs and 7.7 ps on
 the bus inputs. ``scan_out[20]`` comes from an ``hclk`` flip-flop, the others
 from ``clk`` flip-flops.
 
+The chains cross between ``hclk`` and ``clk`` inside the block. Those steps
+are timed in shift with 10 ps more hold uncertainty than the rest, because in
+a top the two clocks reach the block through trees that share no path, and
+the derates take a tenth of that unshared insertion from their hold. Keep the
+unshared insertion of the two clocks at the block's pins to 90 ps or less at
+FF in shift, for example by driving both from one tester clock through a
+common tree.
+
 Power and floor space
 ---------------------
 
@@ -319,6 +327,27 @@ sign-off check, with the workload's activity and the SRAM power added to
 their Liberty power, read 2.31% on VSS at the unshifted position. A top
 adds its own drop to the block's, so the block's share of the limit is
 for the SoC to set.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The block holds 111 groups of spare cells, fixed in the rows on a 21.6 um
+grid, with two groups in each tile that holds the registers of the bus and
+core registers, the cost unit, the Viterbi search or the search control.
+Every group has the same 22 RVT cells: two NAND2, a NAND3, a NAND4, two NOR2,
+a NOR3, a NOR4, three inverters, an AOI22, an OAI22, an AO22, an XOR2, an
+XNOR2, a BUFx4, a scan flip-flop (SDFHx1), a TIEHI and a TIELO, and two TIELO
+cells that tie the group's inputs. Their outputs are open. The instances are
+named ``spare_gNNN_CELL_K``, and ``make check-spares`` lists them. A spare of
+each type lies within 20 um of every point of the standard-cell area.
+
+A late change uses them without touching the base layers: disconnect a
+spare's inputs from its tie net, connect them to the nets of the change, and
+route only the changed nets. The spare flip-flop's clock, scan enable and scan
+input are tied low. To use it, take its ``CLK`` pin onto the nearest leaf net
+of its clock's tree (the ``clknet_leaf_*`` nets), whose buffer then drives one
+pin more, and time the leaf's skew again. Its ``SE`` pin stays on the tie net,
+so it stays out of the scan chains.
 
 Software
 --------
