@@ -133,12 +133,11 @@ set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set macro_clock_lead 10
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
 set clock_balance_tolerance 10
-# Hold repair aims at a margin of its own at each stage. Global routing keeps about twice the 1.5
-# to 2.1 ps by which the routed timing and sign-off read hold below the global routes. The tree
-# stage keeps that and the drift from its estimates to global routing, both read with the
-# extraction rules.
-set hold_margin_tree 6
-set hold_margin_route 4
+# Hold repair aims at a margin of its own at each stage. Global routing read hold up to 5 ps
+# above the extracted layout on short scan links, and the tree stage keeps its drift to global
+# routing on top. The ECO stage repairs the last ends on the extracted wires.
+set hold_margin_tree 10
+set hold_margin_route 8
 
 # Global routing
 set routing_adjustment 0.25
@@ -155,9 +154,13 @@ set image_width 1000
 # ECO after routing
 # Threshold swaps keep 10 ps of setup slack at SS (1.5% of the clk period). The flow's own
 # extraction read the worst setup 5 ps below the sign-off timer on the same layout, and the
-# rest allows for a layout from a later run. Hold at FF may not fall below 0.
+# rest allows for a layout from a later run. Swaps may not take hold below the final margin, and
+# the ECO pads every end under it. A block timed flat in a top read internal hold as alone, so
+# the 7 ps margin is the block's own aim of 6 ps at FF, with 1 ps for the difference between the
+# flow's extraction and sign-off's.
 set eco_setup_margin 10
-set eco_hold_floor 0
+set eco_hold_floor 7
+set eco_hold_margin 7
 # Paths from and to the ports keep 25 ps. A top that reads the Liberty model with the 5% derates
 # and no common clock path credit read the outputs 13 ps below the flow's timing, and the
 # block's margin comes on top of that.
@@ -165,6 +168,11 @@ set eco_port_margin 25
 # Least setup slack in ps for a cell to move one threshold up, one pass each
 set eco_swap_slacks {200 140 100 70 50 35 25 18}
 set eco_keep_masters {ICG*}
+
+# Metal-only ECO
+# Changed nets are routed on M2 to M4 alone, so that V4 and everything above keep the base's masks.
+set eco_bottom_layer M2
+set eco_top_layer M4
 
 # Options of the layout tool beyond OpenROAD's commands
 # They stand in the file that FLOW_HOOKS names, in the tools folder. Without it every stage runs
