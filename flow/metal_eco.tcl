@@ -1,7 +1,6 @@
 # Metal-only ECO on spare cells
 
 source flow/settings.tcl
-set timing_corners {slow fast}
 source flow/libraries.tcl
 
 set base_def $::env(ECO_BASE_DEF)
@@ -78,22 +77,25 @@ proc eco_net {name} {
 }
 
 # Take a pin onto a net, noting the net it leaves
-# A base net that only gains pins keeps its wires, and the router joins the new pins to them.
-set tapped [dict create]
+# A base net that only gains pins keeps its wires, and each new pin gets a branch to them.
+set gained [dict create]
 set left [dict create]
+set added [dict create]
 proc reconnect {iterm net} {
-  global touched tapped left
+  global touched gained left added
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     $old setDoNotTouch 0
     dict set touched [$old getName] $old
     dict set left [$old getName] 1
-    dict unset tapped [$old getName]
+    dict unset gained [$old getName]
     $iterm disconnect
   }
-  if {[$net getWire] ne "NULL" && ![dict exists $left [$net getName]]} {
-    dict set tapped [$net getName] 1
+  set name [$net getName]
+  if {[$net getWire] ne "NULL" && ![dict exists $left $name]} {
+    dict set gained $name 1
   }
+  dict lappend added $name $iterm
   $iterm connect $net
 }
 
@@ -130,29 +132,62 @@ foreach change $changes {
 }
 puts "metal_eco: [llength $used] spare cells used, [dict size $touched] nets changed"
 
-# List the changed nets with their pins
+# Sort the changed nets by how they are routed
+# New nets and nets that lost a pin are routed whole. A net that only gained pins keeps its
+# wires, and a branch joins each new pin to the nearest pin of the base.
+set kinds [dict create]
+dict for {name net} $touched {
+  if {[dict exists $gained $name]} {
+    dict set kinds $name gained
+  } elseif {[dict exists $left $name]} {
+    dict set kinds $name lost
+  } else {
+    dict set kinds $name new
+  }
+}
+
+# List the changed nets with their kind and pins
 set net_list [open $out_dir/changed_nets.txt w]
-dict for {name net} [lsort -stride 2 -index 0 $touched] {
-  puts $net_list "$name [lsort [lmap iterm [$net getITerms] { $iterm getName }]]"
+foreach name [lsort [dict keys $touched]] {
+  set net [dict get $touched $name]
+  set pins [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+  puts $net_list "$name [dict get $kinds $name] [join $pins]"
 }
 close $net_list
 
-# Route the changed nets alone
-# Every other net keeps its wires. The global routes of the changed nets stay on the layers that
-# the change may use, and the router follows them. Its own layer range stays the base's, because
-# it routes anew every net with wires above its top layer.
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL" && ![dict exists $tapped $name]} {
-    odb::dbWire_destroy [$net getWire]
+# Plan a branch from each new pin of a gained net
+proc pin_distance {first second} {
+  lassign [$first getAvgXY] found x1 y1
+  lassign [$second getAvgXY] found x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+proc pin_words {iterm} {
+  return "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+}
+set branch_list [open $out_dir/branches.txt w]
+set branches 0
+foreach name [lsort [dict keys $gained]] {
+  set net [dict get $touched $name]
+  set new_pins [dict get $added $name]
+  set base_pins {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ni $new_pins} {
+      lappend base_pins $iterm
+    }
+  }
+  foreach iterm $new_pins {
+    set nearest [lindex $base_pins 0]
+    foreach base $base_pins {
+      if {[pin_distance $iterm $base] < [pin_distance $iterm $nearest]} {
+        set nearest $base
+      }
+    }
+    incr branches
+    puts $branch_list "$name [pin_words $iterm] [pin_words $nearest]"
   }
 }
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $eco_bottom_layer-$eco_top_layer -clock $min_clock_layer-$max_clock_layer
-global_route -start_incremental
-global_route -end_incremental
-detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-  -output_drc $out_dir/metal_eco_drc.rpt
-puts "Router violations left: [detailed_route_num_drvs]"
+close $branch_list
+puts "metal_eco: [llength [lsearch -all [dict values $kinds] gained]] gained nets with $branches branches,\
+  [llength [lsearch -all [dict values $kinds] lost]] nets that lost pins, [llength [lsearch -all [dict values $kinds] new]] new nets"
 
-write_def $out_dir/lka.def
-write_verilog -remove_cells {TAPCELL* FILLER*} $out_dir/lka.v
+write_def $out_dir/patched.def
