@@ -15,3 +15,9 @@ set clock_tree_options {-no_timing}
 # Hold repair pads the ends that miss its margin and no others (-hold_missed_only). By default it
 # also pads ends that meet the margin narrowly, against coupling, which sign-off does not time.
 set hold_repair_options {-hold_missed_only}
+
+# Opens, dead ends, rings and joints in the wiring of a routed layout, by metal alone
+# (check_wiring); returns the fault count.
+proc check_wiring_faults {} {
+  return [check_wiring]
+}
