@@ -394,6 +394,46 @@ HOLD_CENSUS_DEF ?= $(FINAL_DIR)/lka.def
 hold-census: $(HOLD_CENSUS_DEF)
 	CENSUS_DEF=$(HOLD_CENSUS_DEF) $(RUN_STAGE) scripts/hold_census.tcl 2>&1 | tee $(FLOW_DIR)/hold_census.log
 
+# Metal-only ECO of release 1.3 on the spare cells of the routed base
+ECO_BASE_DEF ?= $(FINAL_DIR)/lka.def
+ECO_CHANGES ?= flow/revision_1.3.eco
+ECO_DIR ?= $(FLOW_DIR)/metal_eco
+ECO_LAYERS := M1,V1,M2,V2,M3,V3,M4
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+.PHONY: metal-eco metal-eco-check metal-eco-check-catches
+
+metal-eco: $(ECO_DIR)/lka.def
+$(ECO_DIR)/lka.def: $(ECO_BASE_DEF) $(ECO_CHANGES) flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal_eco_finish.tcl \
+    scripts/metal_eco_scratch.py scripts/metal_eco_splice.py $(FLOW_COMMON)
+	@mkdir -p $(ECO_DIR)
+	ECO_BASE_DEF=$(ECO_BASE_DEF) ECO_CHANGES=$(ECO_CHANGES) ECO_DIR=$(ECO_DIR) $(RUN_STAGE) flow/metal_eco.tcl 2>&1 | tee $(ECO_DIR)/metal_eco.log
+	python3 scripts/metal_eco_scratch.py --patched $(ECO_DIR)/patched.def --changed-nets $(ECO_DIR)/changed_nets.txt \
+	  --branches $(ECO_DIR)/branches.txt --tech-lef $(TECH_LEF) --out $(ECO_DIR)/scratch.def 2>&1 | tee $(ECO_DIR)/metal_eco_scratch.log
+	ECO_DIR=$(ECO_DIR) $(RUN_STAGE) flow/metal_eco_route.tcl 2>&1 | tee $(ECO_DIR)/metal_eco_route.log
+	python3 scripts/metal_eco_splice.py --base $(ECO_BASE_DEF) --patched $(ECO_DIR)/patched.def --routed $(ECO_DIR)/routed.def \
+	  --changed-nets $(ECO_DIR)/changed_nets.txt --out $@ 2>&1 | tee $(ECO_DIR)/metal_eco_splice.log
+	ECO_DIR=$(ECO_DIR) $(RUN_STAGE) flow/metal_eco_finish.tcl 2>&1 | tee $(ECO_DIR)/metal_eco_finish.log
+
+# Revised layout against the base: cells, pins, supply wiring and the nets that did not change
+METAL_ECO_CHECK = python3 scripts/check_metal_eco.py --base $(ECO_BASE_DEF) --changed-nets $(ECO_DIR)/changed_nets.txt \
+  --tech-lef $(TECH_LEF) --layers $(ECO_LAYERS)
+
+metal-eco-check: $(ECO_DIR)/lka.def
+	$(METAL_ECO_CHECK) --revised $< 2>&1 | tee $(ECO_DIR)/metal_eco_check.log
+
+# The check must refuse a revised layout with one base cell moved and one unrelated net rewired
+metal-eco-check-catches: $(ECO_DIR)/lka.def
+	python3 tests/metal_eco_bad.py --revised $< --changed-nets $(ECO_DIR)/changed_nets.txt \
+	  --out $(ECO_DIR)/metal_eco_bad.def --names $(ECO_DIR)/metal_eco_bad.txt
+	@if $(METAL_ECO_CHECK) --revised $(ECO_DIR)/metal_eco_bad.def > $(ECO_DIR)/metal_eco_bad_check.log 2>&1; then \
+	  echo "FAIL: the metal ECO check passed a moved cell and a rewired net"; exit 1; \
+	elif grep -q "^FAIL: cell $$(sed -n 1p $(ECO_DIR)/metal_eco_bad.txt) differs" $(ECO_DIR)/metal_eco_bad_check.log \
+	    && grep -q "^FAIL: net $$(sed -n 2p $(ECO_DIR)/metal_eco_bad.txt) changed" $(ECO_DIR)/metal_eco_bad_check.log; then \
+	  grep "^FAIL" $(ECO_DIR)/metal_eco_bad_check.log; echo "PASS: the metal ECO check refuses a moved cell and a rewired net"; \
+	else \
+	  tail -20 $(ECO_DIR)/metal_eco_bad_check.log; echo "FAIL: the metal ECO check stopped without naming the cell and the net"; exit 1; \
+	fi
+
 # Sign-off of the sources: lock, design, bench, mutants and coverage
 SIGNOFF_THREADS ?= 6
 .PHONY: signoff-sources early route-check route-check-catches vt-mix vt-mix-catches ci signoff clean

@@ -6,6 +6,9 @@ import re
 import sys
 
 
+SECTIONS = ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS")
+
+
 def say(message):
     print(f"metal_eco check: {message}", flush=True)
 
@@ -21,10 +24,10 @@ def sections(path):
             if not words:
                 continue
             if current is None:
-                if words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS") and words[-1] == ";":
+                if words[0] in SECTIONS and words[-1] == ";":
                     current = words[0]
                     found[current] = []
-                elif words[0] in ("DIEAREA", "ROW", "TRACKS", "GCELLGRID"):
+                elif words[0] in ("VERSION", "DESIGN", "UNITS", "DIEAREA", "ROW", "TRACKS", "GCELLGRID"):
                     found.setdefault("HEADER", []).append(" ".join(words))
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == current:
@@ -50,34 +53,70 @@ def by_name(statements):
 
 
 def split_net(words):
-    """Connections and routing of a net statement."""
-    if "+" in words:
-        first = words.index("+")
-    else:
-        first = len(words) - 1
+    """Connections, properties and routing of a net statement."""
+    routing_at = len(words) - 1
+    for index in range(2, len(words) - 1):
+        if words[index] == "+" and words[index + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+            routing_at = index
+            break
     connections = []
     index = 2
-    while index < first:
-        if words[index] == "(":
-            connections.append((words[index + 1], words[index + 2]))
-            index += 4
-        else:
-            raise SystemExit(f"metal_eco check: FAIL: unparsed connection in net {words[1]}")
-    return sorted(connections), words[first:]
+    while index < routing_at and words[index] == "(":
+        connections.append((words[index + 1], words[index + 2]))
+        index += 4
+    properties = words[index:routing_at]
+    if any(word == "(" for word in properties):
+        raise SystemExit(f"metal_eco check: FAIL: unparsed connection in net {words[1]}")
+    return sorted(connections), properties, words[routing_at:-1]
 
 
 def wire_elements(routing):
-    """The routing of a net as a set of elements, each a layer with its points, via or rectangle."""
+    """The routing of a net as a set of elements, each a layer with its points made absolute."""
     elements = set()
     current = []
-    for word in routing + ["NEW"]:
-        if word in ("ROUTED", "NEW", "FIXED", "COVER", ";", "+"):
+    last = [None, None]
+    index = 0
+    while index <= len(routing):
+        word = routing[index] if index < len(routing) else "NEW"
+        if word == "NEW" or (word == "+" and routing[index + 1] in ("ROUTED", "FIXED", "COVER")):
             if current:
                 elements.add(tuple(current))
             current = []
-        else:
-            current.append(word)
+            last = [None, None]
+            index += 1 if word == "NEW" else 2
+            continue
+        if word == "(" and current[-1:] != ["RECT"]:
+            end = routing.index(")", index)
+            point = routing[index + 1:end]
+            for axis in (0, 1):
+                if point[axis] == "*":
+                    point[axis] = last[axis]
+            last = point[:2]
+            current.extend(["("] + point + [")"])
+            index = end + 1
+            continue
+        current.append(word)
+        index += 1
     return elements
+
+
+def wire_length(elements):
+    """Length of the paths among routing elements, in database units, by layer."""
+    lengths = {}
+    for element in elements:
+        points = []
+        index = 1
+        while index < len(element):
+            if element[index] == "RECT":
+                break
+            if element[index] == "(":
+                points.append((int(element[index + 1]), int(element[index + 2])))
+                index += element.index(")", index) - index + 1
+            else:
+                index += 1
+        length = sum(abs(x2 - x1) + abs(y2 - y1) for (x1, y1), (x2, y2) in zip(points, points[1:]))
+        lengths[element[0]] = lengths.get(element[0], 0) + length
+    return lengths
 
 
 def element_layers(elements, via_layers):
@@ -134,8 +173,9 @@ def main():
     changed = {}
     with open(args.changed_nets) as handle:
         for line in handle:
-            if line.strip():
-                changed[line.split()[0]] = line
+            words = line.split()
+            if words:
+                changed[words[0]] = words[1] if len(words) > 1 else "changed"
     if not changed:
         raise SystemExit("metal_eco check: FAIL: the change list names no net")
     say(f"{len(changed)} nets named as changed")
@@ -156,16 +196,29 @@ def main():
             failures.append(f"cell {name} differs: {' '.join(before[2:])} against {' '.join(after[2:])}")
     say(f"{len(base_cells)} cells compared")
 
-    # Pins, supply wiring and the header
-    for section in ("PINS", "SPECIALNETS", "HEADER", "BLOCKAGES"):
+    # Pins, supply wiring, rules and the header
+    for section in ("PINS", "SPECIALNETS", "HEADER", "BLOCKAGES", "NONDEFAULTRULES"):
         if base.get(section, []) != revised.get(section, []):
             failures.append(f"{section} differ")
+    base_vias = by_name(base.get("VIAS", []))
+    for name, words in by_name(revised.get("VIAS", [])).items():
+        if name in base_vias and base_vias[name] != words:
+            failures.append(f"via {name} differs")
+        elif name not in base_vias and vias[name] - allowed:
+            failures.append(f"new via {name} is on {', '.join(sorted(vias[name] - allowed))}")
+    for name in base_vias:
+        if name not in by_name(revised.get("VIAS", [])):
+            failures.append(f"via {name} is removed")
 
     # Nets: only the changed ones may differ, and only on the allowed layers
     base_nets = by_name(base["NETS"])
     revised_nets = by_name(revised["NETS"])
     rerouted = 0
     touched_layers = set()
+    added_count = {}
+    removed_count = {}
+    added_length = {}
+    removed_length = {}
     for name in sorted(set(base_nets) | set(revised_nets)):
         before = base_nets.get(name)
         after = revised_nets.get(name)
@@ -175,21 +228,41 @@ def main():
             failures.append(f"net {name} changed but is not on the change list")
             continue
         rerouted += 1
-        old_connections, old_routing = split_net(before) if before else ([], [])
-        new_connections, new_routing = split_net(after) if after else ([], [])
-        if old_routing == new_routing:
-            continue
+        old_connections, old_properties, old_routing = split_net(before) if before else ([], [], [])
+        new_connections, new_properties, new_routing = split_net(after) if after else ([], [], [])
         before_elements = wire_elements(old_routing)
         after_elements = wire_elements(new_routing)
-        layers = element_layers(before_elements ^ after_elements, vias)
+        added = after_elements - before_elements
+        removed = before_elements - after_elements
+        if changed[name] == "gained" and removed:
+            failures.append(f"net {name} only gained pins but lost {len(removed)} base wiring elements")
+        layers = element_layers(added | removed, vias)
         touched_layers |= layers
         outside = sorted(layers - allowed)
         if outside:
             failures.append(f"net {name} changes wiring on {', '.join(outside)}")
+        for element in added:
+            added_count[element[0]] = added_count.get(element[0], 0) + 1
+        for element in removed:
+            removed_count[element[0]] = removed_count.get(element[0], 0) + 1
+        for layer, length in wire_length(added).items():
+            added_length[layer] = added_length.get(layer, 0) + length
+        for layer, length in wire_length(removed).items():
+            removed_length[layer] = removed_length.get(layer, 0) + length
     for name in changed:
         if name not in revised_nets:
             failures.append(f"changed net {name} is not in the revised layout")
 
+    # Report the change by layer
+    units = [float(line.split()[3]) for line in base["HEADER"] if line.startswith("UNITS DISTANCE MICRONS")]
+    if not units:
+        raise SystemExit("metal_eco check: FAIL: the base gives no distance units")
+    units = units[0]
+    for layer in sorted(set(added_count) | set(removed_count)):
+        say(f"  {layer}: {added_count.get(layer, 0)} elements added, {removed_count.get(layer, 0)} removed, "
+            f"{added_length.get(layer, 0) / units:.1f} um of wire added, {removed_length.get(layer, 0) / units:.1f} um removed")
+    say(f"wire length: {sum(added_length.values()) / units:.1f} um added, {sum(removed_length.values()) / units:.1f} um removed, "
+        f"{(sum(added_length.values()) - sum(removed_length.values())) / units:+.1f} um in all")
     say(f"{rerouted} nets changed, on layers {', '.join(sorted(touched_layers)) or 'none'}")
     for failure in failures[:50]:
         print(f"FAIL: {failure}")
