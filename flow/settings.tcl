@@ -169,6 +169,11 @@ set eco_port_margin 25
 set eco_swap_slacks {200 140 100 70 50 35 25 18}
 set eco_keep_masters {ICG*}
 
+# Metal-only ECO
+# Changed nets are routed on M2 to M4 alone, so that V4 and everything above keep the base's masks.
+set eco_bottom_layer M2
+set eco_top_layer M4
+
 # Options of the layout tool beyond OpenROAD's commands
 # They stand in the file that FLOW_HOOKS names, in the tools folder. Without it every stage runs
 # on OpenROAD's commands alone: estimates go by the wire values of the platform, the tree is
