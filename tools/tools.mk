@@ -27,3 +27,7 @@ SCAN_RUN = $(SCAN_DIR)/obj/scan_tb +verilator+rand+reset+2
 
 # Equivalence check: netlist, work folder, synthesis stages, RTL files
 EQUIV_CHECK = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tclsh tools/equiv.tcl
+
+# Testbench under the simulator, in which the RTL's assertions are live: sources, then the run's plusargs
+BENCH_SIM = $(POPPY) sim --top lka_tb --seed 1 --threads 1 --build-threads 2 -nospecify -v $(CLOCK_GATE_MODEL)
+BENCH_SIM_ASSERTION = ProcAssertFail
