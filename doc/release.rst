@@ -1,6 +1,61 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is the base for late changes in the metal layers. It keeps the
+RTL, the outline, the bump grid, the pins and the macro positions of release
+1.1, places spare cells, and fixes the findings of the review of release 1.1
+(``doc/design_review.rst``). Its layout and figures come from commit
+``a096960``, which ``make signoff SIGNOFF_FLAGS=--record`` built in a fresh
+clone with SIGNOFF PASS and every own check passing (``runs/signoff_5.rst``).
+
+What changed:
+
+- A spares stage after global placement places 111 groups of 22 RVT cells
+  (2,442 cells, 218.5 um2, 1.24% of the standard-cell area): two NAND2, a
+  NAND3, a NAND4, two NOR2, a NOR3, a NOR4, two INVx1, an INVx2, an AOI22,
+  an OAI22, an AO22, an XOR2, an XNOR2, a BUFx4, a scan flip-flop, a TIEHI
+  and a TIELO as spare constants, and two TIELO cells that tie the inputs.
+  The four-input gates serve zero and equality tests of configuration
+  fields, the AO22 a select, the buffer and the stronger inverter and NOR2 a
+  net up to a group pitch away. RVT keeps their leakage low. One group
+  stands in each 21.6 um tile of the rows, two where the tile holds the
+  registers of the bus and core registers, the cost unit, the Viterbi search
+  or the search control (48 groups), none in the keep-out or a macro halo.
+  Every later stage marks them untouchable, the scan stitch leaves the
+  spare flip-flops out, and ``make check-spares`` holds the routed layout to
+  the plan: a spare of each type within 17.5 um of every point of the
+  standard-cell area.
+- Hold: budgets read on the extracted wires in the ECO, take-back only of
+  swaps that move a clock, repair to 7 ps at FF in the ECO and to 8 ps at
+  global routing, and 10 ps more hold uncertainty between the clocks in
+  shift. Sign-off hold +4.8 ps at FF (1.1: +2.7 ps), 510 hold cells (306).
+- The timing views carry the derates on the clock-to-output arcs too, and
+  their reference arrivals are measured with the port driver.
+- ``make check-pins`` holds every pin to its layer's track grid, and the
+  integration notes give the origin grid for a top.
+
+================================ ========================= =========================
+figure                           1.2                       1.1
+================================ ========================= =========================
+setup slack, SS                  +11.7 ps (func),          +11.9 ps, +544.7 ps
+                                 +542.9 ps (shift)
+hold slack, FF                   +4.8 ps in both modes     +2.7 ps
+clock skew, port skew, slew      31.8 ps, 9.0 ps, 38.5 ps  30.0 ps, 7.9 ps, 38.9 ps
+hold cells, hold census          510                       306
+spare cells                      2,442 (111 groups),       none
+                                 218.5 um2
+cells                            94,652 synthesized,       94,652, 101,893
+                                 104,911 placed
+standard-cell area               17,571 um2 (68.2%)        17,316 um2 (67.7%)
+workload power, leakage          194.9 mW, 1.808 mW        194.5 mW, 1.809 mW
+Vt mix (``make vt-mix``)         8.1% SLVT, 13.1% LVT,     8.4%, 13.0%, 78.7%
+                                 78.8% RVT
+static drop, sign-off            2.31% (VSS)               2.30% (VSS)
+================================ ========================= =========================
+
 Release 1.1
 -----------
 

@@ -13,7 +13,8 @@ Area is in um2, and each figure names its kind:
   which counts the 13 macros at their Liberty area (14,386 um2);
 - placed is the standard-cell area of the routed layout in the sign-off
   report (tap and end-cap cells not counted; 17,986 um2 on the freeze layout,
-  17,565 um2 on the closed one, 17,316 um2 in release 1.1) plus the 14,699 um2 of the macros' LEF
+  17,565 um2 on the closed one, 17,316 um2 in release 1.1, 17,571 um2 with
+  the spare cells of release 1.2) plus the 14,699 um2 of the macros' LEF
   outlines.
 
 .. list-table::
@@ -155,6 +156,15 @@ Area is in um2, and each figure names its kind:
      - 0
      - 32,015 placed
      - `signoff_4.rst <signoff_4.rst>`_
+   * - clean ``make signoff --record``, release 1.2 with spare cells (commit a096960)
+     - SIGNOFF PASS
+     - +11.7
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 32,270 placed
+     - `signoff_5.rst <signoff_5.rst>`_
 
 The second route, the two whole sign-off rows and the clean ``make signoff``
 of the freeze share one layout; the clean ``make signoff`` of the closed

@@ -1,4 +1,4 @@
-# lka: lookahead frame-type engine, release 1.1
+# lka: lookahead frame-type engine, release 1.2
 
 `lka` is the lookahead engine of an 8K video encoder SoC. For every 8x8 block of a
 quarter-resolution luma frame it scores the block against five reference windows
@@ -10,17 +10,18 @@ lanes.
 
 ![routed layout](doc/lka_routed.png)
 
-This is release 1.1. Its figures come from commit `06f7f49`, built by
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone, which ended in SIGNOFF
-PASS with every own check passing (`runs/signoff_4.rst`). Release 1.1 keeps
-1.0's RTL, outline, bumps, pins and macro positions, and rebuilds the clock
-tree and hold repair: 306 hold cells instead of 2,319, 30.0 ps of clock
-skew instead of 43.4 ps, less area and less power (`runs/clock_tree_2.rst`).
-Release 1.0 (commit `3efcdf9`, figures from `3236673`, `runs/release.rst`)
-stays buildable from its commit; its figures stand beside 1.1's below.
-The release commit `972f655` passed `make signoff SIGNOFF_FLAGS=--release`
-from a fresh clone: SIGNOFF PASS, every own check passing, the same figures
-(`runs/release.rst`).
+This is release 1.2, the base for late metal-only changes. Its figures come
+from commit `a096960`, built by `make signoff SIGNOFF_FLAGS=--record` in a
+fresh clone, which ended in SIGNOFF PASS with every own check passing
+(`runs/signoff_5.rst`). Release 1.2 keeps the RTL, outline, bumps, pins and
+macro positions of 1.1, adds 111 groups of spare cells (2,442 cells,
+218.5 um2, 1.24% of the standard-cell area) in the placement, and fixes the
+five findings of the review of 1.1 (`doc/design_review.rst`): the ECO
+stage's take-back rule, the hold report of global routing, the hold margin
+(+4.8 ps at FF instead of +2.7 ps), the derates in the timing views, and a
+check of the pins against a top's routing tracks. Release 1.1 (commit
+`972f655`, figures from `06f7f49`, `runs/signoff_4.rst`) stays buildable from
+its commit; its figures stand beside 1.2's below.
 The release note is
 [doc/release.rst](doc/release.rst). The specification is
 [doc/spec.rst](doc/spec.rst), the ports, records and registers are in
@@ -36,28 +37,30 @@ Each row names the run that measured it. "Sign-off" is the whole
 kit's typical-only SRAM views and SRAM power on the specification's estimates,
 so timing through the SRAMs, power and drop are estimates.
 
-| target | limit | 1.1 | 1.0 | run |
+| target | limit | 1.2 | 1.1 | run |
 |---|---|---|---|---|
-| core clock `clk`, setup at SS | 670 ps, slack >= 0 | +11.9 ps (func), +544.7 ps (shift) | +12.8, +542.6 ps | sign-off slack |
-| hold at FF | slack >= 0 | +2.7 ps in both modes | +8.5 ps | sign-off slack |
+| core clock `clk`, setup at SS | 670 ps, slack >= 0 | +11.7 ps (func), +542.9 ps (shift) | +11.9, +544.7 ps | sign-off slack |
+| hold at FF | slack >= 0 | +4.8 ps in both modes | +2.7 ps | sign-off slack |
 | fabric clock `hclk` | 2.5 ns | met in both modes | met | sign-off slack |
 | cycles per block | <= 192 | 184 | 184 | sign-off bench, `test=workload` |
 | 8K frame at 670 ps | <= 24,875,622 cycles | 23,908,583 | 23,908,583 | sign-off bench figures in the limits' formula |
-| clock skew / slew / port skew | none / 60 ps / 5% of the period or 30 ps | 30.0 ps / 38.9 ps / 7.9 ps | 43.4 / 34.3 / 16.8 ps | sign-off clocks; `make clock-skew` reads 31.1 ps (SS) and 26.7 ps (FF) on the flow's extraction |
+| clock skew / slew / port skew | none / 60 ps / 5% of the period or 30 ps | 31.8 ps / 38.5 ps / 9.0 ps | 30.0 / 38.9 / 7.9 ps | sign-off clocks; `make clock-skew` reads 31.8 ps (SS) and 31.2 ps (FF) on the flow's extraction |
 | outline | 1.2:1, 63% at the floorplan | 243.648 x 203.040 um (49,470 um2), 62.6% | same | sign-off goals; floorplan check |
 | keep-out, pin sides, macros | as specified | clean | clean | floorplan check (`make check-floorplan`), sign-off placement and macros |
+| pins on a top's tracks | on the kit's track grid | 532 of 532 | 532 of 532 (not checked then) | `make check-pins` |
 | routing | M1 to M7, no DRC | 0 router violations, 0 markers in judged rules | same | sign-off routing and drc |
-| static drop | <= 3% per rail | 2.30% (VSS) | 2.31% (VSS), 1.30% (VDD) | sign-off ir, at the assumed bumps |
-| static drop, bumps half a pitch off | <= 3% per rail | 2.06% worst (VDD, shifted in x and y) | same | `make ir-drop-shifted`, early check on the placed layout, which 1.1 keeps |
-| Vt mix | SLVT <= 32%, RVT >= 30% | SLVT 8.4%, LVT 13.0%, RVT 78.7% | 9.3%, 11.9%, 78.8% | `make vt-mix` on the final layout |
-| power on the workload | none | 194.5 mW, of which 137.1 mW SRAM | 195.8 mW | sign-off power |
-| standard-cell area | none | 17,316 um2 (67.7% utilisation) | 17,565 um2 (68.2%) | sign-off placement |
-| cells | about 80,000 (estimate) | 94,652 synthesized (13 of them macros), 101,893 in the routed layout | 94,652, 104,257 | sign-off size and placement |
+| static drop | <= 3% per rail | 2.31% (VSS) | 2.30% (VSS) | sign-off ir, at the assumed bumps |
+| static drop, bumps half a pitch off | <= 3% per rail | 2.06% worst (VDD, shifted in x and y) | same | `make ir-drop-shifted`, early check on the placed layout |
+| Vt mix | SLVT <= 32%, RVT >= 30% | SLVT 8.1%, LVT 13.1%, RVT 78.8% | 8.4%, 13.0%, 78.7% | `make vt-mix` on the final layout |
+| power on the workload | none | 194.9 mW, of which 137.1 mW SRAM; leakage 1.808 mW | 194.5 mW; 1.809 mW | sign-off power |
+| standard-cell area | none | 17,571 um2 with the spares (68.2% utilisation) | 17,316 um2 (67.7%) | sign-off placement |
+| spare cells | 1 to 2% of the standard-cell area, each type within a stated reach | 2,442 cells in 111 groups, 218.5 um2 (1.24%), each type within 17.5 um (limit 20 um) | none | `make check-spares` |
+| cells | about 80,000 (estimate) | 94,652 synthesized (13 of them macros), 104,911 in the routed layout | 94,652, 101,893 | sign-off size and placement |
 | bench coverage | 90% lines and branches | 99.6% lines, 99.0% branches | same | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | same | sign-off mutants (`runs/mutant_reader.rst`) |
 | equivalence, RTL to routed netlist | proved | proved (scan_en = 0) | proved | `make equiv`, sign-off equiv and rtl |
-| scan shift | 24 balanced chains | 24 chains of 1,010 or 1,011, all shift | same | `make scan-shift` on the routed netlist |
-| hold buffers | none (1.1 aimed at 1,200 or fewer) | 306 | 2,319 | `make hold-census` |
+| scan shift | 24 balanced chains | 24 chains of 1,010 or 1,011, all shift; no spare on a chain | 24 chains | `make scan-shift` on the routed netlist |
+| hold buffers | none | 510 | 306 | `make hold-census` |
 
 ## Floorplan
 
@@ -76,43 +79,45 @@ from a report, a review or a failing test, and none was made since. The
 outline is fixed at 243.648 by 203.040 um (49,470 um2), sized for 63%
 starting utilisation, and the locked limits hold it.
 
-Closed in release 1.1 (`runs/signoff_3.rst` against `runs/signoff_4.rst`,
-trials in `runs/clock_tree_2.rst`):
+Closed in release 1.2 (`runs/signoff_4.rst` against `runs/signoff_5.rst`,
+review rows R-1.1-a to R-1.1-e in `doc/design_review.rst`):
 
-- Clock skew, at its cause. The tree is built for skew alone, and the tree
-  stage and global routing time with estimates that follow the extraction
-  rules. Sign-off reads 30.0 ps (43.4 in 1.0; the aim was 30 ps or less).
-  `make clock-skew` lists the arrival at every register and SRAM clock pin,
-  by clock, gated and free apart, at SS and FF.
-- Skew kept on purpose: each SRAM clock is hung early, until hold at its
-  inputs meets the tree stage's margin as far as setup allows, because the
-  SRAM views ask for 50 ps of hold. The SRAM clocks lead the mean register
-  arrival by up to about 100 ps at SS; the cost matrix SRAM, whose input
-  setup is tight, leads by about 1 ps.
-- Hold repair. The margin is 6 ps at the tree stage and 4 ps at global
-  routing (10 ps at both in 1.0), repair pads only the ends that miss, and
-  the kit's RVT delay cells may pad. Hold cells 2,319 -> 306, placed cells
-  104,257 -> 101,893, standard-cell area 17,565 -> 17,316 um2, workload
-  power 195.8 -> 194.5 mW (clock 11.4 -> 10.5 mW).
-- The ECO stage ran again with its 10 ps setup margin and 25 ps on port
-  paths: 11,955 threshold steps, and for the first time a repair of a hold
-  miss that its own swaps left (3 cells, `runs/signoff_4.rst`).
+- Spare cells. A stage after global placement puts 111 groups of 22 RVT
+  cells on a 21.6 um grid, two in each tile that holds control registers,
+  fixed, inputs tied, outputs open and out of the scan chains. `make
+  check-spares` holds the routed layout to the stage's plan and measures the
+  reach to each type; `make check-spares-catches` removes a group and sees
+  it fail. The integration notes say how a change uses them, the spare
+  flip-flop's clock included.
+- Hold. The ECO stage reads its budgets on the extracted wires, takes back
+  only swaps that move a clock, and pads every end under 7 ps at FF; global
+  routing reports every scene and repairs hold last, to 8 ps. Shift takes
+  10 ps more hold uncertainty between `hclk` and `clk` for a top whose two
+  clock trees share no path (`make flat-top`, `runs/flat_top.rst`). Sign-off
+  hold +4.8 ps at FF with 510 hold cells.
+- The timing views carry the block's derates on every arc and are held to
+  the netlist timed alone within 2 ps by `make views-read`.
+- Every pin lies on its layer's track grid as a top sees it (`make
+  check-pins`), and the integration notes give the origin grid.
 
+Closed in release 1.1: clock skew at its cause (30.0 ps), SRAM clocks hung
+for their input hold, hold repair with delay cells (`runs/clock_tree_2.rst`).
 Closed in release 1.0: scan chains stitched along the clock tree, threshold
 swaps after routing, interleaved M9 straps, `make signoff` from a clean
 checkout (`runs/hold_buffers.rst`, `runs/eco_1.rst`, `runs/ir_drop.rst`).
 
 Open points:
 
-- Hold at FF is +2.7 ps at sign-off (8.5 ps in 1.0), and the input ports
-  keep 3.3 to 12.1 ps of hold in the top run of the views: the smaller
-  margins trade hold slack for cells. The routed layout entered the ECO
-  stage at -1.69 ps of hold in the flow's timing, and the ECO's threshold
-  swaps took one scan link to -9.87 ps before its repair; why its take-back
-  rule missed that swap was not traced.
-- 246 of the 306 hold cells pad the `win_tdata` inputs, whose minimum
-  delay of 0 from the mean clock arrival no tree can meet; clocking the
-  window ingest registers early was not tried.
+- Hold at FF is +4.8 ps at sign-off, at one SRAM input that sign-off reads
+  2.5 ps below the flow's own extraction; every other end is above the aim
+  of 6 ps. The flat run in a test top read the ends within one clock as
+  alone, so the margin holds inside a top.
+- Clock skew is 31.8 ps at sign-off (30.0 in 1.1); the cause of the rise
+  was not traced.
+- 278 of the 510 hold cells pad functional logic inputs. In 1.1, 246 of
+  306 padded the `win_tdata` inputs, whose minimum delay of 0 from the mean
+  clock arrival no tree can meet; clocking the window ingest registers early
+  was not tried.
 - Drop and power rest on the SRAMs' estimated power, and SRAM timing on
   typical-only views. The sign-off drop is limited by the M4 to M8 stack
   over the SRAMs, not by the bump feed.
@@ -146,6 +151,7 @@ built; make it a link to a roomy folder if you like.
 | `make views`, `make views-read` | the hand-off views of the routed block (GDS, LEF abstract, Liberty of each mode at SS and FF, netlist, SPEF, SDC) in `build/flow/views/`, and their reading as a top would read them |
 | `make eco`, `make power` | the ECO stage on the routed database, and the flow's estimate of workload power before and after it |
 | `make hold-census`, `make clock-skew`, `make ir-drop-shifted`, `make unit-picture` | hold buffers by the pins they protect, clock arrivals by clock (gated and free apart) at the tree stage and on the routed layout at SS and FF, the early drop with the bumps half a pitch off, and the placement picture by unit |
+| `make check-spares`, `make check-pins`, `make flat-top` | the spare groups of the routed layout against their plan and their reach, the pins against a top's routing tracks, and the routed netlist timed flat in a test top with its own clock trees |
 | `make xcheck`, `make scan-shift`, `make vt-mix`, `make equiv` | the project's own checks, each with a `-catches` target that shows it failing on a bad input (`make clock-skew-catches` for the clock report) |
 
 Each layout stage reads the previous stage's DEF and is redone only when the
