@@ -13,7 +13,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FILES := constraints/lka_common.sdc constraints/lka_func.sdc constraints/lka_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/scenes.tcl flow/keep_spares.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
 SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
+export FLOW_DIR := build/flow
 FINAL_DIR := $(FLOW_DIR)/final
 KLAYOUT ?= klayout
 OPENROAD ?= openroad
@@ -357,6 +357,51 @@ xcheck-catches:
 	  tail -20 $(XCHECK_DIR)/no_reset.log; echo "FAIL: the X-check stopped without reporting an unknown output"; exit 1; \
 	fi
 
+# Testbench runs under the simulator, in which the RTL's assertions are live
+# The sign-off's bench builds without them.
+BENCH_TB_FILES := tb/lka_model_pkg.sv tb/lka_stimulus_pkg.sv tb/lka_suite_pkg.sv tb/lka_tb.sv \
+  tb/lka_tb_ahb_master.sv tb/lka_tb_result_sink.sv tb/lka_tb_window_source.sv
+BENCH_SIM_FILES := $(sort $(wildcard models/*.v)) $(RTL_FILES) $(BENCH_TB_FILES)
+BENCH_SIM_DIR := build/bench_sim
+BENCH_SIM_TESTS ?= scenecut workload
+
+.PHONY: bench-sim bench-sim-catches
+
+bench-sim:
+	@mkdir -p $(BENCH_SIM_DIR)
+	@for test in $(BENCH_SIM_TESTS); do \
+	  echo "bench-sim: test=$$test"; \
+	  log=$(BENCH_SIM_DIR)/$$test.log; \
+	  if $(BENCH_SIM) $(BENCH_SIM_FILES) +test=$$test +period_ns=0.67 > $$log 2>&1 && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	    grep -v "^ " $$log | tail -4; \
+	  else \
+	    tail -20 $$log; echo "FAIL: test=$$test under the simulator"; exit 1; \
+	  fi; \
+	done
+	@echo "PASS: $(BENCH_SIM_TESTS) under the simulator"
+
+# The cost unit's assertion must fail a design in which a frame can start during the last frame's end
+BENCH_SIM_BAD := $(BENCH_SIM_DIR)/no_interlock
+
+bench-sim-catches:
+	@rm -rf $(BENCH_SIM_BAD) && mkdir -p $(BENCH_SIM_BAD)
+	@cp $(RTL_FILES) $(BENCH_SIM_BAD)/
+	@echo "bench-sim-catches: frame_start_ok without frame_busy"
+	@sed -i 's/!core_reset_flag & !frame_busy & /!core_reset_flag \& /' $(BENCH_SIM_BAD)/lka_core_regs.v
+	@if grep -q "assign frame_start_ok = .*frame_busy" $(BENCH_SIM_BAD)/lka_core_regs.v; then \
+	  echo "FAIL: the interlock was not taken out"; exit 1; \
+	fi
+	@line=$$(grep -n "assert (!(frame_start" $(BENCH_SIM_BAD)/lka_cost_unit.v | cut -d: -f1); \
+	log=$(BENCH_SIM_DIR)/no_interlock.log; \
+	if $(BENCH_SIM) $(sort $(wildcard models/*.v)) $(BENCH_SIM_BAD)/*.v $(BENCH_TB_FILES) +test=static +period_ns=0.67 > $$log 2>&1; then \
+	  echo "FAIL: the bench passed a design without the interlock"; exit 1; \
+	elif grep -q "lka_cost_unit.v:$$line: .*$(BENCH_SIM_ASSERTION)" $$log; then \
+	  grep -m 1 "lka_cost_unit.v:$$line:" $$log; \
+	  echo "PASS: the frame-end assertion rejects a frame start during the last frame's end"; \
+	else \
+	  tail -20 $$log; echo "FAIL: the frame-end assertion did not fail"; exit 1; \
+	fi
+
 # Scan shift through every chain of the routed layout
 SCAN_DIR := build/scan
 SCAN_DEF ?= $(FINAL_DIR)/lka.def
@@ -398,7 +443,7 @@ hold-census: $(HOLD_CENSUS_DEF)
 
 # Metal-only ECO of release 1.3 on the spare cells of the routed base
 ECO_BASE_DEF ?= $(FINAL_DIR)/lka.def
-ECO_CHANGES ?= flow/revision_1.3.eco
+ECO_CHANGES ?= eco/revision_1.3.eco
 ECO_DIR ?= $(FLOW_DIR)/metal_eco
 ECO_LAYERS := M1,V1,M2,V2,M3,V3,M4
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -436,6 +481,58 @@ metal-eco-check-catches: $(ECO_DIR)/lka.def
 	  tail -20 $(ECO_DIR)/metal_eco_bad_check.log; echo "FAIL: the metal ECO check stopped without naming the cell and the net"; exit 1; \
 	fi
 
+# Release 1.3: the sources with the patches of eco/ applied, synthesised, and the change made on
+# the spare cells of the routed base, then the revision's own checks in folders of its own
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_ROOT := build/eco
+ECO_SRC := $(ECO_ROOT)/src
+ECO_FLOW := $(ECO_ROOT)/flow
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_TB_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_TB_FILES))
+ECO_SOURCES := design.json $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tests/*.sv)
+.PHONY: eco-sources eco-synth eco-layout eco-checks signoff-eco
+
+eco-sources: $(ECO_SRC)/design.json
+$(ECO_ROOT)/sources.sha: $(ECO_SOURCES) FORCE
+	$(hash_inputs)
+$(ECO_SRC)/design.json: $(ECO_ROOT)/sources.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests $(ECO_SRC)/
+	$(foreach patch,$(ECO_PATCHES),patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(patch) &&) true
+	sed -e 's#"rtl/#"$(ECO_SRC)/rtl/#' -e 's#"tb/#"$(ECO_SRC)/tb/#' design.json > $@
+
+eco-synth: $(ECO_SRC)/design.json
+	$(MAKE) synth RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_ROOT)/synth
+
+# The change on the base, and the files of the base that the revision's checks read
+# The rule stands only in the base build, since the revision's checks run with FLOW_DIR at the revision.
+eco-layout: $(ECO_FLOW)/final/lka.def
+ifneq ($(FLOW_DIR),$(ECO_FLOW))
+$(ECO_FLOW)/final/lka.def: $(FINAL_DIR)/lka.def $(ECO_CHANGES) flow/metal_eco.tcl flow/metal_eco_route.tcl \
+    flow/metal_eco_finish.tcl scripts/metal_eco_scratch.py scripts/metal_eco_splice.py $(FLOW_COMMON)
+	$(MAKE) -o $(FINAL_DIR)/lka.def metal-eco metal-eco-check metal-eco-check-catches ECO_DIR=$(ECO_FLOW)/metal_eco
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/spares.txt $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/1_floorplan.def $(ECO_FLOW)/
+	cp $(ECO_FLOW)/metal_eco/lka.v $(@D)/lka.v
+	cp $(ECO_FLOW)/metal_eco/lka.def $@
+endif
+
+ECO_MAKE = $(MAKE) -o $(ECO_FLOW)/finish.sha -o $(ECO_FLOW)/floorplan.sha FLOW_DIR=$(ECO_FLOW) \
+  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_ROOT)/synth BENCH_TB_FILES="$(ECO_TB_FILES)" \
+  XCHECK_FILES="$(ECO_SRC)/tests/xcheck_tb.sv $(ECO_RTL_FILES) $(sort $(wildcard models/*.v))" \
+  XCHECK_DIR=$(ECO_ROOT)/xcheck SCAN_DIR=$(ECO_ROOT)/scan EQUIV_DIR=$(ECO_ROOT)/equiv \
+  BENCH_SIM_DIR=$(ECO_ROOT)/bench_sim SPARE_CHANGES=$(ECO_CHANGES) ROUTE_LOGS=$(ECO_FLOW)/metal_eco/metal_eco_finish.log
+
+eco-checks: eco-synth eco-layout
+	$(ECO_MAKE) gds $(ECO_FLOW)/final/lka_routed.png route-check vt-mix hold-census check-spares check-pins \
+	  scan-shift equiv xcheck bench-sim bench-sim-catches views-read
+
+# The revision from a clean build: the base, the change, its checks and its sign-off
+signoff-eco: clean
+	$(MAKE) layout
+	$(MAKE) eco-checks
+	signoff run signoff/lka_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff_eco
+
 # Sign-off of the sources: lock, design, bench, mutants and coverage
 SIGNOFF_THREADS ?= 6
 .PHONY: signoff-sources early route-check route-check-catches vt-mix vt-mix-catches ci signoff clean
@@ -448,7 +545,8 @@ early: $(FLOW_DIR)/5_place.def
 	signoff run signoff/lka.toml --early $(FLOW_DIR)/5_place.def -j $(SIGNOFF_THREADS) --out build/signoff_early
 
 # Routed layout: router violations and slack, unless listed as open
-ROUTE_CHECK = python3 scripts/check_route.py --route-log $(FLOW_DIR)/9_route.log $(FLOW_DIR)/9_eco.log \
+ROUTE_LOGS ?= $(FLOW_DIR)/9_route.log $(FLOW_DIR)/9_eco.log
+ROUTE_CHECK = python3 scripts/check_route.py --route-log $(ROUTE_LOGS) \
   --timing $(foreach run,$(TIMING_RUNS),$(FINAL_DIR)/timing_$(run).rpt)
 
 route-check: timing-routed
@@ -478,7 +576,7 @@ vt-mix-catches:
 ci: signoff-sources layout check-floorplan check-floorplan-catches early route-check route-check-catches \
     equiv equiv-catches xcheck xcheck-catches scan-shift scan-shift-catches vt-mix vt-mix-catches \
     views-read views-read-catches clock-skew-catches check-spares check-spares-catches \
-    check-pins check-pins-catches
+    check-pins check-pins-catches bench-sim eco-checks
 	@echo "ci: every step passed"
 
 # Everything from a clean build, then the whole sign-off and the own checks
@@ -490,7 +588,7 @@ signoff: clean
 	signoff run signoff/lka.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf build/synth build/flow build/scan build/xcheck build/equiv build/signoff
+	rm -rf build/synth build/flow build/scan build/xcheck build/equiv build/signoff build/eco build/signoff_eco
 
 # Hand-off views: GDS, LEF abstract, Liberty per mode and corner, netlist, SPEF, SDC
 VIEWS_DIR := $(FLOW_DIR)/views

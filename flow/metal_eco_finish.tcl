@@ -46,6 +46,7 @@ set channel [open $out_dir/metal_eco_final_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel
 puts "metal_eco finish: $violations violations in [lmap value $area { expr {$value / 1000.0} }] um"
+puts "Router violations left: $violations"
 
 # Check the wiring for opens and shorts
 # The check comes from the layout tool's hooks. Without them the stage has no such check, and fails.

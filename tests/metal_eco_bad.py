@@ -2,6 +2,7 @@
 """Revised layout with one cell moved and one unrelated net rewired."""
 
 import argparse
+import os
 import re
 
 
@@ -11,6 +12,7 @@ def main():
     parser.add_argument("--changed-nets", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--names", required=True, help="file that gets the moved cell and the rewired net")
+    parser.add_argument("--move-only", action="store_true", help="move the cell and rewire no net")
     args = parser.parse_args()
     with open(args.changed_nets) as handle:
         changed = {line.split()[0] for line in handle if line.strip()}
@@ -18,7 +20,7 @@ def main():
     moved = None
     rewired = None
     section = None
-    output = open(args.out, "w")
+    output = open(args.out + ".new", "w")
     with open(args.revised) as handle:
         for line in handle:
             words = line.split()
@@ -39,7 +41,7 @@ def main():
             # Give one unchanged net an extra wire on M3
             if section == "NETS" and words[:1] == ["-"]:
                 current = words[1]
-            if section == "NETS" and rewired is None and words[:2] == ["+", "ROUTED"] \
+            if section == "NETS" and rewired is None and not args.move_only and words[:2] == ["+", "ROUTED"] \
                     and current not in changed and words[3] == "(":
                 x, y = int(words[4]), int(words[5])
                 output.write(line)
@@ -48,10 +50,11 @@ def main():
                 print(f"metal_eco_bad: rewired net {rewired} with an extra M3 wire")
             output.write(line)
     output.close()
-    if moved is None or rewired is None:
+    os.replace(args.out + ".new", args.out)
+    if moved is None or (rewired is None and not args.move_only):
         raise SystemExit("metal_eco_bad: FAIL: found no cell to move or no net to rewire")
     with open(args.names, "w") as handle:
-        handle.write(f"{moved}\n{rewired}\n")
+        handle.write(f"{moved}\n{rewired or ''}\n")
 
 
 if __name__ == "__main__":

@@ -6,7 +6,10 @@ use spare_g027_NAND4xp25_0 A=@u_core_regs.act_ratio[0]$_SDFFE_PP0P_/QN B=@u_core
 use spare_g026_NAND4xp25_0 A=@u_core_regs.act_ratio[13]$_SDFFE_PP0P_/QN B=@u_core_regs.act_ratio[14]$_SDFFE_PP0P_/QN C=@u_core_regs.act_ratio[15]$_SDFFE_PP0P_/QN D=@u_core_regs.act_ratio[6]$_SDFFE_PP0P_/QN Y=eco_ratio_any1
 use spare_g041_NAND4xp25_0 A=@u_core_regs.act_ratio[2]$_SDFFE_PP0P_/QN B=@u_core_regs.act_ratio[3]$_SDFFE_PP0P_/QN C=@u_core_regs.act_ratio[7]$_SDFFE_PP0P_/QN D=@u_core_regs.act_ratio[8]$_SDFFE_PP0P_/QN Y=eco_ratio_any2
 use spare_g043_NAND4xp25_0 A=@u_core_regs.act_ratio[9]$_SDFFE_PP1P_/QN B=@u_core_regs.act_ratio[10]$_SDFFE_PP0P_/QN C=@u_core_regs.act_ratio[11]$_SDFFE_PP0P_/QN D=@u_core_regs.act_ratio[12]$_SDFFE_PP0P_/QN Y=eco_ratio_any3
-use spare_g027_NOR4xp25_0 A=eco_ratio_any0 B=eco_ratio_any1 C=eco_ratio_any2 D=eco_ratio_any3 Y=eco_ratio_zero
+use spare_g027_NOR4xp25_0 A=eco_ratio_any0 B=eco_ratio_any1 C=eco_ratio_any2 D=eco_ratio_any3 Y=eco_ratio_zero_near
+
+# The zero test crosses about 40 um to the cost unit, so the group's buffer drives that wire.
+use spare_g027_BUFx4_0 A=eco_ratio_zero_near Y=eco_ratio_zero
 
 # frame_cut takes the decision only while the ratio is not zero
 # _156292_ gives the decision cycle that selects the new value of frame_cut. AO22 with B1 and B2
