@@ -148,11 +148,11 @@ writes.
 ======= ============== ==== =================================================
 address name           kind fields
 ======= ============== ==== =================================================
-0x000   ID             RO   31:16 ``0x4C4B``; 15:8 version 1; 7:0 lanes
+0x000   ID             RO   31:16 ``0x4C4B``; 15:8 version 2; 7:0 lanes
 0x004   CONTROL        WO   0 COMMIT; 1 FLUSH (reads as 0)
 0x008   FRAME_SIZE     RW   9:0 width minus 1; 24:16 height minus 1
 0x00C   LAMBDA         RW   7:0 lambda
-0x010   SCENE_RATIO    RW   15:0 ratio, unsigned 8.8
+0x010   SCENE_RATIO    RW   15:0 ratio, unsigned 8.8; 0 turns scene cuts off
 0x014   STATUS         RO   0 CFG_BUSY; 1 CORE_IDLE; 2 CORE_RESET
 0x018   IRQ_STATUS     W1C  0 FRAME_DONE; 1 DECISION; 2 FLUSH_DONE; 3 STREAM_ERROR
 0x01C   IRQ_ENABLE     RW   3:0, as IRQ_STATUS
@@ -165,6 +165,13 @@ Reset values: FRAME_SIZE ``0x010D01DF`` (480 by 270 blocks), LAMBDA 4,
 SCENE_RATIO ``0x0200`` (2.0), IRQ_ENABLE 0, IRQ_STATUS 0. The core's pending
 and active sets reset to the same values. A width below 4 or a height below 2
 is taken as 4 or 2 when the core takes the set.
+
+ID reads ``0x4C4B0208`` at eight lanes. Version 2 is the first in which a
+SCENE_RATIO of 0 turns scene-cut detection off: a frame that completes under
+an active set with a ratio of 0 has the scene cut bit of its frame record and
+bit 16 of its frame word at 0, and the search sees no cut, whatever the
+frame's sums. Every other ratio flags cuts as the specification gives. A
+frame word written through CTX_MATRIX keeps its bits.
 
 Writing CONTROL with COMMIT or FLUSH set starts a configuration transfer that
 carries the whole shadow, and the flush request if FLUSH is set. A write of

@@ -165,6 +165,21 @@ When the last block of a frame has been added, the frame is a scene cut if
 where ``ratio`` is the 16-bit unsigned configuration value in 8.8 fixed
 point (``0x0100`` is 1.0). The comparison is exact, on 48 bits.
 
+A ratio of 0 turns scene-cut detection off, for fixed-GOP streams: a frame
+that completes under a ratio of 0 is never a scene cut, whatever its sums.
+Every other ratio, ``0x0001`` included, is compared as above. The ratio that
+applies to a frame is the one of the active set that the frame took at its
+FRAME record (see Configuration and status), so a commit during a frame
+changes only later frames.
+
+The cost unit reads the active ratio twice in a frame's end: the multiplier
+takes it when the last sums are in, and the cut is decided 21 cycles later
+with a test for 0. The two reads always see the same value, because the
+active set changes only when a FRAME record is taken, and the next FRAME
+record is taken only after the frame has been stored and its search has
+ended. An assertion in the cost unit checks that no FRAME record is taken
+during a frame's end.
+
 Mini-GOP decision
 -----------------
 
@@ -175,7 +190,9 @@ The cost matrix holds sixteen frame slots of sixteen 32-bit words. A slot
 holds the nine sums of one frame in words 0 to 8 and its frame word in word
 9 (frame number in bits 15:0, scene cut in bit 16, first of stream in bit
 17). Words 10 to 15 are written as zero. Each slot has a valid bit, cleared
-by a core reset.
+by a core reset. The search takes the scene cut from the frame word alone, so
+a frame word loaded through context access keeps its cut bit whatever the
+active ratio.
 
 The uncommitted frames are the valid slots from the head slot onwards, in
 order: ``head``, ``head + 1`` and so on modulo 16. ``count`` is the number of
@@ -503,8 +520,11 @@ lambda and the scene-cut ratio). Software writes the shadow and then
 commits it. A commit sends the whole set to the core over a four-phase level
 handshake; the core holds it as the pending set and takes it as its active
 set when the next FRAME record arrives. A frame therefore always runs with
-one whole set. A commit may carry a flush request, which the core carries
-out once no frame is in progress.
+one whole set. The active set is loaded from the pending set as it stood
+before the cycle in which the FRAME record is taken, so a set that reaches
+the pending set in that same cycle applies to the frame after. A commit may
+carry a flush request, which the core carries out once no frame is in
+progress.
 
 The transfer:
 
@@ -579,7 +599,15 @@ Floorplan
 
 The block is a rectangle 1.2 wide by 1 tall. Its outline was fixed at the RTL
 freeze (commit ``b06a42c``) for 63% starting utilisation, counting standard
-cells and macros over the core. ``flow/floorplan.tcl`` derives it from the
+cells and macros over the core.
+
+The RTL has changed once since the freeze, for release 1.3, at the request of
+the encoder's firmware for fixed-GOP streams: a ratio of 0 turns scene-cut
+detection off, and the ID register's version field reads 2. The change is
+one term in the cost unit's cut decision and one constant in the bus
+registers, with no new register, so that it can be made as a metal-only ECO
+on the spare cells of the routed layout. The figures of this section are
+those of the freeze. ``flow/floorplan.tcl`` derives it from the
 synthesized netlist and places the macros and pins by query, so you can
 follow every figure below in that script and in its log.
 

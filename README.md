@@ -75,7 +75,10 @@ derives the outline and gives the macro and pin positions.
 ## Status
 
 The RTL is frozen at commit `b06a42c`; later RTL changes need a reason
-from a report, a review or a failing test, and none was made since. The
+from a report, a review, a failing test or a request of the customer. One
+was made since, for release 1.3, at the request of the encoder's firmware
+for fixed-GOP streams: a SCENE_RATIO of 0 turns scene-cut detection off,
+and the ID register's version field reads 2 (`doc/spec.rst`). The
 outline is fixed at 243.648 by 203.040 um (49,470 um2), sized for 63%
 starting utilisation, and the locked limits hold it.
 
