@@ -599,17 +599,16 @@ Floorplan
 
 The block is a rectangle 1.2 wide by 1 tall. Its outline was fixed at the RTL
 freeze (commit ``b06a42c``) for 63% starting utilisation, counting standard
-cells and macros over the core.
+cells and macros over the core. ``flow/floorplan.tcl`` derives it from the
+synthesized netlist and places the macros and pins by query, so you can
+follow every figure below in that script and in its log.
 
 The RTL has changed once since the freeze, for release 1.3, at the request of
 the encoder's firmware for fixed-GOP streams: a ratio of 0 turns scene-cut
 detection off, and the ID register's version field reads 2. The change is
 one term in the cost unit's cut decision and one constant in the bus
 registers, with no new register, so that it can be made as a metal-only ECO
-on the spare cells of the routed layout. The figures of this section are
-those of the freeze. ``flow/floorplan.tcl`` derives it from the
-synthesized netlist and places the macros and pins by query, so you can
-follow every figure below in that script and in its log.
+on the spare cells of the routed layout.
 
 Outline
 ~~~~~~~
