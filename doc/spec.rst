@@ -603,12 +603,14 @@ cells and macros over the core. ``flow/floorplan.tcl`` derives it from the
 synthesized netlist and places the macros and pins by query, so you can
 follow every figure below in that script and in its log.
 
-The RTL has changed once since the freeze, for release 1.3, at the request of
-the encoder's firmware for fixed-GOP streams: a ratio of 0 turns scene-cut
-detection off, and the ID register's version field reads 2. The change is
-one term in the cost unit's cut decision and one constant in the bus
-registers, with no new register, so that it can be made as a metal-only ECO
-on the spare cells of the routed layout.
+The frozen RTL in ``rtl/`` stays as it is and builds release 1.2. Release 1.3
+changes the function at the request of the encoder's firmware for fixed-GOP
+streams: a ratio of 0 turns scene-cut detection off, and the ID register's
+version field reads 2. The change is the patch ``eco/ratio_zero.patch``,
+which ``make eco-sources`` applies to a copy of the sources: one term in the
+cost unit's cut decision and one constant in the bus registers, with no new
+register, made as a metal-only ECO on the spare cells of the routed layout
+of release 1.2 (``eco/revision_1.3.eco``).
 
 Outline
 ~~~~~~~
