@@ -526,6 +526,9 @@ ECO_MAKE = $(MAKE) -o $(ECO_FLOW)/finish.sha -o $(ECO_FLOW)/floorplan.sha FLOW_D
 eco-checks: eco-synth eco-layout
 	$(ECO_MAKE) gds $(ECO_FLOW)/final/lka_routed.png route-check vt-mix hold-census check-spares check-pins \
 	  scan-shift equiv xcheck bench-sim bench-sim-catches views-read
+	$(foreach corner,slow fast,PATHS_CORNER=$(corner) PATHS_CHANGES=$(ECO_CHANGES) FLOW_DIR=$(ECO_FLOW) \
+	  PATHS_REPORT=$(ECO_FLOW)/final/changed_paths_$(corner).rpt $(RUN_STAGE) scripts/changed_paths.tcl \
+	  > $(ECO_FLOW)/changed_paths_$(corner).log 2>&1 && cat $(ECO_FLOW)/final/changed_paths_$(corner).rpt &&) true
 
 # The revision from a clean build: the base, the change, its checks and its sign-off
 signoff-eco: clean
