@@ -361,7 +361,7 @@ access while a frame runs ends with an AHB ERROR response, never a stall.
 
 For a fixed-GOP stream, write a SCENE_RATIO of 0, which turns scene-cut
 detection off from the next FRAME record on. This holds from release 1.3,
-whose ID register reads version 2 in bits 15:8. Releases 1.0 and 1.1 read
+whose ID register reads version 2 in bits 15:8. Releases 1.0, 1.1 and 1.2 read
 version 1 and flag every frame whose forward 1 sum is above 0 as a cut
 under a ratio of 0, so check the version before you rely on it. Frame
 words that you load through CTX_MATRIX keep their cut bits under any ratio.

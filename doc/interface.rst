@@ -161,6 +161,9 @@ address name           kind fields
 0x400   CTX_MATRIX     ctx  256 words to 0x7FC: cost matrix word ``(address - 0x400) / 4``
 ======= ============== ==== =================================================
 
+The table gives release 1.3. Releases 1.0 to 1.2 read version 1 in ID and
+compare a SCENE_RATIO of 0 as any other ratio.
+
 Reset values: FRAME_SIZE ``0x010D01DF`` (480 by 270 blocks), LAMBDA 4,
 SCENE_RATIO ``0x0200`` (2.0), IRQ_ENABLE 0, IRQ_STATUS 0. The core's pending
 and active sets reset to the same values. A width below 4 or a height below 2
