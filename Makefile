@@ -530,11 +530,11 @@ eco-checks: eco-synth eco-layout
 	  PATHS_REPORT=$(ECO_FLOW)/final/changed_paths_$(corner).rpt $(RUN_STAGE) scripts/changed_paths.tcl \
 	  > $(ECO_FLOW)/changed_paths_$(corner).log 2>&1 && cat $(ECO_FLOW)/final/changed_paths_$(corner).rpt &&) true
 
-# The revision from a clean build: the base, the change, its checks and its sign-off
+# The revision alone from a clean build: the base, the change, its checks and its sign-off
 signoff-eco: clean
 	$(MAKE) layout
 	$(MAKE) eco-checks
-	signoff run signoff/lka_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff_eco
+	signoff run signoff/lka_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Sign-off of the sources: lock, design, bench, mutants and coverage
 SIGNOFF_THREADS ?= 6
@@ -582,16 +582,18 @@ ci: signoff-sources layout check-floorplan check-floorplan-catches early route-c
     check-pins check-pins-catches bench-sim eco-checks
 	@echo "ci: every step passed"
 
-# Everything from a clean build, then the whole sign-off and the own checks
+# Everything from a clean build, then the own checks and the whole sign-off of the base and of the revision
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 SIGNOFF_FLAGS ?=
 signoff: clean
 	$(MAKE) layout
 	$(MAKE) route-check vt-mix hold-census check-spares check-pins ir-drop-shifted xcheck scan-shift equiv views-read
 	signoff run signoff/lka.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-checks
+	signoff run signoff/lka_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf build/synth build/flow build/scan build/xcheck build/equiv build/signoff build/eco build/signoff_eco
+	rm -rf build/synth build/flow build/scan build/xcheck build/equiv build/signoff build/eco
 
 # Hand-off views: GDS, LEF abstract, Liberty per mode and corner, netlist, SPEF, SDC
 VIEWS_DIR := $(FLOW_DIR)/views
