@@ -1,6 +1,57 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 revises release 1.2 in the metal layers alone, at the request of
+the encoder's firmware for fixed-GOP streams: a SCENE_RATIO of 0 turns
+scene-cut detection off, and the ID register reads version 2. The frozen
+sources still build release 1.2. ``make eco-sources`` applies
+``eco/ratio_zero.patch`` (two RTL lines, an assertion, the testbench cases and
+the X-check's ID value) to a copy, and ``make eco-layout`` makes the change
+list ``eco/revision_1.3.eco`` on the routed database of release 1.2.
+
+The spares used, in four groups near the bus and core registers and one beside
+the cost unit:
+
+======================== ==================== ===========================================
+spare                    group                function
+======================== ==================== ===========================================
+four NAND4xp25           g026, g027, g041,    a bit of ``act_ratio`` set, four bits each
+                         g043
+NOR4xp25                 g027                 the active ratio is 0
+BUFx4                    g027                 drives the 40 um wire to the cost unit
+NAND2xp5                 g045                 not (decision cycle and ratio 0)
+AO22x1 (B inputs tied)   g045                 new data input of ``frame_cut``
+NAND2xp5                 g026                 not (the ID value is loaded into ``hrdata``)
+AO22x1 (B inputs tied)   g026                 new data input of ``hrdata[8]``
+INVx1, NAND2xp5          g026                 new data input of ``hrdata[9]``
+======================== ==================== ===========================================
+
+The change touches 40 nets: 12 new ones, 19 base nets that gain a branch
+to a spare input (the 16 ``act_ratio`` outputs, the decision cycle and the two
+terms of the ID load) and keep their base wiring, and 9 that lose a pin (the
+three old data inputs and six tie nets), which are routed anew. The router
+works on a scratch copy of the layout in which every other net is held as
+fixed wiring, on M2 to M4 only. It adds 402.6 um of wire and takes 15.4 um
+away (``make metal-eco-check``).
+
+The masks that differ from release 1.2 are M1, V1, M2, V2, M3, V3 and M4.
+Every base layer and fill cell, V4 and everything above it (M5 to M9, V8
+included) are those of release 1.2. ``signoff/lka_eco.toml`` holds the
+revision to that: its ``[frozen]`` table starts from the 1.2 routed database,
+rebuilt from the committed files, and keeps ports, placement, base layers,
+clock tree, pins, pin order, outline and those layers. A fault that moves one
+base cell fails it.
+
+Timing of the changed paths on the revision (``scripts/changed_paths.tcl``,
+the flow's extraction): setup at SS +129.6 ps through the ratio test into
+``frame_cut`` and +69.4 ps into ``hrdata[9]``; hold at FF +46.0 ps or more
+on every path through a used spare. The first change list drove the 40 um
+wire from the NOR4 itself and missed setup by 70.8 ps at a 525 ps slew; the
+group's BUFx4 now drives it.
+
 Release 1.2
 -----------
 

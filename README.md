@@ -1,4 +1,4 @@
-# lka: lookahead frame-type engine, release 1.2
+# lka: lookahead frame-type engine, release 1.3
 
 `lka` is the lookahead engine of an 8K video encoder SoC. For every 8x8 block of a
 quarter-resolution luma frame it scores the block against five reference windows
@@ -10,18 +10,24 @@ lanes.
 
 ![routed layout](doc/lka_routed.png)
 
-This is release 1.2, the base for late metal-only changes. Its figures come
-from commit `a096960`, built by `make signoff SIGNOFF_FLAGS=--record` in a
-fresh clone, which ended in SIGNOFF PASS with every own check passing
-(`runs/signoff_5.rst`). Release 1.2 keeps the RTL, outline, bumps, pins and
-macro positions of 1.1, adds 111 groups of spare cells (2,442 cells,
-218.5 um2, 1.24% of the standard-cell area) in the placement, and fixes the
-five findings of the review of 1.1 (`doc/design_review.rst`): the ECO
-stage's take-back rule, the hold report of global routing, the hold margin
-(+4.8 ps at FF instead of +2.7 ps), the derates in the timing views, and a
-check of the pins against a top's routing tracks. Release 1.1 (commit
-`972f655`, figures from `06f7f49`, `runs/signoff_4.rst`) stays buildable from
-its commit; its figures stand beside 1.2's below.
+This is release 1.3, a metal-only revision of release 1.2. At the request of
+the encoder's firmware for fixed-GOP streams, a SCENE_RATIO of 0 turns
+scene-cut detection off, and the ID register reads version 2
+(`doc/interface.rst`). The change is made on 12 spare cells of the routed
+database of release 1.2, with 40 nets routed on M1 to M4: the masks M1, V1,
+M2, V2, M3, V3 and M4 differ from release 1.2, and every base layer, fill
+and V4 to M9 are release 1.2's. The frozen sources in `rtl/` and `tb/` still
+build release 1.2; the RTL and test change is the patch in `eco/`, which
+make applies to a copy (`make eco-sources`), and `eco/revision_1.3.eco` is
+the change list. Its figures come from the revision built in this
+repository on the 1.2 base and signed off with `signoff run
+signoff/lka_eco.toml --record`, which ended in SIGNOFF PASS
+(`runs/signoff_6.rst`), @ECOREL@
+
+Release 1.2 (release commit `ea98d3c`, figures from `a096960`,
+`runs/signoff_5.rst`) is the base: spare cells and the fixes of the review
+of release 1.1. @REL12@ Release 1.1 (commit `972f655`) stays buildable from
+its commit. The figures of 1.2 and 1.1 stand beside 1.3's below.
 The release note is
 [doc/release.rst](doc/release.rst). The specification is
 [doc/spec.rst](doc/spec.rst), the ports, records and registers are in
