@@ -38,35 +38,37 @@ integration are in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 Each row names the run that measured it. "Sign-off" is the whole
-`signoff run signoff/lka.toml` of `runs/signoff_4.rst` for 1.1 and of
-`runs/signoff_3.rst` for 1.0. SRAM timing rests on the
+`signoff run signoff/lka_eco.toml` of `runs/signoff_6.rst` for 1.3, and the
+whole `signoff run signoff/lka.toml` of `runs/signoff_5.rst` for 1.2 and of
+`runs/signoff_4.rst` for 1.1. SRAM timing rests on the
 kit's typical-only SRAM views and SRAM power on the specification's estimates,
 so timing through the SRAMs, power and drop are estimates.
 
-| target | limit | 1.2 | 1.1 | run |
-|---|---|---|---|---|
-| core clock `clk`, setup at SS | 670 ps, slack >= 0 | +11.7 ps (func), +542.9 ps (shift) | +11.9, +544.7 ps | sign-off slack |
-| hold at FF | slack >= 0 | +4.8 ps in both modes | +2.7 ps | sign-off slack |
-| fabric clock `hclk` | 2.5 ns | met in both modes | met | sign-off slack |
-| cycles per block | <= 192 | 184 | 184 | sign-off bench, `test=workload` |
-| 8K frame at 670 ps | <= 24,875,622 cycles | 23,908,583 | 23,908,583 | sign-off bench figures in the limits' formula |
-| clock skew / slew / port skew | none / 60 ps / 5% of the period or 30 ps | 31.8 ps / 38.5 ps / 9.0 ps | 30.0 / 38.9 / 7.9 ps | sign-off clocks; `make clock-skew` reads 31.8 ps (SS) and 31.2 ps (FF) on the flow's extraction |
-| outline | 1.2:1, 63% at the floorplan | 243.648 x 203.040 um (49,470 um2), 62.6% | same | sign-off goals; floorplan check |
-| keep-out, pin sides, macros | as specified | clean | clean | floorplan check (`make check-floorplan`), sign-off placement and macros |
-| pins on a top's tracks | on the kit's track grid | 532 of 532 | 532 of 532 (not checked then) | `make check-pins` |
-| routing | M1 to M7, no DRC | 0 router violations, 0 markers in judged rules | same | sign-off routing and drc |
-| static drop | <= 3% per rail | 2.31% (VSS) | 2.30% (VSS) | sign-off ir, at the assumed bumps |
-| static drop, bumps half a pitch off | <= 3% per rail | 2.06% worst (VDD, shifted in x and y) | same | `make ir-drop-shifted`, early check on the placed layout |
-| Vt mix | SLVT <= 32%, RVT >= 30% | SLVT 8.1%, LVT 13.1%, RVT 78.8% | 8.4%, 13.0%, 78.7% | `make vt-mix` on the final layout |
-| power on the workload | none | 194.9 mW, of which 137.1 mW SRAM; leakage 1.808 mW | 194.5 mW; 1.809 mW | sign-off power |
-| standard-cell area | none | 17,571 um2 with the spares (68.2% utilisation) | 17,316 um2 (67.7%) | sign-off placement |
-| spare cells | 1 to 2% of the standard-cell area, each type within a stated reach | 2,442 cells in 111 groups, 218.5 um2 (1.24%), each type within 17.5 um (limit 20 um) | none | `make check-spares` |
-| cells | about 80,000 (estimate) | 94,652 synthesized (13 of them macros), 104,911 in the routed layout | 94,652, 101,893 | sign-off size and placement |
-| bench coverage | 90% lines and branches | 99.6% lines, 99.0% branches | same | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | same | sign-off mutants (`runs/mutant_reader.rst`) |
-| equivalence, RTL to routed netlist | proved | proved (scan_en = 0) | proved | `make equiv`, sign-off equiv and rtl |
-| scan shift | 24 balanced chains | 24 chains of 1,010 or 1,011, all shift; no spare on a chain | 24 chains | `make scan-shift` on the routed netlist |
-| hold buffers | none | 510 | 306 | `make hold-census` |
+| target | limit | 1.3 | 1.2 | 1.1 | run |
+|---|---|---|---|---|---|
+| core clock `clk`, setup at SS | 670 ps, slack >= 0 | @SETUP@ | +11.7 ps (func), +542.9 ps (shift) | +11.9, +544.7 ps | sign-off slack |
+| hold at FF | slack >= 0 | @HOLD@ | +4.8 ps in both modes | +2.7 ps | sign-off slack |
+| fabric clock `hclk` | 2.5 ns | met in both modes | met | met | sign-off slack |
+| cycles per block | <= 192 | 184 | 184 | 184 | sign-off bench, `test=workload` |
+| 8K frame at 670 ps | <= 24,875,622 cycles | 23,908,583 | 23,908,583 | 23,908,583 | sign-off bench figures in the limits' formula |
+| scene cuts at SCENE_RATIO 0 | none, ID version 2 (release 1.3) | none, version 2 | cuts, version 1 | cuts, version 1 | sign-off bench `test=scenecut`, on the RTL and the routed netlist (gatesim) |
+| clock skew / slew / port skew | none / 60 ps / 5% of the period or 30 ps | @SKEW@ | 31.8 ps / 38.5 ps / 9.0 ps | 30.0 / 38.9 / 7.9 ps | sign-off clocks |
+| outline | 1.2:1, 63% at the floorplan | 243.648 x 203.040 um (49,470 um2), 62.6% | same | same | sign-off goals; floorplan check |
+| keep-out, pin sides, macros | as specified | clean | clean | clean | floorplan check, sign-off placement and macros |
+| pins on a top's tracks | on the kit's track grid | 532 of 532 | 532 of 532 | 532 of 532 (not checked then) | `make check-pins` |
+| routing | M1 to M7, no DRC | 0 violations, 0 markers in judged rules | same | same | sign-off routing and drc |
+| masks kept from the base | base layers and all unchanged layers | base layers, fill, V4 and M5 to M9 as in 1.2 | n/a | n/a | sign-off frozen, `make metal-eco-check` |
+| static drop | <= 3% per rail | @IR@ | 2.31% (VSS) | 2.30% (VSS) | sign-off ir, at the assumed bumps |
+| Vt mix | SLVT <= 32%, RVT >= 30% | SLVT 8.1%, LVT 13.1%, RVT 78.8% | same | 8.4%, 13.0%, 78.7% | `make vt-mix` on the final layout |
+| power on the workload | none | @POWER@ | 194.9 mW; 1.808 mW leakage | 194.5 mW; 1.809 mW | sign-off power |
+| standard-cell area | none | 17,571 um2 with the spares (68.2%) | same | 17,316 um2 (67.7%) | sign-off placement |
+| spare cells | 1 to 2% of the standard-cell area | 2,442 in 111 groups, 12 of them used | 2,442 in 111 groups, 218.5 um2 (1.24%), each type within 17.5 um (limit 20 um) | none | `make check-spares` |
+| cells | about 80,000 (estimate) | @CELLS@ | 94,652 synthesized, 104,911 placed | 94,652, 101,893 | sign-off size and placement |
+| bench coverage | 90% lines and branches | @COV@ | 99.6%, 99.0% | same | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | @MUT@ | 28 of 30, 20 of 20 | same | sign-off mutants |
+| equivalence, RTL to routed netlist | proved | proved against the patched RTL (scan_en = 0) | proved | proved | `make equiv`, sign-off equiv and rtl |
+| scan shift | 24 balanced chains | 24 chains, all shift | same | same | `make scan-shift` on the routed netlist |
+| hold buffers | none | 510 | 510 | 306 | `make hold-census` |
 
 ## Floorplan
 
@@ -80,13 +82,32 @@ derives the outline and gives the macro and pin positions.
 
 ## Status
 
-The RTL is frozen at commit `b06a42c`; later RTL changes need a reason
-from a report, a review, a failing test or a request of the customer. One
-was made since, for release 1.3, at the request of the encoder's firmware
-for fixed-GOP streams: a SCENE_RATIO of 0 turns scene-cut detection off,
-and the ID register's version field reads 2 (`doc/spec.rst`). The
-outline is fixed at 243.648 by 203.040 um (49,470 um2), sized for 63%
-starting utilisation, and the locked limits hold it.
+The RTL is frozen at commit `b06a42c` and is unchanged in `rtl/`, which
+builds release 1.2. The only change since, release 1.3's, asked for by the
+encoder's firmware, stands as the patch `eco/ratio_zero.patch` and is made
+as a metal-only ECO. The outline is fixed at 243.648 by 203.040 um
+(49,470 um2), sized for 63% starting utilisation, and the locked limits hold
+it.
+
+Closed in release 1.3 (`runs/signoff_6.rst`, `doc/release.rst`):
+
+- The firmware change, as a design change first: specification, interface
+  and integration notes, reference model, RTL (one term of the cut decision
+  and the ID constant, no new register), an assertion that no frame starts
+  during a frame's end (`make bench-sim-catches` shows it failing without
+  that interlock), and testbench cases for real cuts under ratio 0, ratio
+  0x0001, commits between frames and a commit swept across a FRAME record.
+- The change on the routed 1.2 database (`make eco-layout`): 12 spare cells,
+  40 nets, 387 um of wire on M2 to M4, routed on a scratch copy that holds
+  every other net fixed. `make metal-eco-check` finds the same cells in the
+  same places and only the changed nets rewired, on M1 to M4 and V1 to V3,
+  and `make metal-eco-check-catches` sees it fail on a moved cell and a
+  rewired net. Sign-off's `frozen` keeps ports, placement, base layers,
+  clock tree, pins, pin order, outline and V4 to M9 against the 1.2
+  database, and its fault that moves one base cell fails it.
+- The revision is proved equal to the resynthesised patched RTL and matches
+  it in the rtl check; the bench, the new cases included, passes on its
+  routed netlist (gatesim).
 
 Closed in release 1.2 (`runs/signoff_4.rst` against `runs/signoff_5.rst`,
 review rows R-1.1-a to R-1.1-e in `doc/design_review.rst`):
@@ -121,8 +142,17 @@ Open points:
   2.5 ps below the flow's own extraction; every other end is above the aim
   of 6 ps. The flat run in a test top read the ends within one clock as
   alone, so the margin holds inside a top.
-- Clock skew is 31.8 ps at sign-off (30.0 in 1.1); the cause of the rise
-  was not traced.
+- Clock skew is 31.8 ps at sign-off in 1.2 (30.0 in 1.1); the cause of the
+  rise was not traced.
+- The metal-only change's router sees the base wires as fixed shapes without
+  their non-default rules. On a trial base it warned of one place of new wire
+  inside the double spacing of a clock net (no rule of the kit's LEF); on
+  the release base it gave no such warning, but nothing checks it.
+- The patched sources' bench runs only `scenecut` and `workload` under the
+  simulator with live assertions (`make bench-sim`); two other runs fail
+  there on the unpatched RTL too (an X start before reset in `both_resets`,
+  and a flush during a core reset in `config`), which was not looked into.
+  Sign-off's bench builds without the RTL's assertions.
 - 278 of the 510 hold cells pad functional logic inputs. In 1.1, 246 of
   306 padded the `win_tdata` inputs, whose minimum delay of 0 from the mean
   clock arrival no tree can meet; clocking the window ingest registers early
@@ -154,9 +184,10 @@ built; make it a link to a roomy folder if you like.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, bench, mutants and coverage, the flow at full size through the ECO stage and GDS, the floorplan and scan check, the early sign-off on the placed layout, the equivalence check of the routed netlist, the views read as a top, and the project's own checks |
+| `make ci` | the test command: sign-off of the lock, design, bench, mutants and coverage, the flow at full size through the ECO stage and GDS, the floorplan and scan check, the early sign-off on the placed layout, the equivalence check of the routed netlist, the views read as a top, the project's own checks, and the revision of release 1.3 with its checks |
 | `make layout` | synthesis, floorplan, power grid, scan, placement, clock trees with the scan chains stitched along them, routing, ECO, fill, GDS, pictures, static drop and routed timing |
-| `make signoff` | the whole layout from a clean checkout, the project's own checks, then `signoff run signoff/lka.toml` (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
+| `make signoff` | the whole layout of release 1.2 from a clean checkout, its own checks and `signoff run signoff/lka.toml`, then the revision of release 1.3, its own checks and `signoff run signoff/lka_eco.toml` (`SIGNOFF_FLAGS=--record` or `--release` are passed on); `make signoff-eco` does the revision alone |
+| `make eco-sources`, `make eco-synth`, `make eco-layout`, `make eco-checks` | release 1.3: the sources with `eco/*.patch` applied in `build/eco/src`, their synthesis, the change list `eco/revision_1.3.eco` made on the routed base, and the revision's own checks and views in `build/eco/flow` |
 | `make views`, `make views-read` | the hand-off views of the routed block (GDS, LEF abstract, Liberty of each mode at SS and FF, netlist, SPEF, SDC) in `build/flow/views/`, and their reading as a top would read them |
 | `make eco`, `make power` | the ECO stage on the routed database, and the flow's estimate of workload power before and after it |
 | `make hold-census`, `make clock-skew`, `make ir-drop-shifted`, `make unit-picture` | hold buffers by the pins they protect, clock arrivals by clock (gated and free apart) at the tree stage and on the routed layout at SS and FF, the early drop with the bumps half a pitch off, and the placement picture by unit |
@@ -176,6 +207,7 @@ HOME) took 22 minutes in a fresh clone of commit `972f655`, beside a running
 | `models/` | simulation models of the four SRAM macros |
 | `tb/` | the testbench and the reference model |
 | `tests/` | the X-check testbench and the bad inputs of the own checks |
+| `eco/` | release 1.3: the patch of the RTL and tests, and the change list on the spare cells |
 | `constraints/` | the SDC of the functional and the scan-shift mode |
 | `flow/` | the layout stages and their settings |
 | `scripts/` | the schedule table generator and the own checks |
