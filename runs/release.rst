@@ -1,3 +1,32 @@
+Release 1.2 verdict
+===================
+
+``make signoff SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--release`` ran as one command
+in a fresh clone of the release commit ``ea98d3c``, with build/ a link to an
+empty folder, and took 73 minutes (another sign-off shared the machine). It
+rebuilt the layout from the committed files, ran the project's own checks,
+which all passed, and then ``signoff run signoff/lka.toml -j 6 --release``:
+
+.. code-block:: text
+
+   check_route: PASS
+   vt_mix: PASS
+   check_spares: PASS, 111 groups present, fixed and in place
+   pin tracks: PASS: 3 files, 1596 signal pins, 0 misses
+   xcheck: PASS
+   scan_shift: PASS, 24 chains
+   equiv: PASS: build/flow/final/lka.v equals the RTL (29 s)
+   views-read: every reader passed
+   PASS  record       19 of 19 items passed, 0 s
+   figures: cell_area_um2=17571 wire_length_um=7.9126e+05 power_mw=194.89
+            setup_slack_ns=0.011744 hold_slack_ns=0.004801 synth_cells=94652
+   SIGNOFF PASS lka: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The check ``record`` compared the run's figures with ``runs/signoff.csv``,
+which the record run of commit ``a096960`` wrote (``signoff_5.rst``, where
+the 1.1-against-1.2 table stands), and passed, so the release rebuilt that
+layout.
+
 Release 1.1 verdict
 ===================
 

@@ -26,7 +26,9 @@ signoff/lka_eco.toml --record`, which ended in SIGNOFF PASS
 
 Release 1.2 (release commit `ea98d3c`, figures from `a096960`,
 `runs/signoff_5.rst`) is the base: spare cells and the fixes of the review
-of release 1.1. @REL12@ Release 1.1 (commit `972f655`) stays buildable from
+of release 1.1. Its release commit passed `make signoff SIGNOFF_FLAGS=--release` from a
+fresh clone: SIGNOFF PASS, every own check passing, the recorded figures
+matched (`runs/release.rst`). Release 1.1 (commit `972f655`) stays buildable from
 its commit. The figures of 1.2 and 1.1 stand beside 1.3's below.
 The release note is
 [doc/release.rst](doc/release.rst). The specification is
