@@ -165,6 +165,15 @@ Area is in um2, and each figure names its kind:
      - 0
      - 32,270 placed
      - `signoff_5.rst <signoff_5.rst>`_
+   * - ``signoff run signoff/lka_eco.toml --record``, release 1.3, metal-only revision of 1.2
+     - SIGNOFF PASS
+     - +11.7
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 32,270 placed
+     - `signoff_6.rst <signoff_6.rst>`_
 
 The second route, the two whole sign-off rows and the clean ``make signoff``
 of the freeze share one layout; the clean ``make signoff`` of the closed

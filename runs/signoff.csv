@@ -16,3 +16,20 @@ lka,setup_slack_ns,0.011744
 lka,synth_cells,94652
 lka,timed_endpoints,100888
 lka,wire_length_um,791261
+lka-eco,bench_cycles_per_block,184
+lka-eco,bench_frame_fill_cycles,1927
+lka-eco,bench_row_change_cycles,224
+lka-eco,cell_area_um2,17570.7
+lka-eco,core_area_um2,47559.3
+lka-eco,die_area_um2,49470.3
+lka-eco,excepted_endpoints,434
+lka-eco,exceptions,11
+lka-eco,frame_cycles_8k,2.39086e+07
+lka-eco,hold_slack_ns,0.004801
+lka-eco,max_delays_ns,0.67
+lka-eco,period_ns,0.67
+lka-eco,power_mw,194.893
+lka-eco,setup_slack_ns,0.011744
+lka-eco,synth_cells,95083
+lka-eco,timed_endpoints,100888
+lka-eco,wire_length_um,791648

@@ -22,7 +22,7 @@ make applies to a copy (`make eco-sources`), and `eco/revision_1.3.eco` is
 the change list. Its figures come from the revision built in this
 repository on the 1.2 base and signed off with `signoff run
 signoff/lka_eco.toml --record`, which ended in SIGNOFF PASS
-(`runs/signoff_6.rst`), @ECOREL@
+(`runs/signoff_6.rst`), with every own check passing.
 
 Release 1.2 (release commit `ea98d3c`, figures from `a096960`,
 `runs/signoff_5.rst`) is the base: spare cells and the fixes of the review
@@ -48,26 +48,26 @@ so timing through the SRAMs, power and drop are estimates.
 
 | target | limit | 1.3 | 1.2 | 1.1 | run |
 |---|---|---|---|---|---|
-| core clock `clk`, setup at SS | 670 ps, slack >= 0 | @SETUP@ | +11.7 ps (func), +542.9 ps (shift) | +11.9, +544.7 ps | sign-off slack |
-| hold at FF | slack >= 0 | @HOLD@ | +4.8 ps in both modes | +2.7 ps | sign-off slack |
+| core clock `clk`, setup at SS | 670 ps, slack >= 0 | +11.7 ps (func), +542.9 ps (shift); changed paths +129.6 ps | +11.7 ps (func), +542.9 ps (shift) | +11.9, +544.7 ps | sign-off slack |
+| hold at FF | slack >= 0 | +4.8 ps in both modes; changed paths +46.0 ps or more | +4.8 ps in both modes | +2.7 ps | sign-off slack |
 | fabric clock `hclk` | 2.5 ns | met in both modes | met | met | sign-off slack |
 | cycles per block | <= 192 | 184 | 184 | 184 | sign-off bench, `test=workload` |
 | 8K frame at 670 ps | <= 24,875,622 cycles | 23,908,583 | 23,908,583 | 23,908,583 | sign-off bench figures in the limits' formula |
 | scene cuts at SCENE_RATIO 0 | none, ID version 2 (release 1.3) | none, version 2 | cuts, version 1 | cuts, version 1 | sign-off bench `test=scenecut`, on the RTL and the routed netlist (gatesim) |
-| clock skew / slew / port skew | none / 60 ps / 5% of the period or 30 ps | @SKEW@ | 31.8 ps / 38.5 ps / 9.0 ps | 30.0 / 38.9 / 7.9 ps | sign-off clocks |
+| clock skew / slew / port skew | none / 60 ps / 5% of the period or 30 ps | 31.8 ps / 38.5 ps / 9.1 ps | 31.8 ps / 38.5 ps / 9.0 ps | 30.0 / 38.9 / 7.9 ps | sign-off clocks |
 | outline | 1.2:1, 63% at the floorplan | 243.648 x 203.040 um (49,470 um2), 62.6% | same | same | sign-off goals; floorplan check |
 | keep-out, pin sides, macros | as specified | clean | clean | clean | floorplan check, sign-off placement and macros |
 | pins on a top's tracks | on the kit's track grid | 532 of 532 | 532 of 532 | 532 of 532 (not checked then) | `make check-pins` |
 | routing | M1 to M7, no DRC | 0 violations, 0 markers in judged rules | same | same | sign-off routing and drc |
 | masks kept from the base | base layers and all unchanged layers | base layers, fill, V4 and M5 to M9 as in 1.2 | n/a | n/a | sign-off frozen, `make metal-eco-check` |
-| static drop | <= 3% per rail | @IR@ | 2.31% (VSS) | 2.30% (VSS) | sign-off ir, at the assumed bumps |
+| static drop | <= 3% per rail | 2.31% (VSS) | 2.31% (VSS) | 2.30% (VSS) | sign-off ir, at the assumed bumps |
 | Vt mix | SLVT <= 32%, RVT >= 30% | SLVT 8.1%, LVT 13.1%, RVT 78.8% | same | 8.4%, 13.0%, 78.7% | `make vt-mix` on the final layout |
-| power on the workload | none | @POWER@ | 194.9 mW; 1.808 mW leakage | 194.5 mW; 1.809 mW | sign-off power |
+| power on the workload | none | 194.9 mW; 1.808 mW leakage | 194.9 mW; 1.808 mW leakage | 194.5 mW; 1.809 mW | sign-off power |
 | standard-cell area | none | 17,571 um2 with the spares (68.2%) | same | 17,316 um2 (67.7%) | sign-off placement |
 | spare cells | 1 to 2% of the standard-cell area | 2,442 in 111 groups, 12 of them used | 2,442 in 111 groups, 218.5 um2 (1.24%), each type within 17.5 um (limit 20 um) | none | `make check-spares` |
-| cells | about 80,000 (estimate) | @CELLS@ | 94,652 synthesized, 104,911 placed | 94,652, 101,893 | sign-off size and placement |
-| bench coverage | 90% lines and branches | @COV@ | 99.6%, 99.0% | same | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | @MUT@ | 28 of 30, 20 of 20 | same | sign-off mutants |
+| cells | about 80,000 (estimate) | 95,083 synthesized from the patched RTL, 104,911 placed | 94,652 synthesized, 104,911 placed | 94,652, 101,893 | sign-off size and placement |
+| bench coverage | 90% lines and branches | 99.6%, 99.0% | 99.6%, 99.0% | same | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | same | sign-off mutants |
 | equivalence, RTL to routed netlist | proved | proved against the patched RTL (scan_en = 0) | proved | proved | `make equiv`, sign-off equiv and rtl |
 | scan shift | 24 balanced chains | 24 chains, all shift | same | same | `make scan-shift` on the routed netlist |
 | hold buffers | none | 510 | 510 | 306 | `make hold-census` |
