@@ -45,6 +45,13 @@ rebuilt from the committed files, and keeps ports, placement, base layers,
 clock tree, pins, pin order, outline and those layers. A fault that moves one
 base cell fails it.
 
+``signoff run signoff/lka_eco.toml --record`` on the revision built from the
+committed sources ended in SIGNOFF PASS with every own check passing
+(``runs/signoff_6.rst``): setup +11.7 ps at SS and hold +4.8 ps at FF, the
+base's worst ends, 31.8 ps of clock skew, 194.9 mW on the workload and
+1.808 mW of leakage, the Vt mix of the base (8.1% SLVT, 78.8% RVT), and the
+bench, the new cases included, passing on the routed netlist.
+
 Timing of the changed paths on the revision (``scripts/changed_paths.tcl``,
 the flow's extraction): setup at SS +129.6 ps through the ratio test into
 ``frame_cut`` and +69.4 ps into ``hrdata[9]``; hold at FF +46.0 ps or more
