@@ -11,7 +11,7 @@ foreach macro $macro_masters {
 read_def $::env(SKEW_GOOD_DEF)
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
     [$inst findITerm CLK] disconnect
     puts "skew_bad: clock pin of [$inst getName] left open"
     break
