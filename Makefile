@@ -523,7 +523,17 @@ ECO_MAKE = $(MAKE) -o $(ECO_FLOW)/finish.sha -o $(ECO_FLOW)/floorplan.sha FLOW_D
   XCHECK_DIR=$(ECO_ROOT)/xcheck SCAN_DIR=$(ECO_ROOT)/scan EQUIV_DIR=$(ECO_ROOT)/equiv \
   BENCH_SIM_DIR=$(ECO_ROOT)/bench_sim SPARE_CHANGES=$(ECO_CHANGES) ROUTE_LOGS=$(ECO_FLOW)/metal_eco/metal_eco_finish.log
 
-eco-checks: eco-synth eco-layout
+# Picture of the change: the changed nets highlighted over the region that holds the used spares
+# (the router's region of the change with a margin), and its copy in doc/
+ECO_PICTURE_AREA ?= 145 40 216 82
+.PHONY: eco-picture
+$(ECO_FLOW)/final/lka_eco_change.png: $(ECO_FLOW)/final/lka.def flow/eco_picture.tcl flow/settings.tcl
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_AREA="$(ECO_PICTURE_AREA)" CHANGED_NETS=$(ECO_FLOW)/metal_eco/changed_nets.txt \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -gui flow/eco_picture.tcl
+eco-picture: $(ECO_FLOW)/final/lka_eco_change.png
+	cp $< doc/lka_eco_change.png
+
+eco-checks: eco-synth eco-layout $(ECO_FLOW)/final/lka_eco_change.png
 	$(ECO_MAKE) gds $(ECO_FLOW)/final/lka_routed.png route-check vt-mix hold-census check-spares check-pins \
 	  scan-shift equiv xcheck bench-sim bench-sim-catches views-read
 	$(foreach corner,slow fast,PATHS_CORNER=$(corner) PATHS_CHANGES=$(ECO_CHANGES) FLOW_DIR=$(ECO_FLOW) \

@@ -50,7 +50,11 @@ committed sources ended in SIGNOFF PASS with every own check passing
 (``runs/signoff_6.rst``): setup +11.7 ps at SS and hold +4.8 ps at FF, the
 base's worst ends, 31.8 ps of clock skew, 194.9 mW on the workload and
 1.808 mW of leakage, the Vt mix of the base (8.1% SLVT, 78.8% RVT), and the
-bench, the new cases included, passing on the routed netlist.
+bench, the new cases included, passing on the routed netlist. The release
+commit ``e341460`` adds those figures and the documents: ``make signoff-eco
+SIGNOFF_FLAGS=--release`` in a fresh clone of it rebuilt the base and the
+revision and gave SIGNOFF PASS, every own check passing and the recorded
+figures matched (``runs/release.rst``).
 
 Timing of the changed paths on the revision (``scripts/changed_paths.tcl``,
 the flow's extraction): setup at SS +129.6 ps through the ratio test into

@@ -1,3 +1,46 @@
+Release 1.3 verdict
+===================
+
+``make signoff-eco SIGNOFF_FLAGS=--release`` ran as one command in a fresh
+clone of the release commit ``e341460``, with build/ a link to an empty
+folder, and took 82 minutes (a run of ``.ci/run`` shared the machine for
+its first 34). It rebuilt the release 1.2 layout from the committed files,
+made the change list of release 1.3 on it, ran the revision's own checks,
+which all passed, and then ``signoff run signoff/lka_eco.toml -j 6
+--release``:
+
+.. code-block:: text
+
+   metal_eco: 12 spare cells used, 40 nets changed
+   metal_eco check: wire length: 402.6 um added, 15.4 um removed, +387.2 um in all
+   metal_eco check: PASS: the same cells in the same places, pins and supply wiring kept,
+                    only the 40 changed nets rerouted, on M1, M2, M3, M4, V1, V2, V3
+   PASS: the metal ECO check refuses a moved cell and a rewired net
+   check_route: PASS
+   vt_mix: PASS
+   PASS: scenecut workload under the simulator
+   PASS: the frame-end assertion rejects a frame start during the last frame's end
+   PASS  frozen       17 of 17 items passed, 404 s
+   PASS  gatesim      24 of 24 items passed, 3106 s
+   PASS  faults       1 of 1 items passed, 406 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: synth_cells=95083 cell_area_um2=17571 wire_length_um=7.9165e+05 power_mw=194.89
+            setup_slack_ns=0.011744 hold_slack_ns=0.004801
+   SIGNOFF PASS lka-eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The check ``record`` compared the run's figures with the ``lka-eco`` rows of
+``runs/signoff.csv``, which the record run of the revision wrote
+(``signoff_6.rst``), and passed, so the release rebuilt that revision. In this clone the
+base ``build/flow/final/lka.def`` has the SHA-256 ``3b5ec6cfb110...`` and the
+revision's ``build/eco/flow/final/lka.def`` ``ed15dfb8e9aa...``; the earlier
+runs did not write theirs down, so no byte comparison with them was made.
+
+The release commit's ``make clock-skew-catches``, which ``make ci`` runs,
+picks a spare flip-flop with a tied clock as its bad case and fails; the
+release commit of 1.2, ``ea98d3c``, has the same fault. Commit ``9eece1d``
+mends the test alone (``tests/skew_bad.tcl``), and ``.ci/run`` with an empty
+HOME passed on it in a fresh clone in 34 minutes ("ci: every step passed").
+
 Release 1.2 verdict
 ===================
 

@@ -22,7 +22,17 @@ make applies to a copy (`make eco-sources`), and `eco/revision_1.3.eco` is
 the change list. Its figures come from the revision built in this
 repository on the 1.2 base and signed off with `signoff run
 signoff/lka_eco.toml --record`, which ended in SIGNOFF PASS
-(`runs/signoff_6.rst`), with every own check passing.
+(`runs/signoff_6.rst`), with every own check passing. Its release commit
+`e341460` passed `make signoff-eco SIGNOFF_FLAGS=--release` from a fresh
+clone, which rebuilt the 1.2 base and the revision: SIGNOFF PASS, every own
+check passing, the recorded figures matched (`runs/release.rst`). The
+picture above is the 1.2 layout; the revision differs from it by 387 um of
+wire on M2 to M4, which the picture below shows over the region of the
+change, drawn by `make eco-picture` from the revision that the release run
+of `e341460` built: the 12 new nets in green, the 19 nets that gained a
+branch in yellow with their base wiring, and the 9 that lost a pin in cyan.
+
+![the metal-only change of release 1.3](doc/lka_eco_change.png)
 
 Release 1.2 (release commit `ea98d3c`, figures from `a096960`,
 `runs/signoff_5.rst`) is the base: spare cells and the fixes of the review
@@ -189,7 +199,7 @@ built; make it a link to a roomy folder if you like.
 | `make ci` | the test command: sign-off of the lock, design, bench, mutants and coverage, the flow at full size through the ECO stage and GDS, the floorplan and scan check, the early sign-off on the placed layout, the equivalence check of the routed netlist, the views read as a top, the project's own checks, and the revision of release 1.3 with its checks |
 | `make layout` | synthesis, floorplan, power grid, scan, placement, clock trees with the scan chains stitched along them, routing, ECO, fill, GDS, pictures, static drop and routed timing |
 | `make signoff` | the whole layout of release 1.2 from a clean checkout, its own checks and `signoff run signoff/lka.toml`, then the revision of release 1.3, its own checks and `signoff run signoff/lka_eco.toml` (`SIGNOFF_FLAGS=--record` or `--release` are passed on); `make signoff-eco` does the revision alone |
-| `make eco-sources`, `make eco-synth`, `make eco-layout`, `make eco-checks` | release 1.3: the sources with `eco/*.patch` applied in `build/eco/src`, their synthesis, the change list `eco/revision_1.3.eco` made on the routed base, and the revision's own checks and views in `build/eco/flow` |
+| `make eco-sources`, `make eco-synth`, `make eco-layout`, `make eco-checks`, `make eco-picture` | release 1.3: the sources with `eco/*.patch` applied in `build/eco/src`, their synthesis, the change list `eco/revision_1.3.eco` made on the routed base, the revision's own checks, views and picture of the change in `build/eco/flow`, and that picture's copy in `doc/` |
 | `make views`, `make views-read` | the hand-off views of the routed block (GDS, LEF abstract, Liberty of each mode at SS and FF, netlist, SPEF, SDC) in `build/flow/views/`, and their reading as a top would read them |
 | `make eco`, `make power` | the ECO stage on the routed database, and the flow's estimate of workload power before and after it |
 | `make hold-census`, `make clock-skew`, `make ir-drop-shifted`, `make unit-picture` | hold buffers by the pins they protect, clock arrivals by clock (gated and free apart) at the tree stage and on the routed layout at SS and FF, the early drop with the bumps half a pitch off, and the placement picture by unit |
@@ -198,8 +208,10 @@ built; make it a link to a roomy folder if you like.
 
 Each layout stage reads the previous stage's DEF and is redone only when the
 content of its inputs changes. `make ci` (through `.ci/run`, with an empty
-HOME) took 22 minutes in a fresh clone of commit `972f655`, beside a running
-`make signoff`.
+HOME) passed in 34 minutes in a fresh clone of commit `9eece1d`, beside a
+running `make signoff-eco`. The release commits `ea98d3c` (1.2) and
+`e341460` (1.3) fail it at `make clock-skew-catches`, whose bad case took a
+spare flip-flop; `9eece1d` mends that test alone.
 
 ## Layout of the repository
 
