@@ -363,22 +363,32 @@ BENCH_TB_FILES := tb/lka_model_pkg.sv tb/lka_stimulus_pkg.sv tb/lka_suite_pkg.sv
   tb/lka_tb_ahb_master.sv tb/lka_tb_result_sink.sv tb/lka_tb_window_source.sv
 BENCH_SIM_FILES := $(sort $(wildcard models/*.v)) $(RTL_FILES) $(BENCH_TB_FILES)
 BENCH_SIM_DIR := build/bench_sim
-BENCH_SIM_TESTS ?= scenecut workload
+# Each run is named as the sign-off names it, its plusargs joined by commas; these are the
+# sign-off bench's runs. A listed miss fails under the simulator for a known reason (the README's
+# open points): it is run and reported, and the check fails if it passes, so that the list is kept.
+BENCH_SIM_RUNS ?= test=workload test=stalls,seed=1 test=static test=scenecut test=sizes test=core_reset \
+  test=bus_reset test=both_resets,seed=3 test=config test=streams test=viterbi test=bus_reset,hclk_ns=3.3
+BENCH_SIM_MISSES ?= test=both_resets,seed=3
 
 .PHONY: bench-sim bench-sim-catches
 
 bench-sim:
 	@mkdir -p $(BENCH_SIM_DIR)
-	@for test in $(BENCH_SIM_TESTS); do \
-	  echo "bench-sim: test=$$test"; \
-	  log=$(BENCH_SIM_DIR)/$$test.log; \
-	  if $(BENCH_SIM) $(BENCH_SIM_FILES) +test=$$test +period_ns=0.67 > $$log 2>&1 && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
-	    grep -v "^ " $$log | tail -4; \
+	@misses=0; for run in $(BENCH_SIM_RUNS); do \
+	  echo "bench-sim: $$run"; \
+	  log=$(BENCH_SIM_DIR)/$$(echo $$run | tr '=,' '_-').log; \
+	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
+	  case " $(BENCH_SIM_MISSES) " in *" $$run "*) listed=1;; *) listed=0;; esac; \
+	  if $(BENCH_SIM) $(BENCH_SIM_FILES) $$args +period_ns=0.67 > $$log 2>&1 && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	    if [ $$listed = 1 ]; then echo "FAIL: $$run passes but is listed as a miss"; exit 1; fi; \
+	    grep -v "^ " $$log | tail -2; \
+	  elif [ $$listed = 1 ]; then \
+	    grep -m 2 -E "ERROR|BENCH FAIL" $$log; echo "MISS: $$run fails under the simulator, as listed"; misses=$$((misses+1)); \
 	  else \
-	    tail -20 $$log; echo "FAIL: test=$$test under the simulator"; exit 1; \
+	    tail -20 $$log; echo "FAIL: $$run under the simulator"; exit 1; \
 	  fi; \
-	done
-	@echo "PASS: $(BENCH_SIM_TESTS) under the simulator"
+	done; \
+	echo "PASS: every run under the simulator but $$misses listed misses ($(BENCH_SIM_MISSES))"
 
 # The cost unit's assertion must fail a design in which a frame can start during the last frame's end
 BENCH_SIM_BAD := $(BENCH_SIM_DIR)/no_interlock

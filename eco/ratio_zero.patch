@@ -54,7 +54,7 @@ index 97b8400..028a50b 100644
      limit = 48'(intra_sum) * 48'(ratio);
      return inter > limit;
 diff --git a/tb/lka_suite_pkg.sv b/tb/lka_suite_pkg.sv
-index 6909556..80c8aa9 100644
+index ef624de..912b218 100644
 --- a/tb/lka_suite_pkg.sv
 +++ b/tb/lka_suite_pkg.sv
 @@ -560,7 +560,7 @@ package lka_suite_pkg;
@@ -273,7 +273,7 @@ index 6909556..80c8aa9 100644
        note($sformatf("ID 0x%08h, %0d lanes", data, data[7:0]));
        read_expect(REG_FRAME_SIZE, RESET_FRAME_SIZE, "FRAME_SIZE");
        read_expect(REG_LAMBDA, 32'h4, "LAMBDA");
-@@ -1751,6 +1932,25 @@ package lka_suite_pkg;
+@@ -1754,6 +1935,25 @@ package lka_suite_pkg;
        run_search(v, "fifteen and a frame", sums, flags, 4'd11, 16'd500, 1, decisions);
        if (decisions.size() == 0 || decision_flush(decisions[0])) report_error("a sixteenth frame did not start a search");
  

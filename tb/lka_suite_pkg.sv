@@ -1550,8 +1550,10 @@ package lka_suite_pkg;
       note("interrupt causes, enables and an empty flush checked");
 
       // Commit and flush while the core is in reset
+      // The reset outlasts the polls, the context read and the four writes at any wait states, and
+      // the test fails if the CONTROL write still ended after it.
       fork
-        core_reset(40.0);
+        core_reset(100.0);
         begin
           int polls;
           #2.0;
@@ -1567,6 +1569,7 @@ package lka_suite_pkg;
           if (!transfers[0].error) report_error("context read during a core reset did not get ERROR");
           write_set(make_set(4, 2, 13, 'h200));
           write_ok(REG_CONTROL, CONTROL_COMMIT | CONTROL_FLUSH);
+          if (rst_level !== 1'b0) report_error("the CONTROL write ended after the core reset");
         end
       join
       recover_core();

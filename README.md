@@ -160,11 +160,18 @@ Open points:
   their non-default rules. On a trial base it warned of one place of new wire
   inside the double spacing of a clock net (no rule of the kit's LEF); on
   the release base it gave no such warning, but nothing checks it.
-- The patched sources' bench runs only `scenecut` and `workload` under the
-  simulator with live assertions (`make bench-sim`); two other runs fail
-  there on the unpatched RTL too (an X start before reset in `both_resets`,
-  and a flush during a core reset in `config`), which was not looked into.
-  Sign-off's bench builds without the RTL's assertions.
+- `make bench-sim` runs all twelve of the sign-off bench's runs under the
+  simulator with the RTL's assertions live, on the base and on the patched
+  sources. `test=both_resets,seed=3` stays a listed miss there: its random
+  start drives the block before the first reset, and the RTL's assertions,
+  enabled by `rst_n` alone, fail on the unreset state (126 failures in the
+  window banks, all before 10.4 ns; without the seed, the result output's
+  too); the run itself ends in BENCH PASS. The fix is
+  a reset-seen term in those assertions, an RTL change that was not made
+  after the freeze. Sign-off's bench builds without the RTL's assertions.
+  `test=config` failed there too until its core reset was made to outlast
+  the writes that it must hold off (its CONTROL write ended 10 ns after a
+  40 ns reset); the test now fails if the write ends after the reset.
 - 278 of the 510 hold cells pad functional logic inputs. In 1.1, 246 of
   306 padded the `win_tdata` inputs, whose minimum delay of 0 from the mean
   clock arrival no tree can meet; clocking the window ingest registers early
