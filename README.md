@@ -154,8 +154,17 @@ Open points:
   2.5 ps below the flow's own extraction; every other end is above the aim
   of 6 ps. The flat run in a test top read the ends within one clock as
   alone, so the margin holds inside a top.
-- Clock skew is 31.8 ps at sign-off in 1.2 (30.0 in 1.1); the cause of the
-  rise was not traced.
+- Clock skew is 31.8 ps at sign-off in 1.2 (30.0 in 1.1). `make
+  clock-skew` on the layouts rebuilt from `972f655` and `e341460` reads the
+  spread of the register clocks on the flow's extraction as 31.1 and
+  31.8 ps at SS, and 26.7 and 31.2 ps at FF. At FF the early end moved from
+  lane 0 and bank 5's port gate (184.1 ps) to the leaves under lane 5's
+  top gate (180.4 ps), and the late end from the leaves of bank 5, entry 1
+  (210.9 ps) to a leaf of four registers under bank 0's port gate
+  (211.7 ps) and a free leaf of 52 registers in the search control
+  (210.2 ps). The tree is built anew on the placement that the spares
+  stage changes, and its leaves fall differently; no change to the tree
+  stage was tried, since the skew has no limit and setup and hold are met.
 - The metal-only change's router sees the base wires as fixed shapes without
   their non-default rules. On a trial base it warned of one place of new wire
   inside the double spacing of a clock net (no rule of the kit's LEF); on
