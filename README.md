@@ -180,7 +180,10 @@ Open points:
   after the freeze. Sign-off's bench builds without the RTL's assertions.
   `test=config` failed there too until its core reset was made to outlast
   the writes that it must hold off (its CONTROL write ended 10 ns after a
-  40 ns reset); the test now fails if the write ends after the reset.
+  40 ns reset); the test now fails if the write ends after the reset. This
+  bench change came after both release commits, whose benches keep the
+  40 ns reset (it passes in sign-off's bench); sign-off's lock, design,
+  bench, coverage and mutants passed on the new bench.
 - 278 of the 510 hold cells pad functional logic inputs. In 1.1, 246 of
   306 padded the `win_tdata` inputs, whose minimum delay of 0 from the mean
   clock arrival no tree can meet; clocking the window ingest registers early
