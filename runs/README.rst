@@ -174,6 +174,33 @@ Area is in um2, and each figure names its kind:
      - 0
      - 32,270 placed
      - `signoff_6.rst <signoff_6.rst>`_
+   * - release ``make signoff --release``, release 1.1 (commit 972f655)
+     - SIGNOFF PASS
+     - +11.9
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 32,015 placed
+     - `release.rst <release.rst>`_
+   * - release ``make signoff --release``, release 1.2 (commit ea98d3c)
+     - SIGNOFF PASS
+     - +11.7
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 32,270 placed
+     - `release.rst <release.rst>`_
+   * - release ``make signoff-eco --release``, release 1.3 (commit e341460)
+     - SIGNOFF PASS
+     - +11.7
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 32,270 placed
+     - `release.rst <release.rst>`_
 
 The second route, the two whole sign-off rows and the clean ``make signoff``
 of the freeze share one layout; the clean ``make signoff`` of the closed
