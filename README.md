@@ -39,7 +39,9 @@ Release 1.2 (release commit `ea98d3c`, figures from `a096960`,
 of release 1.1. Its release commit passed `make signoff SIGNOFF_FLAGS=--release` from a
 fresh clone: SIGNOFF PASS, every own check passing, the recorded figures
 matched (`runs/release.rst`). Release 1.1 (commit `972f655`) stays buildable from
-its commit. The figures of 1.2 and 1.1 stand beside 1.3's below.
+its commit: `make layout` in a fresh clone of it ran through in 11 minutes,
+and `make clock-skew` on the result read 31.1 and 26.7 ps at SS and FF, as
+its record run did (`runs/signoff_4.rst`). The figures of 1.2 and 1.1 stand beside 1.3's below.
 The release note is
 [doc/release.rst](doc/release.rst). The specification is
 [doc/spec.rst](doc/spec.rst), the ports, records and registers are in
