@@ -229,8 +229,8 @@ built; make it a link to a roomy folder if you like.
 
 Each layout stage reads the previous stage's DEF and is redone only when the
 content of its inputs changes. `make ci` (through `.ci/run`, with an empty
-HOME) passed in 34 minutes in a fresh clone of commit `9eece1d`, beside a
-running `make signoff-eco`. The release commits `ea98d3c` (1.2) and
+HOME) passed in 41 minutes in a fresh clone of commit `6b748ce`, beside
+another CI run; the commits after it change documents alone. The release commits `ea98d3c` (1.2) and
 `e341460` (1.3) fail it at `make clock-skew-catches`, whose bad case took a
 spare flip-flop; `9eece1d` mends that test alone.
 
