@@ -81,7 +81,7 @@ module lka_ahb_regs #(
   localparam [1:0] CFG_REQ   = 2'd1;
   localparam [1:0] CFG_DRAIN = 2'd2;
 
-  localparam [31:0] ID_VALUE = {16'h4C4B, 8'd1, LANES[7:0]};
+  localparam [31:0] ID_VALUE = {16'h4C4B, 8'd2, LANES[7:0]};
 
   // Synchronise the core side's levels
   wire cfg_ack_seen;

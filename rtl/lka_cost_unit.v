@@ -386,7 +386,7 @@ module lka_cost_unit (
         next_frame <= ctx_wdata[15:0];
       end
       if (end_state == END_DECIDE) begin
-        frame_cut <= chunk_greater[2] | (chunk_equal[2] & (chunk_greater[1] | (chunk_equal[1] & chunk_greater[0])));
+        frame_cut <= (act_ratio != 16'd0) & (chunk_greater[2] | (chunk_equal[2] & (chunk_greater[1] | (chunk_equal[1] & chunk_greater[0]))));
       end
     end
   end
@@ -495,6 +495,15 @@ module lka_cost_unit (
   always @(posedge clk) begin
     if (rst_n) begin
       assert ({1'b0, store_write} + {1'b0, view_read} + {1'b0, ctx_access} <= 2'd1);
+    end
+  end
+
+  // Check that no frame starts between a frame's last costs and its store
+  // The cut decision reads act_ratio again, 21 cycles after the multiplier took it.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(frame_start && (cost_last || min_last || term_last || sum_high_last || sum_saturate_last || sums_last
+                                || end_state != END_IDLE)));
     end
   end
 

@@ -82,6 +82,7 @@ package lka_model_pkg;
   function automatic bit is_scene_cut(bit [31:0] forward1_sum, bit [31:0] intra_sum, bit [15:0] ratio);
     bit [47:0] inter;
     bit [47:0] limit;
+    if (ratio == 16'd0) return 1'b0;
     inter = {8'd0, forward1_sum, 8'd0};
     limit = 48'(intra_sum) * 48'(ratio);
     return inter > limit;

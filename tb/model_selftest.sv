@@ -479,18 +479,19 @@ module model_selftest;
     // Sums are intra 1024 and forward 256, so 0x40 is exactly on the threshold
     cur = flat_frame(4, 2, 160);
     previous = flat_frame(4, 2, 161);
-    for (int side = 0; side < 2; side++) begin
+    // Ratio 0 would be far below the threshold, but turns the cut off
+    for (int side = 0; side < 3; side++) begin
       ok = 1'b1;
       model = new();
       model.width_blocks = 4;
       model.height_blocks = 2;
-      model.ratio = (side == 0) ? 'h40 : 'h3F;
+      model.ratio = (side == 0) ? 'h40 : (side == 1) ? 'h3F : 'h0;
       model.head = 4'd5;
       model.frame_number = 16'd700;
       model.process_frame(cur, previous, previous, previous, previous, previous, 1'b0);
       record = '0;
       record[3:0] = 4'd2;
-      record[4] = side[0];
+      record[4] = (side == 1);
       record[31:16] = 16'd700;
       for (int k = 0; k < 9; k++) begin
         record[32 + 32 * k +: 32] = 32'(sums[k]);
@@ -500,11 +501,11 @@ module model_selftest;
       ok &= check_entry("frame record high", model.expected[9], record[511:256]);
       for (int k = 0; k < 16; k++) begin
         ok &= check($sformatf("slot 5 word %0d", k), int'(model.matrix[5 * 16 + k]),
-                    (k < 9) ? int'(sums[k]) : (k == 9) ? 700 + side * 'h10000 : 0);
+                    (k < 9) ? int'(sums[k]) : (k == 9) ? 700 + ((side == 1) ? 'h10000 : 0) : 0);
       end
       ok &= check("valid", int'(model.valid), 'h20);
       ok &= check("next frame number", int'(model.frame_number), 701);
-      report((side == 0) ? "no scene cut at the threshold" : "scene cut below the threshold", ok);
+      report((side == 0) ? "no scene cut at the threshold" : (side == 1) ? "scene cut below the threshold" : "no scene cut at ratio 0", ok);
     end
 
     // Compare on 48 bits
@@ -514,6 +515,14 @@ module model_selftest;
     ok &= check("carry out of 32 bits", int'(is_scene_cut(32'h0100_0000, 32'h0001_0000, 16'hFFFF)), 1);
     ok &= check("equal at 0xFFFF", int'(is_scene_cut(32'h00FF_FF00, 32'h0001_0000, 16'hFFFF)), 0);
     report("scene cut compare on 48 bits", ok);
+
+    // Ratio 0 turns the cut off, 0x0001 does not
+    ok = 1'b1;
+    ok &= check("ratio 0, forward above intra", int'(is_scene_cut(32'hFFFF_FFFF, 32'h0000_0001, 16'h0000)), 0);
+    ok &= check("ratio 0, intra 0", int'(is_scene_cut(32'h0000_0001, 32'h0000_0000, 16'h0000)), 0);
+    ok &= check("ratio 0x0001, just above", int'(is_scene_cut(32'h0000_0001, 32'h0000_00FF, 16'h0001)), 1);
+    ok &= check("ratio 0x0001, equal", int'(is_scene_cut(32'h0000_0001, 32'h0000_0100, 16'h0001)), 0);
+    report("scene cut off at ratio 0", ok);
   endtask
 
   task automatic test_viterbi_tie();

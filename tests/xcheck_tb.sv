@@ -9,7 +9,7 @@ module xcheck_tb;
   localparam int CHECK_CYCLES = 400;
   localparam int READ_TIMEOUT = 32;
   localparam int REPORT_LIMIT = 10;
-  localparam logic [31:0] ID_VALUE = 32'h4C4B_0108;
+  localparam logic [31:0] ID_VALUE = 32'h4C4B_0208;
 
   // Clocks and resets
   // The resets start unknown, so the first drive low is a falling edge for the synchronisers.
