@@ -1,6 +1,11 @@
 // Lookahead engine testbench
 `timescale 1ns/1ps
 
+// The level under test, lka unless the build names another
+`ifndef LKA_TOP
+`define LKA_TOP lka
+`endif
+
 module lka_tb;
   import lka_stimulus_pkg::*;
   import lka_suite_pkg::*;
@@ -36,7 +41,7 @@ module lka_tb;
   logic [23:0] scan_in = 0;
   wire  [23:0] scan_out;
 
-  lka dut (
+  `LKA_TOP dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .hclk       (hclk),
