@@ -1,8 +1,8 @@
 # Equivalence check of a netlist against the RTL
 
-# Arguments: netlist, work folder, synthesis stages, RTL files
-lassign $argv netlist work_dir stages_dir
-set rtl_files [lmap path [lrange $argv 3 end] { file normalize $path }]
+# Arguments: top, netlist, work folder, synthesis stages, RTL files
+lassign $argv top netlist work_dir stages_dir
+set rtl_files [lmap path [lrange $argv 4 end] { file normalize $path }]
 set netlist [file normalize $netlist]
 set stages_dir [file normalize $stages_dir]
 set template [file normalize [file join [file dirname [info script]] equiv.yaml]]
@@ -53,7 +53,7 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_256x32} {
 # Write the reference
 # The scan outputs go, because the RTL ties them low and the layout drives them from the chains.
 set gatesyn [expr {[info exists ::env(GATESYN)] ? $::env(GATESYN) : "gatesyn"}]
-set command [list $gatesyn ref --top lka --threads 4 -o in/lka_ref.v --findings in/findings.txt]
+set command [list $gatesyn ref --top $top --threads 4 -o in/ref.v --findings in/findings.txt]
 foreach library $libraries {
   lappend command --lib $library
 }
@@ -82,8 +82,8 @@ if {[dict exists $counts stop]} {
 set file [open $netlist]
 set text [read $file]
 close $file
-if {![regexp -indices {module\s+lka\s*\(([^;]*)\);} $text -> header]} {
-  fail "no module lka in $netlist"
+if {![regexp -indices [format {module\s+%s\s*\(([^;]*)\);} $top] $text -> header]} {
+  fail "no module $top in $netlist"
 }
 set ports {}
 foreach port [split [string range $text {*}$header] ,] {
@@ -97,7 +97,7 @@ foreach port $removed_ports {
     fail "no output $port in $netlist"
   }
 }
-set file [open in/lka_net.v w]
+set file [open in/net.v w]
 puts -nonewline $file $text
 close $file
 puts "equiv: netlist copied without $removed_ports"
@@ -110,7 +110,7 @@ puts "equiv: hints from $stages_dir"
 set file [open $template]
 set job [read $file]
 close $file
-set job [string map [list @LIBERTY@ [join [lmap library $libraries { string cat ' $library ' }] ", "] ] $job]
+set job [string map [list @TOP@ $top @LIBERTY@ [join [lmap library $libraries { string cat ' $library ' }] ", "] ] $job]
 set file [open job.yaml w]
 puts -nonewline $file $job
 close $file

@@ -1,9 +1,8 @@
-# Synthesis of lka
+# Synthesis
 
-# Arguments: output folder, constraints, RTL files
-set out_dir [lindex $argv 0]
-set sdc_file [lindex $argv 1]
-set rtl_files [lrange $argv 2 end]
+# Arguments: top, output folder, constraints, RTL files
+lassign $argv top out_dir sdc_file
+set rtl_files [lrange $argv 3 end]
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 set_thread_count 4
@@ -32,7 +31,7 @@ set_register_policy keep
 set_keep_registers
 set_reset_inputs {rst_n hresetn}
 
-read_rtl -top lka {*}$rtl_files
+read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Keep the inner stages as hints for eqcheck
@@ -41,4 +40,4 @@ report_results
 report_cell_usage -flat > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
-write_netlist -flat $out_dir/lka.v
+write_netlist -flat $out_dir/$top.v
