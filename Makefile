@@ -1,4 +1,4 @@
-# lka build
+# Build of the lookahead engine
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
@@ -9,11 +9,23 @@ include tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+# Level
+# lka has eight lanes. lka4 is a wrapper that sets four, and each level reads its own wrapper alone.
+LEVELS := lka lka4
+LEVEL ?= lka
+export LEVEL
+LEVEL_DIR := build/$(LEVEL)
+LEVEL_WRAPPERS := rtl/lka4.v
+DESIGN_JSON := $(if $(filter lka,$(LEVEL)),design.json,design_$(LEVEL).json)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIM_DEFINES := LKA_TOP=$(LEVEL)
+HIERARCHY_PREFIX := $(if $(filter lka,$(LEVEL)),,u_lka.)
+
+RTL_FILES ?= $(sort $(filter-out $(filter-out rtl/$(LEVEL).v,$(LEVEL_WRAPPERS)),$(wildcard rtl/*.v)))
 SDC_FILES := constraints/lka_common.sdc constraints/lka_func.sdc constraints/lka_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/scenes.tcl flow/keep_spares.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
-SYNTH_DIR := build/synth
-export FLOW_DIR := build/flow
+export SYNTH_DIR := $(LEVEL_DIR)/synth
+export FLOW_DIR := $(LEVEL_DIR)/flow
 FINAL_DIR := $(FLOW_DIR)/final
 KLAYOUT ?= klayout
 OPENROAD ?= openroad
@@ -31,17 +43,17 @@ define hash_inputs
 endef
 
 # Synthesis
-synth: $(SYNTH_DIR)/lka.v
+synth: $(SYNTH_DIR)/$(LEVEL).v
 $(SYNTH_DIR)/synth.sha: tools/synth.tcl $(SDC_FILES) $(RTL_FILES) FORCE
 	$(hash_inputs)
-$(SYNTH_DIR)/lka.v: $(SYNTH_DIR)/synth.sha
+$(SYNTH_DIR)/$(LEVEL).v: $(SYNTH_DIR)/synth.sha
 	@echo "synth: $(words $(RTL_FILES)) RTL files"
-	$(SYNTHESIZE) $(SYNTH_DIR) constraints/lka_func.sdc $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(SYNTHESIZE) $(LEVEL) $(SYNTH_DIR) constraints/lka_func.sdc $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@touch $@
 
 # Floorplan
 floorplan: $(FLOW_DIR)/1_floorplan.def
-$(FLOW_DIR)/floorplan.sha: $(SYNTH_DIR)/lka.v flow/floorplan.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/floorplan.sha: $(SYNTH_DIR)/$(LEVEL).v flow/floorplan.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 $(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/floorplan.sha
 	$(RUN_STAGE) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/1_floorplan.log
@@ -119,7 +131,7 @@ $(FLOW_DIR)/9_eco.def: $(FLOW_DIR)/eco.sha
 
 # Power on the workload, before and after the ECO, at TT and SS
 # The activity is the one that sign-off writes from the bench's sustained workload.
-POWER_ACTIVITY ?= build/signoff/lka/activity/activity.tcl
+POWER_ACTIVITY ?= build/signoff/$(LEVEL)/activity/activity.tcl
 POWER_RUNS := route_typical route_slow eco_typical eco_slow
 .PHONY: power
 power: $(foreach run,$(POWER_RUNS),$(FLOW_DIR)/power_$(run).rpt)
@@ -128,10 +140,10 @@ $(FLOW_DIR)/power_%.rpt: $(FLOW_DIR)/9_eco.def flow/power.tcl $(FLOW_COMMON)
 	  POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_REPORT=$@ $(RUN_STAGE) flow/power.tcl 2>&1 | tee $(FLOW_DIR)/power_$*.log
 
 # Fill, final DEF and netlist
-finish: $(FINAL_DIR)/lka.def
+finish: $(FINAL_DIR)/$(LEVEL).def
 $(FLOW_DIR)/finish.sha: $(FLOW_DIR)/9_eco.def flow/finish.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
-$(FINAL_DIR)/lka.def: $(FLOW_DIR)/finish.sha
+$(FINAL_DIR)/$(LEVEL).def: $(FLOW_DIR)/finish.sha
 	$(RUN_STAGE) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/10_finish.log
 
 # GDS merge
@@ -139,30 +151,30 @@ $(FINAL_DIR)/lka.def: $(FLOW_DIR)/finish.sha
 GDS_LEFS := asap7_tech_1x_201209.lef $(foreach vt,R L SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef fakeram7_256x32.lef
 GDS_CELLS := $(foreach vt,R L SL,asap7sc7p5t_28_$(vt)_220121a.gds)
-gds: $(FINAL_DIR)/lka.gds
-$(FLOW_DIR)/gds.sha: $(FINAL_DIR)/lka.def flow/gds_merge.py FORCE
+gds: $(FINAL_DIR)/$(LEVEL).gds
+$(FLOW_DIR)/gds.sha: $(FINAL_DIR)/$(LEVEL).def flow/gds_merge.py FORCE
 	$(hash_inputs)
-$(FINAL_DIR)/lka.gds: $(FLOW_DIR)/gds.sha
-	$(KLAYOUT) -zz -rd def_file=$(FINAL_DIR)/lka.def -rd out_file=$@ -rd platform_dir=$(PLATFORM_DIR) \
+$(FINAL_DIR)/$(LEVEL).gds: $(FLOW_DIR)/gds.sha
+	$(KLAYOUT) -zz -rd def_file=$(FINAL_DIR)/$(LEVEL).def -rd out_file=$@ -rd platform_dir=$(PLATFORM_DIR) \
 	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd empty_cells="fakeram.*" \
 	  -r flow/gds_merge.py 2>&1 | tee $(FLOW_DIR)/11_gds.log
 
 # Pictures of the placed and the routed design
-images: $(FINAL_DIR)/lka_placed.png $(FINAL_DIR)/lka_routed.png $(FINAL_DIR)/lka_placed_units.png
-$(FINAL_DIR)/lka_placed.png: $(FLOW_DIR)/5_place.def flow/images.tcl flow/settings.tcl
+images: $(FINAL_DIR)/$(LEVEL)_placed.png $(FINAL_DIR)/$(LEVEL)_routed.png $(FINAL_DIR)/$(LEVEL)_placed_units.png
+$(FINAL_DIR)/$(LEVEL)_placed.png: $(FLOW_DIR)/5_place.def flow/images.tcl flow/settings.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/images.tcl
-$(FINAL_DIR)/lka_routed.png: $(FINAL_DIR)/lka.def flow/images.tcl flow/settings.tcl
+$(FINAL_DIR)/$(LEVEL)_routed.png: $(FINAL_DIR)/$(LEVEL).def flow/images.tcl flow/settings.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/images.tcl
 
 # Placement by unit, and its copy in doc/
 .PHONY: unit-picture
 $(FLOW_DIR)/units.txt: $(FLOW_DIR)/5_place.def flow/unit_boxes.tcl flow/settings.tcl
 	UNITS_DEF=$< UNITS_FILE=$@ $(OPENROAD) -exit -no_init -no_splash flow/unit_boxes.tcl
-$(FINAL_DIR)/lka_placed_units.png: $(FLOW_DIR)/units.txt flow/unit_picture.py
+$(FINAL_DIR)/$(LEVEL)_placed_units.png: $(FLOW_DIR)/units.txt flow/unit_picture.py
 	@mkdir -p $(@D)
 	$(KLAYOUT) -zz -rd units_file=$< -rd out_file=$@ -r flow/unit_picture.py
-unit-picture: $(FINAL_DIR)/lka_placed_units.png
-	cp $< doc/lka_placed_units.png
+unit-picture: $(FINAL_DIR)/$(LEVEL)_placed_units.png
+	cp $< doc/$(LEVEL)_placed_units.png
 
 # Early static drop on the placed grid
 ir-drop: $(FLOW_DIR)/ir_drop.rpt
@@ -182,7 +194,7 @@ $(FLOW_DIR)/ir_drop_shift_%.rpt: $(FLOW_DIR)/ir.sha
 # Timing of the routed design, one mode and corner a session
 TIMING_RUNS := func_slow func_fast shift_slow shift_fast
 timing-routed: $(foreach run,$(TIMING_RUNS),$(FINAL_DIR)/timing_$(run).rpt)
-$(FINAL_DIR)/timing_%.rpt: $(FINAL_DIR)/lka.def flow/routed_timing.tcl $(FLOW_COMMON)
+$(FINAL_DIR)/timing_%.rpt: $(FINAL_DIR)/$(LEVEL).def flow/routed_timing.tcl $(FLOW_COMMON)
 	TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(RUN_STAGE) flow/routed_timing.tcl 2>&1 | tee $(FLOW_DIR)/timing_$*.log
 
@@ -195,12 +207,12 @@ clock-skew: $(foreach corner,$(SKEW_CORNERS),$(FINAL_DIR)/clock_skew_$(corner).r
 $(FLOW_DIR)/clock_skew_tree.rpt: $(FLOW_DIR)/7_cts.def scripts/clock_skew.tcl $(FLOW_COMMON)
 	SKEW_DEF=$< SKEW_CORNER=slow SKEW_SPEF= SKEW_REPORT=$@ $(RUN_STAGE) scripts/clock_skew.tcl 2>&1 | tee $(FLOW_DIR)/clock_skew_tree.log
 $(FINAL_DIR)/clock_skew_%.rpt: $(FINAL_DIR)/timing_func_%.rpt scripts/clock_skew.tcl
-	SKEW_DEF=$(FINAL_DIR)/lka.def SKEW_CORNER=$* SKEW_SPEF=$(FLOW_DIR)/timing_func_$*.spef SKEW_REPORT=$@ \
+	SKEW_DEF=$(FINAL_DIR)/$(LEVEL).def SKEW_CORNER=$* SKEW_SPEF=$(FLOW_DIR)/timing_func_$*.spef SKEW_REPORT=$@ \
 	  $(RUN_STAGE) scripts/clock_skew.tcl 2>&1 | tee $(FLOW_DIR)/clock_skew_$*.log
 
 # The clock skew report must refuse a layout with a register clock pin left open
 .PHONY: clock-skew-catches
-clock-skew-catches: $(FINAL_DIR)/lka.def
+clock-skew-catches: $(FINAL_DIR)/$(LEVEL).def
 	SKEW_GOOD_DEF=$< SKEW_BAD_DEF=$(FLOW_DIR)/skew_bad.def $(RUN_STAGE) tests/skew_bad.tcl > $(FLOW_DIR)/skew_bad.log 2>&1
 	@if SKEW_DEF=$(FLOW_DIR)/skew_bad.def SKEW_CORNER=slow SKEW_SPEF= SKEW_REPORT=$(FLOW_DIR)/skew_bad.rpt \
 	    $(RUN_STAGE) scripts/clock_skew.tcl > $(FLOW_DIR)/skew_bad_check.log 2>&1; then \
@@ -212,7 +224,7 @@ clock-skew-catches: $(FINAL_DIR)/lka.def
 	fi
 
 # Spare cells of the routed layout against the plan of the spares stage
-SPARE_DEF ?= $(FINAL_DIR)/lka.def
+SPARE_DEF ?= $(FINAL_DIR)/$(LEVEL).def
 SPARE_CHANGES ?=
 .PHONY: check-spares check-spares-catches
 check-spares: $(SPARE_DEF)
@@ -220,7 +232,7 @@ check-spares: $(SPARE_DEF)
 	  $(RUN_STAGE) scripts/check_spares.tcl 2>&1 | tee $(FLOW_DIR)/check_spares.log
 
 # The spare check must refuse a layout with one group taken out
-check-spares-catches: $(FINAL_DIR)/lka.def
+check-spares-catches: $(FINAL_DIR)/$(LEVEL).def
 	SPARE_GOOD_DEF=$< SPARE_BAD_DEF=$(FLOW_DIR)/spares_bad.def SPARE_PLAN=$(FLOW_DIR)/spares.txt \
 	  $(RUN_STAGE) tests/spares_bad.tcl > $(FLOW_DIR)/spares_bad.log 2>&1
 	@if SPARE_DEF=$(FLOW_DIR)/spares_bad.def SPARE_PLAN=$(FLOW_DIR)/spares.txt \
@@ -237,21 +249,21 @@ check-spares-catches: $(FINAL_DIR)/lka.def
 FLAT_DIR := $(FLOW_DIR)/flat_top
 FLAT_RUNS := func_fast shift_fast func_slow shift_slow
 FLAT_TIME = FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _, ,$(1))) \
-  FLAT_NETLIST=$(FINAL_DIR)/lka.v FLAT_SPEF=$(FLOW_DIR)/timing_$(1).spef FLAT_TOP=$(2) FLAT_TOP_SPEF=$(3) \
+  FLAT_NETLIST=$(FINAL_DIR)/$(LEVEL).v FLAT_SPEF=$(FLOW_DIR)/timing_$(1).spef FLAT_TOP=$(2) FLAT_TOP_SPEF=$(3) \
   FLAT_REPORT=$(4).rpt FLAT_TABLE=$(4).tsv $(RUN_STAGE) scripts/flat_top.tcl
-FLAT_COMPARE = python3 scripts/flat_top_compare.py compare --mode $(word 1,$(subst _, ,$(1))) \
+FLAT_COMPARE = python3 scripts/flat_top_compare.py compare --module $(LEVEL) --mode $(word 1,$(subst _, ,$(1))) \
   --corner $(word 2,$(subst _, ,$(1))) --alone $(2)/alone_$(1).tsv --alone-report $(2)/alone_$(1).rpt \
   --top $(2)/top_$(1).tsv --top-report $(2)/top_$(1).rpt --out $(3)
 .PHONY: flat-top flat-top-catches
 .SECONDARY: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/alone_$(run).tsv $(FLAT_DIR)/top_$(run).tsv)
 
-$(FLAT_DIR)/lka_top.v: $(FINAL_DIR)/lka.v scripts/flat_top.py
-	python3 scripts/flat_top.py --netlist $< --verilog $@ --spef $(FLAT_DIR)/lka_top.spef
+$(FLAT_DIR)/$(LEVEL)_top.v: $(FINAL_DIR)/$(LEVEL).v scripts/flat_top.py
+	python3 scripts/flat_top.py --module $(LEVEL) --netlist $< --verilog $@ --spef $(FLAT_DIR)/$(LEVEL)_top.spef
 $(FLAT_DIR)/alone_%.tsv: $(FINAL_DIR)/timing_%.rpt scripts/flat_top.tcl $(FLOW_COMMON)
 	@mkdir -p $(FLAT_DIR)
 	$(call FLAT_TIME,$*,,,$(FLAT_DIR)/alone_$*) 2>&1 | tee $(FLAT_DIR)/alone_$*.log
-$(FLAT_DIR)/top_%.tsv: $(FINAL_DIR)/timing_%.rpt $(FLAT_DIR)/lka_top.v scripts/flat_top.tcl $(FLOW_COMMON)
-	$(call FLAT_TIME,$*,$(FLAT_DIR)/lka_top.v,$(FLAT_DIR)/lka_top.spef,$(FLAT_DIR)/top_$*) 2>&1 | tee $(FLAT_DIR)/top_$*.log
+$(FLAT_DIR)/top_%.tsv: $(FINAL_DIR)/timing_%.rpt $(FLAT_DIR)/$(LEVEL)_top.v scripts/flat_top.tcl $(FLOW_COMMON)
+	$(call FLAT_TIME,$*,$(FLAT_DIR)/$(LEVEL)_top.v,$(FLAT_DIR)/$(LEVEL)_top.spef,$(FLAT_DIR)/top_$*) 2>&1 | tee $(FLAT_DIR)/top_$*.log
 $(FLOW_DIR)/flat_top_%.rpt: $(FLAT_DIR)/alone_%.tsv $(FLAT_DIR)/top_%.tsv scripts/flat_top_compare.py
 	$(call FLAT_COMPARE,$*,$(FLAT_DIR),$@)
 
@@ -262,11 +274,11 @@ flat-top: $(foreach run,$(FLAT_RUNS),$(FLOW_DIR)/flat_top_$(run).rpt)
 # the hclk to clk ends of shift far below 0, and on a top whose SPEF lacks the wires to the block's
 # clock pins
 FLAT_BAD_DIR := $(FLAT_DIR)/bad
-flat-top-catches: $(FINAL_DIR)/timing_shift_fast.rpt $(FLAT_DIR)/lka_top.v $(FLAT_DIR)/alone_shift_fast.tsv
+flat-top-catches: $(FINAL_DIR)/timing_shift_fast.rpt $(FLAT_DIR)/$(LEVEL)_top.v $(FLAT_DIR)/alone_shift_fast.tsv
 	@mkdir -p $(FLAT_BAD_DIR)
-	python3 scripts/flat_top.py --netlist $(FINAL_DIR)/lka.v --verilog $(FLAT_BAD_DIR)/lka_top.v \
-	  --spef $(FLAT_BAD_DIR)/lka_top.spef --delay clk=3
-	$(call FLAT_TIME,shift_fast,$(FLAT_BAD_DIR)/lka_top.v,$(FLAT_BAD_DIR)/lka_top.spef,$(FLAT_BAD_DIR)/top_shift_fast) \
+	python3 scripts/flat_top.py --module $(LEVEL) --netlist $(FINAL_DIR)/$(LEVEL).v --verilog $(FLAT_BAD_DIR)/$(LEVEL)_top.v \
+	  --spef $(FLAT_BAD_DIR)/$(LEVEL)_top.spef --delay clk=3
+	$(call FLAT_TIME,shift_fast,$(FLAT_BAD_DIR)/$(LEVEL)_top.v,$(FLAT_BAD_DIR)/$(LEVEL)_top.spef,$(FLAT_BAD_DIR)/top_shift_fast) \
 	  > $(FLAT_BAD_DIR)/top_shift_fast.log 2>&1
 	@if $(call FLAT_COMPARE,shift_fast,$(FLAT_DIR),$(FLAT_BAD_DIR)/flat_top_shift_fast.rpt) \
 	    --top $(FLAT_BAD_DIR)/top_shift_fast.tsv --top-report $(FLAT_BAD_DIR)/top_shift_fast.rpt \
@@ -278,9 +290,9 @@ flat-top-catches: $(FINAL_DIR)/timing_shift_fast.rpt $(FLAT_DIR)/lka_top.v $(FLA
 	else \
 	  cat $(FLAT_BAD_DIR)/verdict.log; echo "FAIL: the flat timing did not name hclk to clk ends 30 ps or more below 0"; exit 1; \
 	fi
-	awk '/^\*D_NET (clk|hclk)_leaf_0 / {skip = 1} !skip {print} /^\*END/ {skip = 0}' $(FLAT_DIR)/lka_top.spef \
+	awk '/^\*D_NET (clk|hclk)_leaf_0 / {skip = 1} !skip {print} /^\*END/ {skip = 0}' $(FLAT_DIR)/$(LEVEL)_top.spef \
 	  > $(FLAT_BAD_DIR)/no_block_wires.spef
-	@if $(call FLAT_TIME,shift_fast,$(FLAT_DIR)/lka_top.v,$(FLAT_BAD_DIR)/no_block_wires.spef,$(FLAT_BAD_DIR)/no_block_wires) \
+	@if $(call FLAT_TIME,shift_fast,$(FLAT_DIR)/$(LEVEL)_top.v,$(FLAT_BAD_DIR)/no_block_wires.spef,$(FLAT_BAD_DIR)/no_block_wires) \
 	    > $(FLAT_BAD_DIR)/no_block_wires.log 2>&1; then \
 	  echo "FAIL: the flat timing passed a top without the wires to the block's clock pins"; exit 1; \
 	elif grep -q "^flat_top: FAIL: 2 top nets without parasitics .*(clk_leaf_0 hclk_leaf_0)" $(FLAT_BAD_DIR)/no_block_wires.log; then \
@@ -314,8 +326,8 @@ check-floorplan-catches: $(FLOW_DIR)/1_floorplan.def
 .PHONY: check-pins check-pins-catches
 PIN_CHECK = python3 scripts/check_pin_tracks.py --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
   --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-check-pins: $(FLOW_DIR)/1_floorplan.def $(FINAL_DIR)/lka.def views
-	$(PIN_CHECK) $(FLOW_DIR)/1_floorplan.def $(FINAL_DIR)/lka.def $(VIEWS_DIR)/lka.lef 2>&1 | tee $(FLOW_DIR)/check_pins.log
+check-pins: $(FLOW_DIR)/1_floorplan.def $(FINAL_DIR)/$(LEVEL).def views
+	$(PIN_CHECK) $(FLOW_DIR)/1_floorplan.def $(FINAL_DIR)/$(LEVEL).def $(VIEWS_DIR)/$(LEVEL).lef 2>&1 | tee $(FLOW_DIR)/check_pins.log
 
 # The pin check must reject pins moved along their edge by a fraction of the pitch
 PIN_MOVES := --move win_tvalid y 0.016 --move 'haddr[0]' x 0.024 --move 'res_tdata[100]' y 0.008
@@ -336,7 +348,7 @@ FORCE:
 # Reset X-check
 CLOCK_GATE_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XCHECK_FILES := tests/xcheck_tb.sv $(RTL_FILES) $(sort $(wildcard models/*.v))
-XCHECK_DIR := build/xcheck
+XCHECK_DIR := $(LEVEL_DIR)/xcheck
 
 .PHONY: xcheck xcheck-catches
 
@@ -362,7 +374,7 @@ xcheck-catches:
 BENCH_TB_FILES := tb/lka_model_pkg.sv tb/lka_stimulus_pkg.sv tb/lka_suite_pkg.sv tb/lka_tb.sv \
   tb/lka_tb_ahb_master.sv tb/lka_tb_result_sink.sv tb/lka_tb_window_source.sv
 BENCH_SIM_FILES := $(sort $(wildcard models/*.v)) $(RTL_FILES) $(BENCH_TB_FILES)
-BENCH_SIM_DIR := build/bench_sim
+BENCH_SIM_DIR := $(LEVEL_DIR)/bench_sim
 # Each run is named as the sign-off names it, its plusargs joined by commas; these are the
 # sign-off bench's runs. A listed miss fails under the simulator for a known reason (the README's
 # open points): it is run and reported, and the check fails if it passes, so that the list is kept.
@@ -413,10 +425,10 @@ bench-sim-catches:
 	fi
 
 # Scan shift through every chain of the routed layout
-SCAN_DIR := build/scan
-SCAN_DEF ?= $(FINAL_DIR)/lka.def
+SCAN_DIR := $(LEVEL_DIR)/scan
+SCAN_DEF ?= $(FINAL_DIR)/$(LEVEL).def
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
-SCAN_CHECK = python3 scripts/scan_shift.py --netlist $(SCAN_DIR)/lka_stitched.v --chains $(SCAN_CHAINS) \
+SCAN_CHECK = python3 scripts/scan_shift.py --top $(LEVEL) --netlist $(SCAN_DIR)/$(LEVEL)_stitched.v --chains $(SCAN_CHAINS) \
   --cell-models $(PLATFORM_DIR)/verilog/stdcell --work $(SCAN_DIR) \
   --build-command '$(SCAN_BUILD)' --run-command '$(SCAN_RUN)'
 
@@ -424,15 +436,15 @@ SCAN_CHECK = python3 scripts/scan_shift.py --netlist $(SCAN_DIR)/lka_stitched.v 
 
 $(SCAN_DIR)/netlist.sha: $(SCAN_DEF) scripts/write_netlist.tcl FORCE
 	$(hash_inputs)
-$(SCAN_DIR)/lka_stitched.v: PNR_THREADS = 2
-$(SCAN_DIR)/lka_stitched.v: $(SCAN_DIR)/netlist.sha
+$(SCAN_DIR)/$(LEVEL)_stitched.v: PNR_THREADS = 2
+$(SCAN_DIR)/$(LEVEL)_stitched.v: $(SCAN_DIR)/netlist.sha
 	NETLIST_DEF=$(SCAN_DEF) NETLIST_FILE=$@ $(RUN_STAGE) scripts/write_netlist.tcl 2>&1 | tee $(SCAN_DIR)/write_netlist.log
 
-scan-shift: $(SCAN_DIR)/lka_stitched.v
+scan-shift: $(SCAN_DIR)/$(LEVEL)_stitched.v
 	$(SCAN_CHECK) 2>&1 | tee $(SCAN_DIR)/check.log
 
 # The scan check must reject a chain list with a flop left out and two flops swapped
-scan-shift-catches: $(SCAN_DIR)/lka_stitched.v
+scan-shift-catches: $(SCAN_DIR)/$(LEVEL)_stitched.v
 	@echo "scan-shift-catches: checking against tests/cases/scan_chain_faults.txt"
 	@if $(SCAN_CHECK) --faults tests/cases/scan_chain_faults.txt --name faults > $(SCAN_DIR)/faults_check.log 2>&1; then \
 	  echo "FAIL: the scan check passed a faulty chain list"; exit 1; \
@@ -446,22 +458,25 @@ scan-shift-catches: $(SCAN_DIR)/lka_stitched.v
 	fi
 
 # Hold buffers of a layout by the pins they protect, and the clock leaves of the scan links
-HOLD_CENSUS_DEF ?= $(FINAL_DIR)/lka.def
+HOLD_CENSUS_DEF ?= $(FINAL_DIR)/$(LEVEL).def
 .PHONY: hold-census
 hold-census: $(HOLD_CENSUS_DEF)
 	CENSUS_DEF=$(HOLD_CENSUS_DEF) $(RUN_STAGE) scripts/hold_census.tcl 2>&1 | tee $(FLOW_DIR)/hold_census.log
 
-# Metal-only ECO of release 1.3 on the spare cells of the routed base
-ECO_BASE_DEF ?= $(FINAL_DIR)/lka.def
-ECO_CHANGES ?= eco/revision_1.3.eco
+# Metal-only ECO on the spare cells of the routed base
+# A late change comes as a change file in eco/ (ECO_CHANGES), its RTL and test changes as patches
+# in eco/ that make applies to a copy of the sources. Release 1.3 was made this way.
+ECO_BASE_DEF ?= $(FINAL_DIR)/$(LEVEL).def
+ECO_CHANGES ?= $(firstword $(wildcard eco/*.eco))
 ECO_DIR ?= $(FLOW_DIR)/metal_eco
 ECO_LAYERS := M1,V1,M2,V2,M3,V3,M4
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 .PHONY: metal-eco metal-eco-check metal-eco-check-catches
 
-metal-eco: $(ECO_DIR)/lka.def
-$(ECO_DIR)/lka.def: $(ECO_BASE_DEF) $(ECO_CHANGES) flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal_eco_finish.tcl \
+metal-eco: $(ECO_DIR)/$(LEVEL).def
+$(ECO_DIR)/$(LEVEL).def: $(ECO_BASE_DEF) $(ECO_CHANGES) flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal_eco_finish.tcl \
     scripts/metal_eco_scratch.py scripts/metal_eco_splice.py $(FLOW_COMMON)
+	@if [ -z "$(ECO_CHANGES)" ]; then echo "FAIL: no change file in eco/ and no ECO_CHANGES given"; exit 1; fi
 	@mkdir -p $(ECO_DIR)
 	ECO_BASE_DEF=$(ECO_BASE_DEF) ECO_CHANGES=$(ECO_CHANGES) ECO_DIR=$(ECO_DIR) $(RUN_STAGE) flow/metal_eco.tcl 2>&1 | tee $(ECO_DIR)/metal_eco.log
 	python3 scripts/metal_eco_scratch.py --patched $(ECO_DIR)/patched.def --changed-nets $(ECO_DIR)/changed_nets.txt \
@@ -475,11 +490,11 @@ $(ECO_DIR)/lka.def: $(ECO_BASE_DEF) $(ECO_CHANGES) flow/metal_eco.tcl flow/metal
 METAL_ECO_CHECK = python3 scripts/check_metal_eco.py --base $(ECO_BASE_DEF) --changed-nets $(ECO_DIR)/changed_nets.txt \
   --tech-lef $(TECH_LEF) --layers $(ECO_LAYERS)
 
-metal-eco-check: $(ECO_DIR)/lka.def
+metal-eco-check: $(ECO_DIR)/$(LEVEL).def
 	$(METAL_ECO_CHECK) --revised $< 2>&1 | tee $(ECO_DIR)/metal_eco_check.log
 
 # The check must refuse a revised layout with one base cell moved and one unrelated net rewired
-metal-eco-check-catches: $(ECO_DIR)/lka.def
+metal-eco-check-catches: $(ECO_DIR)/$(LEVEL).def
 	python3 tests/metal_eco_bad.py --revised $< --changed-nets $(ECO_DIR)/changed_nets.txt \
 	  --out $(ECO_DIR)/metal_eco_bad.def --names $(ECO_DIR)/metal_eco_bad.txt
 	@if $(METAL_ECO_CHECK) --revised $(ECO_DIR)/metal_eco_bad.def > $(ECO_DIR)/metal_eco_bad_check.log 2>&1; then \
@@ -491,15 +506,15 @@ metal-eco-check-catches: $(ECO_DIR)/lka.def
 	  tail -20 $(ECO_DIR)/metal_eco_bad_check.log; echo "FAIL: the metal ECO check stopped without naming the cell and the net"; exit 1; \
 	fi
 
-# Release 1.3: the sources with the patches of eco/ applied, synthesised, and the change made on
+# A revision: the sources with the patches of eco/ applied, synthesised, and the change made on
 # the spare cells of the routed base, then the revision's own checks in folders of its own
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_ROOT := build/eco
+ECO_ROOT := $(LEVEL_DIR)/eco
 ECO_SRC := $(ECO_ROOT)/src
 ECO_FLOW := $(ECO_ROOT)/flow
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_TB_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_TB_FILES))
-ECO_SOURCES := design.json $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tests/*.sv)
+ECO_SOURCES := $(DESIGN_JSON) $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tests/*.sv)
 .PHONY: eco-sources eco-synth eco-layout eco-checks signoff-eco
 
 eco-sources: $(ECO_SRC)/design.json
@@ -509,22 +524,22 @@ $(ECO_SRC)/design.json: $(ECO_ROOT)/sources.sha
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb tests $(ECO_SRC)/
 	$(foreach patch,$(ECO_PATCHES),patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(patch) &&) true
-	sed -e 's#"rtl/#"$(ECO_SRC)/rtl/#' -e 's#"tb/#"$(ECO_SRC)/tb/#' design.json > $@
+	sed -e 's#"rtl/#"$(ECO_SRC)/rtl/#' -e 's#"tb/#"$(ECO_SRC)/tb/#' $(DESIGN_JSON) > $@
 
 eco-synth: $(ECO_SRC)/design.json
 	$(MAKE) synth RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_ROOT)/synth
 
 # The change on the base, and the files of the base that the revision's checks read
 # The rule stands only in the base build, since the revision's checks run with FLOW_DIR at the revision.
-eco-layout: $(ECO_FLOW)/final/lka.def
+eco-layout: $(ECO_FLOW)/final/$(LEVEL).def
 ifneq ($(FLOW_DIR),$(ECO_FLOW))
-$(ECO_FLOW)/final/lka.def: $(FINAL_DIR)/lka.def $(ECO_CHANGES) flow/metal_eco.tcl flow/metal_eco_route.tcl \
+$(ECO_FLOW)/final/$(LEVEL).def: $(FINAL_DIR)/$(LEVEL).def $(ECO_CHANGES) flow/metal_eco.tcl flow/metal_eco_route.tcl \
     flow/metal_eco_finish.tcl scripts/metal_eco_scratch.py scripts/metal_eco_splice.py $(FLOW_COMMON)
-	$(MAKE) -o $(FINAL_DIR)/lka.def metal-eco metal-eco-check metal-eco-check-catches ECO_DIR=$(ECO_FLOW)/metal_eco
+	$(MAKE) -o $(FINAL_DIR)/$(LEVEL).def metal-eco metal-eco-check metal-eco-check-catches ECO_DIR=$(ECO_FLOW)/metal_eco
 	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/spares.txt $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/1_floorplan.def $(ECO_FLOW)/
-	cp $(ECO_FLOW)/metal_eco/lka.v $(@D)/lka.v
-	cp $(ECO_FLOW)/metal_eco/lka.def $@
+	cp $(ECO_FLOW)/metal_eco/$(LEVEL).v $(@D)/$(LEVEL).v
+	cp $(ECO_FLOW)/metal_eco/$(LEVEL).def $@
 endif
 
 ECO_MAKE = $(MAKE) -o $(ECO_FLOW)/finish.sha -o $(ECO_FLOW)/floorplan.sha FLOW_DIR=$(ECO_FLOW) \
@@ -537,14 +552,14 @@ ECO_MAKE = $(MAKE) -o $(ECO_FLOW)/finish.sha -o $(ECO_FLOW)/floorplan.sha FLOW_D
 # (the router's region of the change with a margin), and its copy in doc/
 ECO_PICTURE_AREA ?= 145 40 216 82
 .PHONY: eco-picture
-$(ECO_FLOW)/final/lka_eco_change.png: $(ECO_FLOW)/final/lka.def flow/eco_picture.tcl flow/settings.tcl
+$(ECO_FLOW)/final/$(LEVEL)_eco_change.png: $(ECO_FLOW)/final/$(LEVEL).def flow/eco_picture.tcl flow/settings.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_AREA="$(ECO_PICTURE_AREA)" CHANGED_NETS=$(ECO_FLOW)/metal_eco/changed_nets.txt \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -gui flow/eco_picture.tcl
-eco-picture: $(ECO_FLOW)/final/lka_eco_change.png
-	cp $< doc/lka_eco_change.png
+eco-picture: $(ECO_FLOW)/final/$(LEVEL)_eco_change.png
+	cp $< doc/$(LEVEL)_eco_change.png
 
-eco-checks: eco-synth eco-layout $(ECO_FLOW)/final/lka_eco_change.png
-	$(ECO_MAKE) gds $(ECO_FLOW)/final/lka_routed.png route-check vt-mix hold-census check-spares check-pins \
+eco-checks: eco-synth eco-layout $(ECO_FLOW)/final/$(LEVEL)_eco_change.png
+	$(ECO_MAKE) gds $(ECO_FLOW)/final/$(LEVEL)_routed.png route-check vt-mix hold-census check-spares check-pins \
 	  scan-shift equiv xcheck bench-sim bench-sim-catches views-read
 	$(foreach corner,slow fast,PATHS_CORNER=$(corner) PATHS_CHANGES=$(ECO_CHANGES) FLOW_DIR=$(ECO_FLOW) \
 	  PATHS_REPORT=$(ECO_FLOW)/final/changed_paths_$(corner).rpt $(RUN_STAGE) scripts/changed_paths.tcl \
@@ -561,15 +576,15 @@ SIGNOFF_THREADS ?= 6
 .PHONY: signoff-sources early route-check route-check-catches vt-mix vt-mix-catches ci signoff clean
 
 signoff-sources:
-	signoff run signoff/lka.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out build/signoff_sources
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(LEVEL_DIR)/signoff_sources
 
 # Constraints and taps on the placed layout
 early: $(FLOW_DIR)/5_place.def
-	signoff run signoff/lka.toml --early $(FLOW_DIR)/5_place.def -j $(SIGNOFF_THREADS) --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_place.def -j $(SIGNOFF_THREADS) --out $(LEVEL_DIR)/signoff_early
 
 # Routed layout: router violations and slack, unless listed as open
 ROUTE_LOGS ?= $(FLOW_DIR)/9_route.log $(FLOW_DIR)/9_eco.log
-ROUTE_CHECK = python3 scripts/check_route.py --route-log $(ROUTE_LOGS) \
+ROUTE_CHECK = python3 scripts/check_route.py --level $(LEVEL) --route-log $(ROUTE_LOGS) \
   --timing $(foreach run,$(TIMING_RUNS),$(FINAL_DIR)/timing_$(run).rpt)
 
 route-check: timing-routed
@@ -585,8 +600,8 @@ route-check-catches:
 	fi
 
 # Vt mix by instance count on the routed layout
-vt-mix: $(FINAL_DIR)/lka.def
-	python3 scripts/vt_mix.py $(FINAL_DIR)/lka.def | tee $(FINAL_DIR)/vt_mix.rpt
+vt-mix: $(FINAL_DIR)/$(LEVEL).def
+	python3 scripts/vt_mix.py $(FINAL_DIR)/$(LEVEL).def | tee $(FINAL_DIR)/vt_mix.rpt
 
 vt-mix-catches:
 	@if python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.def; then \
@@ -596,24 +611,34 @@ vt-mix-catches:
 	fi
 
 # The test command
-ci: signoff-sources layout check-floorplan check-floorplan-catches early route-check route-check-catches \
-    equiv equiv-catches xcheck xcheck-catches scan-shift scan-shift-catches vt-mix vt-mix-catches \
-    views-read views-read-catches clock-skew-catches check-spares check-spares-catches \
-    check-pins check-pins-catches bench-sim eco-checks
-	@echo "ci: every step passed"
+# Both levels run side by side, each one step at a time, and each level's output is printed
+# when it ends.
+CI_STEPS := signoff-sources layout check-floorplan check-floorplan-catches early route-check route-check-catches \
+  equiv equiv-catches xcheck xcheck-catches scan-shift scan-shift-catches vt-mix vt-mix-catches \
+  views-read views-read-catches clock-skew-catches check-spares check-spares-catches \
+  check-pins check-pins-catches bench-sim
+.PHONY: ci-level $(addprefix ci-,$(LEVELS))
+ci:
+	$(MAKE) -j $(words $(LEVELS)) --output-sync=recurse $(addprefix ci-,$(LEVELS))
+	@echo "ci: every step passed on $(LEVELS)"
+$(addprefix ci-,$(LEVELS)): ci-%:
+	$(MAKE) -j 1 LEVEL=$* ci-level
+ci-level: $(CI_STEPS)
+	@echo "ci: every step passed on $(LEVEL)"
 
-# Everything from a clean build, then the own checks and the whole sign-off of the base and of the revision
+# Every level from a clean build, then its own checks and its whole sign-off, one level at a time
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 SIGNOFF_FLAGS ?=
-signoff: clean
+.PHONY: signoff-level
+signoff:
+	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) signoff-level &&) true
+signoff-level: clean
 	$(MAKE) layout
 	$(MAKE) route-check vt-mix hold-census check-spares check-pins ir-drop-shifted xcheck scan-shift equiv views-read
-	signoff run signoff/lka.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-checks
-	signoff run signoff/lka_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf build/synth build/flow build/scan build/xcheck build/equiv build/signoff build/eco
+	rm -rf $(LEVEL_DIR) build/signoff/$(LEVEL)
 
 # Hand-off views: GDS, LEF abstract, Liberty per mode and corner, netlist, SPEF, SDC
 VIEWS_DIR := $(FLOW_DIR)/views
@@ -623,34 +648,34 @@ VIEW_BAD_DIR := $(VIEWS_DIR)/read_bad
 .PHONY: views views-read views-read-catches
 
 # Each session also writes what its mode and corner own: LEF, netlist, SPEF, SDC, boundary report.
-$(VIEWS_DIR)/lka_%.lib: $(FINAL_DIR)/lka.def flow/views.tcl $(FLOW_COMMON)
+$(VIEWS_DIR)/$(LEVEL)_%.lib: $(FINAL_DIR)/$(LEVEL).def flow/views.tcl $(FLOW_COMMON)
 	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(RUN_STAGE) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_$*.log
 
-views: gds $(foreach run,$(VIEW_RUNS),$(VIEWS_DIR)/lka_$(run).lib)
-	cp $(FINAL_DIR)/lka.gds $(VIEWS_DIR)/lka.gds
+views: gds $(foreach run,$(VIEW_RUNS),$(VIEWS_DIR)/$(LEVEL)_$(run).lib)
+	cp $(FINAL_DIR)/$(LEVEL).gds $(VIEWS_DIR)/$(LEVEL).gds
 	@ls -l $(VIEWS_DIR)
 
 # Read the views as a top would: the abstract in an empty floorplan, the netlist with each SPEF,
 # the netlist timed alone with and without the common clock path credit, and each timing model
 # in a top with the specification's drivers and budgets, held to the netlist timed alone
 READ_LEF = VIEW_LEF=$(1) VIEW_WORK=$(2) $(RUN_STAGE) scripts/read_lef_top.tcl
-READ_LIBERTY = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB=$(3) VIEW_BOUNDARY=$(VIEWS_DIR)/lka_$(2)_boundary.rpt \
-  VIEW_NETLIST=$(VIEWS_DIR)/lka.v VIEW_WORK=$(4) $(RUN_STAGE) scripts/read_liberty_top.tcl
-READ_BLOCK = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEWS_DIR)/lka_$(2).spef VIEW_CRPR=$(3) \
-  VIEW_NETLIST=$(VIEWS_DIR)/lka.v VIEW_WORK=$(4) $(RUN_STAGE) scripts/read_liberty_top.tcl
-CHECK_SPEF = VIEW_CORNER=$(1) VIEW_NETLIST=$(2) VIEW_SPEF=$(3) VIEW_DEF=$(FINAL_DIR)/lka.def \
+READ_LIBERTY = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB=$(3) VIEW_BOUNDARY=$(VIEWS_DIR)/$(LEVEL)_$(2)_boundary.rpt \
+  VIEW_NETLIST=$(VIEWS_DIR)/$(LEVEL).v VIEW_WORK=$(4) $(RUN_STAGE) scripts/read_liberty_top.tcl
+READ_BLOCK = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEWS_DIR)/$(LEVEL)_$(2).spef VIEW_CRPR=$(3) \
+  VIEW_NETLIST=$(VIEWS_DIR)/$(LEVEL).v VIEW_WORK=$(4) $(RUN_STAGE) scripts/read_liberty_top.tcl
+CHECK_SPEF = VIEW_CORNER=$(1) VIEW_NETLIST=$(2) VIEW_SPEF=$(3) VIEW_DEF=$(FINAL_DIR)/$(LEVEL).def \
   $(RUN_STAGE) scripts/check_spef.tcl
 
 views-read: views
 	rm -rf $(VIEW_READ_DIR)
 	@mkdir -p $(VIEW_READ_DIR)
-	$(call READ_LEF,$(VIEWS_DIR)/lka.lef,$(VIEW_READ_DIR)) 2>&1 | tee $(VIEW_READ_DIR)/lef.log
-	$(foreach corner,slow fast,$(call CHECK_SPEF,$(corner),$(VIEWS_DIR)/lka.v,$(VIEWS_DIR)/lka_$(corner).spef) \
+	$(call READ_LEF,$(VIEWS_DIR)/$(LEVEL).lef,$(VIEW_READ_DIR)) 2>&1 | tee $(VIEW_READ_DIR)/lef.log
+	$(foreach corner,slow fast,$(call CHECK_SPEF,$(corner),$(VIEWS_DIR)/$(LEVEL).v,$(VIEWS_DIR)/$(LEVEL)_$(corner).spef) \
 	  2>&1 | tee $(VIEW_READ_DIR)/spef_$(corner).log &&) true
 	$(foreach run,$(VIEW_RUNS),$(foreach crpr,1 0,$(call READ_BLOCK,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(crpr),$(VIEW_READ_DIR)) \
 	  2>&1 | tee $(VIEW_READ_DIR)/block_$(run)_$(crpr).log &&)) true
-	$(foreach run,$(VIEW_RUNS),$(call READ_LIBERTY,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(VIEWS_DIR)/lka_$(run).lib,$(VIEW_READ_DIR)) \
+	$(foreach run,$(VIEW_RUNS),$(call READ_LIBERTY,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(VIEWS_DIR)/$(LEVEL)_$(run).lib,$(VIEW_READ_DIR)) \
 	  2>&1 | tee $(VIEW_READ_DIR)/liberty_$(run).log &&) true
 	@echo "views-read: every reader passed"
 
@@ -671,8 +696,8 @@ views-read-catches: views $(FLOW_DIR)/1_floorplan.def
 	  tail -20 $(VIEW_BAD_DIR)/views.log; echo "FAIL: the views stopped without naming the keep-out"; exit 1; \
 	fi
 	awk '/^  PIN win_tvalid/ {pin = 1} pin && /^ *RECT / && !done {print "        RECT  100 202.9 100.1 203.04 ;"; done = 1; next} {print}' \
-	  $(VIEWS_DIR)/lka.lef > $(VIEW_BAD_DIR)/lka.lef
-	@if $(call READ_LEF,$(VIEW_BAD_DIR)/lka.lef,$(VIEW_BAD_DIR)) > $(VIEW_BAD_DIR)/lef.log 2>&1; then \
+	  $(VIEWS_DIR)/$(LEVEL).lef > $(VIEW_BAD_DIR)/$(LEVEL).lef
+	@if $(call READ_LEF,$(VIEW_BAD_DIR)/$(LEVEL).lef,$(VIEW_BAD_DIR)) > $(VIEW_BAD_DIR)/lef.log 2>&1; then \
 	  echo "FAIL: the abstract reader passed a pin on the wrong edge"; exit 1; \
 	elif grep -q "^FAIL: .*win_tvalid (north" $(VIEW_BAD_DIR)/lef.log; then \
 	  grep "^FAIL" $(VIEW_BAD_DIR)/lef.log; echo "PASS: the abstract reader rejects the moved pin"; \
@@ -681,9 +706,9 @@ views-read-catches: views $(FLOW_DIR)/1_floorplan.def
 	fi
 	awk '/pin\("win_tready"\)/ {pin = 1} pin && /timing\(\)/ {skip = 1; depth = 0} \
 	  skip {depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0 && /\}/) skip = 0; next} \
-	  pin && /^    \}$$/ {pin = 0} {print}' $(VIEWS_DIR)/lka_func_slow.lib > $(VIEW_BAD_DIR)/lka_func_slow.lib
+	  pin && /^    \}$$/ {pin = 0} {print}' $(VIEWS_DIR)/$(LEVEL)_func_slow.lib > $(VIEW_BAD_DIR)/$(LEVEL)_func_slow.lib
 	$(foreach crpr,1 0,$(call READ_BLOCK,func,slow,$(crpr),$(VIEW_BAD_DIR)) > $(VIEW_BAD_DIR)/block_func_slow_$(crpr).log 2>&1 &&) true
-	@if $(call READ_LIBERTY,func,slow,$(VIEW_BAD_DIR)/lka_func_slow.lib,$(VIEW_BAD_DIR)) > $(VIEW_BAD_DIR)/liberty.log 2>&1; then \
+	@if $(call READ_LIBERTY,func,slow,$(VIEW_BAD_DIR)/$(LEVEL)_func_slow.lib,$(VIEW_BAD_DIR)) > $(VIEW_BAD_DIR)/liberty.log 2>&1; then \
 	  echo "FAIL: the timing model reader passed a model without the arcs of win_tready"; exit 1; \
 	elif grep -q "^window .*output.*unconstrained: 1" $(VIEW_BAD_DIR)/liberty.log; then \
 	  grep "unconstrained" $(VIEW_BAD_DIR)/liberty.log; echo "PASS: the timing model reader rejects the model"; \
@@ -693,7 +718,7 @@ views-read-catches: views $(FLOW_DIR)/1_floorplan.def
 	@mkdir -p $(VIEW_BAD_DIR)/underated
 	VIEW_DERATES=0 VIEW_DIR=$(VIEW_BAD_DIR)/underated VIEW_MODE=func VIEW_CORNER=slow \
 	  $(RUN_STAGE) flow/views.tcl > $(VIEW_BAD_DIR)/underated/views.log 2>&1
-	@if $(call READ_LIBERTY,func,slow,$(VIEW_BAD_DIR)/underated/lka_func_slow.lib,$(VIEW_BAD_DIR)) > $(VIEW_BAD_DIR)/underated/liberty.log 2>&1; then \
+	@if $(call READ_LIBERTY,func,slow,$(VIEW_BAD_DIR)/underated/$(LEVEL)_func_slow.lib,$(VIEW_BAD_DIR)) > $(VIEW_BAD_DIR)/underated/liberty.log 2>&1; then \
 	  echo "FAIL: the timing model reader passed a model without the derates"; exit 1; \
 	elif grep -q "^result .*output .*setup .*FAIL, optimistic" $(VIEW_BAD_DIR)/underated/liberty.log; then \
 	  grep "FAIL" $(VIEW_BAD_DIR)/underated/liberty.log; echo "PASS: the timing model reader rejects the model without the derates"; \
@@ -701,8 +726,8 @@ views-read-catches: views $(FLOW_DIR)/1_floorplan.def
 	  tail -30 $(VIEW_BAD_DIR)/underated/liberty.log; echo "FAIL: the timing model reader stopped without naming the optimistic outputs"; exit 1; \
 	fi
 	awk '/^\*D_NET/ && !done {seen++; if (seen == 100) {skip = 1; done = 1}} skip && /^\*END/ {skip = 0; next} !skip {print}' \
-	  $(VIEWS_DIR)/lka_slow.spef > $(VIEW_BAD_DIR)/lka_slow.spef
-	@if $(call CHECK_SPEF,slow,$(VIEWS_DIR)/lka.v,$(VIEW_BAD_DIR)/lka_slow.spef) > $(VIEW_BAD_DIR)/spef.log 2>&1; then \
+	  $(VIEWS_DIR)/$(LEVEL)_slow.spef > $(VIEW_BAD_DIR)/$(LEVEL)_slow.spef
+	@if $(call CHECK_SPEF,slow,$(VIEWS_DIR)/$(LEVEL).v,$(VIEW_BAD_DIR)/$(LEVEL)_slow.spef) > $(VIEW_BAD_DIR)/spef.log 2>&1; then \
 	  echo "FAIL: the SPEF check passed a SPEF without one net"; exit 1; \
 	elif grep -q "^FAIL: parasitics on every loaded net .*(1 loaded nets without" $(VIEW_BAD_DIR)/spef.log; then \
 	  grep "^FAIL" $(VIEW_BAD_DIR)/spef.log; echo "PASS: the SPEF check rejects the SPEF"; \
@@ -713,25 +738,25 @@ views-read-catches: views $(FLOW_DIR)/1_floorplan.def
 # Supply feed points of the drop check, from the die and the M9 straps (committed; redo when either moves)
 .PHONY: bumps
 bumps: $(FLOW_DIR)/2_pdn.def
-	python3 scripts/bump_sources.py $(FLOW_DIR)/2_pdn.def signoff/lka.bumps.toml
+	python3 scripts/bump_sources.py $(FLOW_DIR)/2_pdn.def signoff/$(LEVEL).bumps.toml
 
 # Equivalence of the last netlist with the RTL
-EQUIV_DIR := build/equiv
-EQUIV_NETLIST ?= $(FINAL_DIR)/lka.v
+EQUIV_DIR := $(LEVEL_DIR)/equiv
+EQUIV_NETLIST ?= $(FINAL_DIR)/$(LEVEL).v
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 
 .PHONY: equiv equiv-catches
 
 equiv:
 	@mkdir -p $(EQUIV_DIR)
-	$(EQUIV_CHECK) $(EQUIV_NETLIST) $(EQUIV_DIR)/check $(EQUIV_STAGES) $(RTL_FILES) 2>&1 | tee $(EQUIV_DIR)/check.log
+	$(EQUIV_CHECK) $(LEVEL) $(EQUIV_NETLIST) $(EQUIV_DIR)/check $(EQUIV_STAGES) $(RTL_FILES) 2>&1 | tee $(EQUIV_DIR)/check.log
 
 # The equivalence check must reject the netlist with one gate before the AHB read data changed
 equiv-catches:
 	@mkdir -p $(EQUIV_DIR)
-	tclsh tests/equiv_bad.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/lka_bad.v
-	@echo "equiv-catches: checking $(EQUIV_DIR)/lka_bad.v"
-	@$(EQUIV_CHECK) $(EQUIV_DIR)/lka_bad.v $(EQUIV_DIR)/catches $(EQUIV_STAGES) $(RTL_FILES) \
+	tclsh tests/equiv_bad.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/$(LEVEL)_bad.v $(HIERARCHY_PREFIX)
+	@echo "equiv-catches: checking $(EQUIV_DIR)/$(LEVEL)_bad.v"
+	@$(EQUIV_CHECK) $(LEVEL) $(EQUIV_DIR)/$(LEVEL)_bad.v $(EQUIV_DIR)/catches $(EQUIV_STAGES) $(RTL_FILES) \
 	    > $(EQUIV_DIR)/catches.log 2>&1; status=$$?; \
 	grep "^equiv:" $(EQUIV_DIR)/catches.log; \
 	if [ $$status -eq 0 ]; then \

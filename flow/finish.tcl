@@ -17,5 +17,5 @@ check_placement -verbose
 # Write the routed design
 # The netlist leaves out the cells that carry no signal.
 file mkdir $build_dir/final
-write_def $build_dir/final/lka.def
-write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final/lka.v
+write_def $build_dir/final/$design.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final/$design.v

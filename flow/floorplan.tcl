@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/libraries.tcl
 
 read_verilog $netlist
-link_design lka
+link_design $design
 read_sdc $sdc_file
 
 set block [ord::get_db_block]

@@ -4,11 +4,11 @@ source flow/settings.tcl
 source flow/libraries.tcl
 
 set out_dir $::env(ECO_DIR)
-read_def $out_dir/lka.def
+read_def $out_dir/$design.def
 set block [ord::get_db_block]
 
 # Write the revised netlist
-write_verilog -remove_cells {TAPCELL* FILLER*} $out_dir/lka.v
+write_verilog -remove_cells {TAPCELL* FILLER*} $out_dir/$design.v
 
 # Check the placement
 check_placement -verbose -report_file_name $out_dir/metal_eco_placement.rpt

@@ -6,7 +6,7 @@ set corner $::env(TIMING_CORNER)
 set timing_corners $corner
 source flow/libraries.tcl
 
-read_def $build_dir/final/lka.def
+read_def $build_dir/final/$design.def
 
 # Extract the wires
 # One corner a session, as sign-off times them, so that no view of one corner leaks into another.

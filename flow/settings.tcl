@@ -33,9 +33,15 @@ set dont_use_cells {DFFHQx4_* DFFLQx4_* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 # 35 ps for the area of a BUFx4, which gives 18 ps, so a path needs fewer and smaller cells.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# Level
+# lka has eight lanes. lka4 wraps it with four, so its instances stand under u_lka.
+set design [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "lka"}]
+set design_prefix [dict get {lka "" lka4 u_lka.} $design]
+
 # Inputs and outputs
-set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
-set netlist build/synth/lka.v
+set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/$design/flow"}]
+set synth_dir [expr {[info exists ::env(SYNTH_DIR)] ? $::env(SYNTH_DIR) : "build/$design/synth"}]
+set netlist $synth_dir/$design.v
 set sdc_file constraints/lka_func.sdc
 set shift_sdc_file constraints/lka_shift.sdc
 
@@ -111,7 +117,9 @@ set spare_cells {
 set spare_tie_cell TIELOx1
 # One group a tile of 21.6 um, two in a tile that holds this many registers of the control units
 set spare_pitch 21.6
-set spare_control_units {u_ahb_regs u_core_regs u_bus_reset u_core_reset u_cost_unit u_viterbi u_front.u_search_control}
+set spare_control_units [lmap unit {u_ahb_regs u_core_regs u_bus_reset u_core_reset u_cost_unit u_viterbi u_front.u_search_control} {
+  string cat $design_prefix $unit
+}]
 set spare_control_registers 40
 # No point of the standard-cell area lies farther than this from a spare of each type
 set spare_reach 20.0

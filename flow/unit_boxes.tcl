@@ -32,6 +32,9 @@ set unit_patterns {
 # Each lane keeps its index, so that the picture can tell the lanes apart
 proc unit_of_name {name} {
   set name [string map {\\ {}} $name]
+  if {[string first $::design_prefix $name] == 0} {
+    set name [string range $name [string length $::design_prefix] end]
+  }
   foreach {unit patterns} $::unit_patterns {
     foreach pattern $patterns {
       if {[string match $pattern $name]} {

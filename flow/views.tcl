@@ -10,7 +10,7 @@ if {[info exists ::env(VIEW_DIR)]} {
   set views_dir $::env(VIEW_DIR)
 }
 file mkdir $views_dir
-set def_file $build_dir/final/lka.def
+set def_file $build_dir/final/$design.def
 if {[info exists ::env(VIEW_DEF)]} {
   set def_file $::env(VIEW_DEF)
 }
@@ -19,7 +19,7 @@ read_def $def_file
 
 # Write the abstract and the netlist once
 if {$mode eq "func" && $corner eq "slow"} {
-  set lef $views_dir/lka.lef
+  set lef $views_dir/$design.lef
   write_abstract_lef -bloat_occupied_layers $lef
 
   # Open the keep-out below M5 in the abstract
@@ -100,7 +100,7 @@ if {$mode eq "func" && $corner eq "slow"} {
   close $channel
   puts "Wrote $lef, keep-out open on $cut_layers"
 
-  write_verilog $views_dir/lka.v
+  write_verilog $views_dir/$design.v
 }
 
 # Extract the wires of this corner
@@ -108,7 +108,7 @@ if {$mode eq "func" && $corner eq "slow"} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 if {$mode eq "func"} {
-  set spef $views_dir/lka_$corner.spef
+  set spef $views_dir/${design}_$corner.spef
 } else {
   set spef $build_dir/views_${mode}_$corner.spef
 }
@@ -124,12 +124,12 @@ read_spef $spef
 
 # Write the constraints as read, with the reference registers named
 if {$corner eq "slow"} {
-  write_sdc $views_dir/lka_$mode.sdc
+  write_sdc $views_dir/${design}_$mode.sdc
 }
 
 # Functional figures for the integration notes
 if {$mode eq "func"} {
-  set report $views_dir/lka_${corner}_boundary.rpt
+  set report $views_dir/${design}_${corner}_boundary.rpt
   set channel [open $report w]
   puts $channel "Block boundary, routed layout, corner $corner ([dict get $corner_voltage $corner] V), extracted parasitics"
   puts $channel "Clock arrival in ps from the block's clock pin, without a port driver, derates applied"
@@ -232,8 +232,8 @@ if {$mode eq "func"} {
 
 # Write the timing model of this mode and corner
 # One corner a session, so that the fast view gets the fast clock-to-output.
-set model $views_dir/lka_${mode}_$corner.lib
-write_timing_model -library_name lka_${mode}_$corner $model
+set model $views_dir/${design}_${mode}_$corner.lib
+write_timing_model -library_name ${design}_${mode}_$corner $model
 
 # Derate the clock-to-output arcs and the clock tree delays
 # The model writer derates the setup, hold and pulse width checks, but writes the arcs to the

@@ -5,7 +5,7 @@ set corner $::env(PATHS_CORNER)
 set timing_corners $corner
 source flow/libraries.tcl
 
-read_def $build_dir/final/lka.def
+read_def $build_dir/final/$design.def
 set ::clock_tree_built 1
 read_sdc constraints/lka_func.sdc
 read_spef $build_dir/timing_func_${corner}.spef

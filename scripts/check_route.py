@@ -17,11 +17,11 @@ def pending_keys(path):
     return keys
 
 
-def listed(keys, check):
-    # A row lka:CHECK or lka:CHECK:ITEM (any item) covers the check
+def listed(keys, level, check):
+    # A row LEVEL:CHECK or LEVEL:CHECK:ITEM (any item) covers the check
     for key in keys:
         parts = key.split(":")
-        if len(parts) >= 2 and parts[0] in ("lka", "*") and parts[1] == check:
+        if len(parts) >= 2 and parts[0] in (level, "*") and parts[1] == check:
             return key
     return None
 
@@ -31,6 +31,7 @@ def main():
     parser.add_argument("--route-log", nargs="+", required=True)
     parser.add_argument("--timing", nargs="+", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--level", default="lka")
     args = parser.parse_args()
 
     keys = pending_keys(Path(args.pending))
@@ -77,7 +78,7 @@ def main():
     # Hold the misses to the pending list
     failed = False
     for check, what in failures:
-        key = listed(keys, check)
+        key = listed(keys, args.level, check)
         if key:
             print(f"check_route: open, listed as {key}: {what}")
         else:

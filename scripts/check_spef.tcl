@@ -21,7 +21,7 @@ proc check {ok text} {
 }
 
 read_verilog $netlist
-link_design lka
+link_design $design
 read_spef $spef
 
 # Count the nets without parasitics

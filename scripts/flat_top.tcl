@@ -1,4 +1,4 @@
-# Internal timing of lka, flat in a test top or alone
+# Internal timing of the block, flat in a test top or alone
 
 source flow/settings.tcl
 set mode $::env(FLAT_MODE)
@@ -12,7 +12,7 @@ set top_netlist [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : ""}]
 set top_spef [expr {[info exists ::env(FLAT_TOP_SPEF)] ? $::env(FLAT_TOP_SPEF) : ""}]
 set report $::env(FLAT_REPORT)
 set table $::env(FLAT_TABLE)
-set instance u_lka
+set instance u_$design
 set listed_ends 21
 set table_slack 40
 
@@ -34,12 +34,12 @@ if {($top_netlist eq "") != ($top_spef eq "")} {
 read_verilog $netlist
 if {$top_netlist ne ""} {
   read_verilog $top_netlist
-  link_design -hier lka_top
+  link_design -hier ${design}_top
   set prefix $instance/
   set view top
   puts "flat_top: $instance of $netlist in $top_netlist, mode $mode, corner $corner"
 } else {
-  link_design lka
+  link_design $design
   set prefix ""
   set view alone
   puts "flat_top: $netlist alone, mode $mode, corner $corner"
@@ -247,7 +247,7 @@ close $channel
 # Write the report
 set channel [open $report w]
 if {$view eq "top"} {
-  puts $channel "Flat timing of $instance in lka_top, mode $mode, corner $corner ([dict get $corner_voltage $corner] V)"
+  puts $channel "Flat timing of $instance in ${design}_top, mode $mode, corner $corner ([dict get $corner_voltage $corner] V)"
   puts $channel "block $netlist with $spef, top $top_netlist with $top_spef"
 } else {
   puts $channel "Block timed alone, mode $mode, corner $corner ([dict get $corner_voltage $corner] V)"

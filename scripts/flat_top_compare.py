@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Internal hold of lka, flat in the test top against alone
+# Internal hold of the block, flat in the test top against alone
 
 import argparse
 import csv
@@ -61,7 +61,7 @@ def compare(arguments):
     top_figures = read_report(arguments.top_report)
     limit = arguments.limit
 
-    lines = [f"Internal hold of lka at {arguments.corner}, mode {arguments.mode}: flat in the test top against alone",
+    lines = [f"Internal hold of {arguments.module} at {arguments.corner}, mode {arguments.mode}: flat in the test top against alone",
              f"alone: {arguments.alone_report}",
              f"flat:  {arguments.top_report}",
              "",
@@ -153,6 +153,7 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     one = commands.add_parser("compare")
+    one.add_argument("--module", default="lka")
     one.add_argument("--mode", required=True)
     one.add_argument("--corner", required=True)
     one.add_argument("--alone", required=True)

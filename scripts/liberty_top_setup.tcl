@@ -14,17 +14,17 @@ close $channel
 if {[llength $ports] == 0} {
   error "read_liberty_top: no port declarations in $netlist"
 }
-set top_netlist $work_dir/lka_top_${mode}_$corner.v
+set top_netlist $work_dir/${design}_top_${mode}_$corner.v
 set channel [open $top_netlist w]
-puts $channel "module lka_top ([join [lmap {direction range name} $ports { set name }] {, }]);"
+puts $channel "module ${design}_top ([join [lmap {direction range name} $ports { set name }] {, }]);"
 foreach {direction range name} $ports {
   puts $channel "  $direction $range $name;"
 }
-puts $channel "  lka u_lka ([join [lmap {direction range name} $ports { string cat ".$name\($name\)" }] {, }]);"
+puts $channel "  $design u_$design ([join [lmap {direction range name} $ports { string cat ".$name\($name\)" }] {, }]);"
 puts $channel "endmodule"
 close $channel
 read_verilog $top_netlist
-link_design lka_top
+link_design ${design}_top
 
 # Clocks and the port environment of the specification
 if {$mode eq "func"} {
@@ -48,8 +48,8 @@ set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 # The model carries the block's derates in its tables, so the top's derates leave it out.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set_timing_derate -cell_delay -cell_check -early 1.0 [get_lib_cells */lka]
-set_timing_derate -cell_delay -cell_check -late 1.0 [get_lib_cells */lka]
+set_timing_derate -cell_delay -cell_check -early 1.0 [get_lib_cells */$design]
+set_timing_derate -cell_delay -cell_check -late 1.0 [get_lib_cells */$design]
 
 # Count the budgets from the block's reference registers
 # Each port budget counts from the clock arrival at the register that the block's constraints
@@ -68,7 +68,7 @@ foreach {clock period} $periods {
     error "read_liberty_top: $boundary gives no reference arrival for $clock"
   }
   lassign [dict get $references $clock] early late
-  set pin [get_pins u_lka/$clock]
+  set pin [get_pins u_$design/$clock]
   set early [expr {$early + [get_property $pin arrival_min_rise]}]
   set late [expr {$late + [get_property $pin arrival_max_rise]}]
   create_clock -name ${clock}_budget -period $period

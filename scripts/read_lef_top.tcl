@@ -25,9 +25,9 @@ proc check {ok text} {
 
 # Size from the abstract
 set db [ord::get_db]
-set master [$db findMaster lka]
+set master [$db findMaster $design]
 if {$master eq "NULL"} {
-  error "read_lef_top: $lef_file has no macro lka"
+  error "read_lef_top: $lef_file has no macro $design"
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set width [expr {double([$master getWidth]) / $dbu}]
@@ -40,25 +40,25 @@ check [expr {abs($ratio / $aspect_ratio - 1) <= 0.01}] \
 # Build the top
 # The block sits 20 um in from each side of the top's die, on the cells' site grid.
 set margin 20.0
-set top_netlist $work_dir/lka_top.v
+set top_netlist $work_dir/${design}_top.v
 set channel [open $top_netlist w]
-puts $channel "module lka_top ();\n  lka u_lka ();\nendmodule"
+puts $channel "module ${design}_top ();\n  $design u_$design ();\nendmodule"
 close $channel
 read_verilog $top_netlist
-link_design lka_top
+link_design ${design}_top
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 1 1 [expr {$die_width - 1}] [expr {$die_height - 1}]] -site $site
 set block [ord::get_db_block]
-set instance [$block findInst u_lka]
+set instance [$block findInst u_$design]
 $instance setOrient R0
 $instance setLocation [expr {round($margin * $dbu)}] [expr {round($margin * $dbu)}]
 $instance setPlacementStatus FIRM
 lassign [lmap value [list [[$instance getBBox] xMin] [[$instance getBBox] yMin] [[$instance getBBox] xMax] [[$instance getBBox] yMax]] {
   expr {double($value) / $dbu}
 }] block_x0 block_y0 block_x1 block_y1
-puts [format "note: u_lka placed at (%.3f, %.3f) in a %.3f x %.3f um die" $block_x0 $block_y0 $die_width $die_height]
+puts [format "note: u_$design placed at (%.3f, %.3f) in a %.3f x %.3f um die" $block_x0 $block_y0 $die_width $die_height]
 
 # Find the side and layer of every signal pin
 set tolerance 0.001
@@ -191,7 +191,7 @@ set in_keepout [lmap {name point} $centre {
 check [expr {[llength $in_keepout] == 0}] "no signal pin in the keep-out"
 
 # Write the top's floorplan for a look
-write_def $work_dir/lka_top.def
+write_def $work_dir/${design}_top.def
 if {$failures} {
   puts "read_lef_top: FAIL, $failures checks failed"
   exit 1

@@ -32,7 +32,7 @@ if {[info exists ::env(VIEW_SPEF)]} {
   set timing_corners $corner
   source flow/libraries.tcl
   read_verilog $netlist
-  link_design lka
+  link_design $design
   read_spef $spef
   set ::clock_tree_built 1
   read_sdc constraints/lka_$mode.sdc

@@ -275,7 +275,7 @@ module scan_tb;
   wire               hresp;
   wire               irq;
 
-  lka dut (
+  {top} dut (
     .clk        (shift_clock),
     .rst_n      (1'b1),
     .hclk       (shift_clock),
@@ -396,11 +396,11 @@ endmodule
 """
 
 
-def prepare_simulation(netlist_path, cell_models, work, build_command):
+def prepare_simulation(netlist_path, top, cell_models, work, build_command):
     """Write the testbench, the netlist copy and the file list, and return their hash if the build is stale"""
     # Map every threshold flavour to the RVT models, which are the only ones in the kit
     text = THRESHOLD.sub(r"\1R", Path(netlist_path).read_text())
-    netlist_copy = work / "lka_scan_sim.v"
+    netlist_copy = work / f"{top}_scan_sim.v"
     testbench = work / "scan_tb.sv"
     macro_models = sorted(Path("models").glob("*.v"))
     models = [Path(cell_models) / name for name in CELL_MODEL_FILES]
@@ -416,7 +416,7 @@ def prepare_simulation(netlist_path, cell_models, work, build_command):
 
     files = [testbench, netlist_copy] + models + macro_models
     listing = "".join(f"{path}\n" for path in files)
-    source = TESTBENCH.replace("{chains}", str(CHAINS)).replace("{margin}", str(MARGIN))
+    source = TESTBENCH.replace("{chains}", str(CHAINS)).replace("{margin}", str(MARGIN)).replace("{top}", top)
     inputs = [text, source, listing, build_command] + [path.read_text() for path in macro_models]
     digest = hashlib.sha256("\n".join(inputs).encode()).hexdigest()
     stamp = work / "simulation.sha"
@@ -450,6 +450,7 @@ def main():
     parser.add_argument("--faults")
     parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--name", default="scan_shift")
+    parser.add_argument("--top", default="lka")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -517,7 +518,7 @@ def main():
         say(f"chain lengths {min(lengths)} to {max(lengths)}")
 
         # Build the simulation when its sources changed
-        digest = prepare_simulation(args.netlist, args.cell_models, work, args.build_command)
+        digest = prepare_simulation(args.netlist, args.top, args.cell_models, work, args.build_command)
         if digest:
             say(f"building the simulation in {work}")
             status, output = run(args.build_command, work / "build.log", BUILD_LIMIT)

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/lka.v"
-def = "build/flow/final/lka.def"
-gds = "build/flow/final/lka.gds"
+synth = "build/lka/synth/lka.v"
+def = "build/lka/flow/final/lka.def"
+gds = "build/lka/flow/final/lka.gds"
 
 [[mode]]
 name = "func"

@@ -1,12 +1,12 @@
 include = ["signoff/lka.limits.toml", "signoff/lka.bumps.toml"]
 name = "lka-eco"
-design = "build/eco/src/design.json"
+design = "build/lka/eco/src/design.json"
 patience = 3
 
 [files]
-synth = "build/eco/synth/lka.v"
-def = "build/eco/flow/final/lka.def"
-gds = "build/eco/flow/final/lka.gds"
+synth = "build/lka/eco/synth/lka.v"
+def = "build/lka/eco/flow/final/lka.def"
+gds = "build/lka/eco/flow/final/lka.gds"
 
 [[mode]]
 name = "func"
@@ -76,14 +76,14 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "core reset, asserted asynchronously, released through u_core_reset"
 
-# The metal-only change of release 1.3 on the routed database of release 1.2
+# A metal-only change on the routed database of the base (release 1.3 on release 1.2 was one)
 [frozen]
-start = "build/flow/final/lka.def"
+start = "build/lka/flow/final/lka.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.3 connects spare cells of release 1.2 and routes only the changed nets on M1 to M4, so the base layers and every layer from V4 up keep release 1.2's masks"
+reason = "a metal-only change connects spare cells of the base and routes only the changed nets on M1 to M4, so the base layers and every layer from V4 up keep the base's masks"
 
 [[fault]]
 name = "moved_base_cell"
-build = "python3 tests/metal_eco_bad.py --revised build/eco/flow/final/lka.def --changed-nets build/eco/flow/metal_eco/changed_nets.txt --out build/eco/flow/final/lka.def --names build/eco/flow/metal_eco/fault_names.txt --move-only"
+build = "python3 tests/metal_eco_bad.py --revised build/lka/eco/flow/final/lka.def --changed-nets build/lka/eco/flow/metal_eco/changed_nets.txt --out build/lka/eco/flow/final/lka.def --names build/lka/eco/flow/metal_eco/fault_names.txt --move-only"
 fails = "frozen"

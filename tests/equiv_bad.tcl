@@ -1,12 +1,11 @@
 # Netlist with one gate changed
 
-# Arguments: netlist, bad copy
-set source [lindex $argv 0]
-set target [lindex $argv 1]
+# Arguments: netlist, bad copy, and the prefix of the engine's instances in a wrapper
+lassign $argv source target prefix
 
 # Change a gate before the AHB read data register
 # A read shows the change at hrdata within a few cycles of reset, so the counterexample stays short.
-set register {u_ahb_regs.hrdata[0]}
+set register "${prefix}u_ahb_regs.hrdata\[0\]"
 set gate_pins {Y CON SN}
 set twins {AND OR OR AND NAND NOR NOR NAND XOR XNOR XNOR XOR}
 
