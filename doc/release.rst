@@ -1,6 +1,34 @@
 Releases
 ========
 
+Each release of the block is one commit that a fresh clone builds and signs
+off from the committed files alone. The sections below give each release's
+changes and figures, newest first.
+
+Making a release
+----------------
+
+You make a release from one commit in this order:
+
+1. In a fresh clone, ``make signoff SIGNOFF_FLAGS=--record`` builds every
+   level from an empty build folder, runs the project's own checks and the
+   whole sign-off, and records the main figures in ``runs/signoff.csv``.
+   Commit that file with the run record and the documents.
+2. In a fresh clone of that commit, ``.ci/run`` must pass with an empty
+   ``HOME``, for example
+   ``env -i PATH=$PATH HOME= FLOW_HOME=/opt/orfs/flow PDK_ROOT=/opt/pdk bash .ci/run``.
+3. In another fresh clone of the same commit, ``make signoff
+   SIGNOFF_FLAGS=--release`` must end in SIGNOFF PASS at every level, with
+   the recorded figures matched and every own check passing.
+4. Only then is the commit named as the release, here and in
+   ``runs/release.rst``.
+
+Step 2 was added after release 1.3. The release commits of 1.2 (``ea98d3c``)
+and 1.3 (``e341460``) fail their own CI at ``make clock-skew-catches``,
+because its bad case opened the clock pin of a spare flip-flop whose clock is
+tied, which the skew report leaves out by design. Commit ``9eece1d`` mended
+that test alone, so the layouts and verdicts of both releases stand.
+
 Release 1.3
 -----------
 
