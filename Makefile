@@ -493,17 +493,22 @@ METAL_ECO_CHECK = python3 scripts/check_metal_eco.py --base $(ECO_BASE_DEF) --ch
 metal-eco-check: $(ECO_DIR)/$(LEVEL).def
 	$(METAL_ECO_CHECK) --revised $< 2>&1 | tee $(ECO_DIR)/metal_eco_check.log
 
-# The check must refuse a revised layout with one base cell moved and one unrelated net rewired
+# The check must refuse a revised layout with one base cell moved, one unrelated net rewired and
+# one new wire of a changed net a single track from a clock net with double spacing
 metal-eco-check-catches: $(ECO_DIR)/$(LEVEL).def
 	python3 tests/metal_eco_bad.py --revised $< --changed-nets $(ECO_DIR)/changed_nets.txt \
 	  --out $(ECO_DIR)/metal_eco_bad.def --names $(ECO_DIR)/metal_eco_bad.txt
 	@if $(METAL_ECO_CHECK) --revised $(ECO_DIR)/metal_eco_bad.def > $(ECO_DIR)/metal_eco_bad_check.log 2>&1; then \
-	  echo "FAIL: the metal ECO check passed a moved cell and a rewired net"; exit 1; \
+	  echo "FAIL: the metal ECO check passed a moved cell, a rewired net and a wire beside a clock net"; exit 1; \
 	elif grep -q "^FAIL: cell $$(sed -n 1p $(ECO_DIR)/metal_eco_bad.txt) differs" $(ECO_DIR)/metal_eco_bad_check.log \
-	    && grep -q "^FAIL: net $$(sed -n 2p $(ECO_DIR)/metal_eco_bad.txt) changed" $(ECO_DIR)/metal_eco_bad_check.log; then \
-	  grep "^FAIL" $(ECO_DIR)/metal_eco_bad_check.log; echo "PASS: the metal ECO check refuses a moved cell and a rewired net"; \
+	    && grep -q "^FAIL: net $$(sed -n 2p $(ECO_DIR)/metal_eco_bad.txt) changed" $(ECO_DIR)/metal_eco_bad_check.log \
+	    && grep -q "^FAIL: clock spacing: net $$(awk 'NR == 3 {print $$1 " " $$2 " .* from net " $$3 ", under"}' \
+	      $(ECO_DIR)/metal_eco_bad.txt)" $(ECO_DIR)/metal_eco_bad_check.log; then \
+	  grep "^FAIL" $(ECO_DIR)/metal_eco_bad_check.log; \
+	  echo "PASS: the metal ECO check refuses a moved cell, a rewired net and a wire beside a clock net"; \
 	else \
-	  tail -20 $(ECO_DIR)/metal_eco_bad_check.log; echo "FAIL: the metal ECO check stopped without naming the cell and the net"; exit 1; \
+	  tail -20 $(ECO_DIR)/metal_eco_bad_check.log; \
+	  echo "FAIL: the metal ECO check stopped without naming the cell, the net and the wire beside the clock net"; exit 1; \
 	fi
 
 # A revision: the sources with the patches of eco/ applied, synthesised, and the change made on
