@@ -539,7 +539,8 @@ eco-synth: $(ECO_SRC)/design.json
 eco-layout: $(ECO_FLOW)/final/$(LEVEL).def
 ifneq ($(FLOW_DIR),$(ECO_FLOW))
 $(ECO_FLOW)/final/$(LEVEL).def: $(FINAL_DIR)/$(LEVEL).def $(ECO_CHANGES) flow/metal_eco.tcl flow/metal_eco_route.tcl \
-    flow/metal_eco_finish.tcl scripts/metal_eco_scratch.py scripts/metal_eco_splice.py $(FLOW_COMMON)
+    flow/metal_eco_finish.tcl scripts/metal_eco_scratch.py scripts/metal_eco_splice.py scripts/check_metal_eco.py \
+    tests/metal_eco_bad.py $(FLOW_COMMON)
 	$(MAKE) -o $(FINAL_DIR)/$(LEVEL).def metal-eco metal-eco-check metal-eco-check-catches ECO_DIR=$(ECO_FLOW)/metal_eco
 	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/spares.txt $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/1_floorplan.def $(ECO_FLOW)/
