@@ -380,7 +380,7 @@ BENCH_SIM_DIR := $(LEVEL_DIR)/bench_sim
 # open points): it is run and reported, and the check fails if it passes, so that the list is kept.
 BENCH_SIM_RUNS ?= test=workload test=stalls,seed=1 test=static test=scenecut test=sizes test=core_reset \
   test=bus_reset test=both_resets,seed=3 test=config test=streams test=viterbi test=bus_reset,hclk_ns=3.3
-BENCH_SIM_MISSES ?= test=both_resets,seed=3
+BENCH_SIM_MISSES ?=
 
 .PHONY: bench-sim bench-sim-catches
 

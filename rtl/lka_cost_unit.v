@@ -491,9 +491,19 @@ module lka_cost_unit (
     .rdata (matrix_rdata)
   );
 
+  // Enable the checks after the first reset
+  // What they read is unknown until then. Nothing else reads the flag.
+  reg reset_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that one client at most uses the port
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ({1'b0, store_write} + {1'b0, view_read} + {1'b0, ctx_access} <= 2'd1);
     end
   end
@@ -501,7 +511,7 @@ module lka_cost_unit (
   // Check that no frame starts between a frame's last costs and its store
   // The cut decision reads act_ratio again, 21 cycles after the multiplier took it.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(frame_start && (cost_last || min_last || term_last || sum_high_last || sum_saturate_last || sums_last
                                 || end_state != END_IDLE)));
     end

@@ -228,9 +228,19 @@ module lka_result_output (
     end
   end
 
+  // Enable the checks after the first reset
+  // What they read is unknown until then. Nothing else reads the flag.
+  reg reset_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check macro access and buffer room
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(blk_valid && used == 8'd128));
       assert (!(write_valid && read_issue && (write_bank == read_pointer[0])));
     end

@@ -99,9 +99,19 @@ module lka_vector_store (
   assign data_above = bank_read[64*bank_above +: 60];
   assign data_far = bank_read[64*bank_far +: 60];
 
+  // Enable the checks after the first reset
+  // What they read is unknown until then. Nothing else reads the flag.
+  reg reset_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Never a write and a read, or two reads, in one bank in one cycle
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ((write_hit & (above_hit | far_hit)) == 4'd0);
       assert (!read || (column_above[1:0] != column_far[1:0]));
     end

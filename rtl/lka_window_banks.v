@@ -60,6 +60,16 @@ module lka_window_banks #(
 
   assign writes_idle = &bank_empty;
 
+  // Enable the checks after the first reset
+  // What they read is unknown until then. Nothing else reads the flag.
+  reg reset_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   genvar bank;
   generate
     for (bank = 0; bank < 6; bank = bank + 1) begin : g_bank
@@ -204,7 +214,7 @@ module lka_window_banks #(
 
       // One request a cycle from the ingest
       always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
           assert (!(take0 & take1));
         end
       end
@@ -271,7 +281,7 @@ module lka_window_banks #(
   integer second;
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (first = 0; first < PATHS; first = first + 1) begin
         for (second = first + 1; second < PATHS; second = second + 1) begin
           assert (!(read_valid[first] & read_valid[second] & (read_bank[3*first +: 3] == read_bank[3*second +: 3])));
