@@ -345,6 +345,10 @@ check-pins-catches: $(FLOW_DIR)/1_floorplan.def
 
 FORCE:
 
+# Level under test in the simulator's runs (lka4 with SIM_LANES 4)
+SIM_TOP ?= lka
+SIM_LANES ?= 8
+
 # Reset X-check
 CLOCK_GATE_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XCHECK_FILES := tests/xcheck_tb.sv $(RTL_FILES) $(sort $(wildcard models/*.v))

@@ -294,6 +294,7 @@ package lka_stimulus_pkg;
   // Window stream beats
   localparam int MARK_FILL_START = 1;
   localparam int MARK_FILL_END = 2;
+  localparam int MARK_FRAME = 3;
 
   typedef struct {
     logic [255:0] data;
@@ -445,7 +446,7 @@ package lka_stimulus_pkg;
       int record;
       int blocks;
       blocks = block_limit > 0 ? block_limit : width * height;
-      append(beats, frame_record(first, junk()), 0);
+      append(beats, frame_record(first, junk()), MARK_FRAME);
       for (int role = 0; role < 5; role++) if (role != preloaded_role) roles.push_back(role);
       if (shuffle_fills) begin
         for (int i = roles.size() - 1; i > 0; i--) begin
@@ -723,6 +724,7 @@ package lka_stimulus_pkg;
     lka_random random;
     lka_frame_records records;
     longint unsigned beats_moved;
+    longint unsigned frames_taken;
     longint unsigned last_move_cycle;
     longint unsigned fill_start_cycle;
     longint unsigned fill_end_cycle;

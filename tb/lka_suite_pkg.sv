@@ -1,6 +1,11 @@
 // Testbench tests and the steps they share
 `timescale 1ns/1ps
 
+// Lane count of the level under test, which the ID register reports
+`ifndef LKA_LANES
+`define LKA_LANES 8
+`endif
+
 package lka_suite_pkg;
   import lka_model_pkg::*;
   import lka_stimulus_pkg::*;
@@ -258,6 +263,13 @@ package lka_suite_pkg;
 
     task run_frame(lka_stream s, int index, bit first, lka_frame preload, int preload_position);
       run_frame_with(s, index, first, preload, preload_position, 0, effective_set(core_pending));
+    endtask
+
+    // Wait until the next FRAME record has been taken, then 500 cycles into its frame
+    // The record waits for the last frame's end, which takes longer with fewer lanes.
+    task wait_into_frame(longint unsigned taken_before);
+      while (source.frames_taken == taken_before && !source.abort) @(clk_edge);
+      repeat (500) @(clk_edge);
     endtask
 
     // Flush a stream and wait until its decisions have left
@@ -595,7 +607,7 @@ package lka_suite_pkg;
       note($sformatf("interval across a row change: %0d to %0d cycles over %0d changes", changes.min()[0], changes.max()[0], changes.size()));
       note($sformatf("frame fill: %0d to %0d cycles over %0d frames", fills.min()[0], fill, fills.size()));
       frame_8k = longint'(per_block) * 129600 + longint'(row_change) * 269 + longint'(fill);
-      note($sformatf("8K frame at these figures: %0d cycles of the 24875622 in a sixtieth of a second", frame_8k));
+      note($sformatf("8K frame at these figures: %0d cycles, %0.1f frames a second", frame_8k, 1.0e9 / (clk_period * real'(frame_8k))));
       $display("FIGURE cycles_per_block %0d", per_block);
       $display("FIGURE row_change_cycles %0d", row_change);
       $display("FIGURE frame_fill_cycles %0d", fill);
@@ -754,6 +766,7 @@ package lka_suite_pkg;
       bit want[$];
       int ratios[$];
       int seen[4];
+      longint unsigned taken;
       frames = frame_count > 0 ? frame_count : 11;
       set = make_set(4, 2, 4, 'h200);
       s = new("C", 4, 2);
@@ -773,6 +786,7 @@ package lka_suite_pkg;
       ratios.push_back(set.ratio);
       seen = '{0, 0, 0, 0};
       for (int t = 0; t < frames; t++) begin
+        taken = source.frames_taken;
         fork
           run_frame(s, t, t == 0, null, 0);
           if (t + 1 < frames) begin
@@ -787,7 +801,7 @@ package lka_suite_pkg;
             bit cut;
 
             // Find the frame's sums and put the ratio just on one side of them
-            repeat (500) @(clk_edge);
+            wait_into_frame(taken);
             scratch = new();
             scratch.width_blocks = 4;
             scratch.height_blocks = 2;
@@ -935,6 +949,7 @@ package lka_suite_pkg;
       string outcomes;
       bit seen_old;
       bit seen_new;
+      longint unsigned taken;
 
       // Find the real cuts of the stream at the reset ratio
       z = cut_stream("Z", 8);
@@ -1000,10 +1015,11 @@ package lka_suite_pkg;
       ratios.delete();
       for (int t = 0; t < 8; t++) begin
         ratios.push_back(set.ratio);
+        taken = source.frames_taken;
         fork
           run_frame(r, t, t == 0, null, 0);
           if (t + 1 < 8) begin
-            repeat (500) @(clk_edge);
+            wait_into_frame(taken);
             set.ratio = (t % 2 == 0) ? 'h0001 : 'h0000;
             apply_set(set);
           end
@@ -1475,7 +1491,7 @@ package lka_suite_pkg;
 
       // Register map
       read_ok(REG_ID, data);
-      if (data[31:8] !== 24'h4C4B02 || !(data[7:0] inside {8'd4, 8'd6, 8'd8, 8'd10})) report_error($sformatf("ID 0x%08h", data));
+      if (data !== {24'h4C4B02, 8'(`LKA_LANES)}) report_error($sformatf("ID 0x%08h, expected 0x%08h", data, {24'h4C4B02, 8'(`LKA_LANES)}));
       note($sformatf("ID 0x%08h, %0d lanes", data, data[7:0]));
       read_expect(REG_FRAME_SIZE, RESET_FRAME_SIZE, "FRAME_SIZE");
       read_expect(REG_LAMBDA, 32'h4, "LAMBDA");

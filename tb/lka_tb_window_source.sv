@@ -32,6 +32,7 @@ module lka_tb_window_source (
       source.last_move_cycle = cycle;
       if (current.mark == MARK_FILL_START) source.fill_start_cycle = cycle;
       if (current.mark == MARK_FILL_END) source.fill_end_cycle = cycle;
+      if (current.mark == MARK_FRAME) source.frames_taken++;
       source.presenting = 0;
     end
     if (source.abort) begin

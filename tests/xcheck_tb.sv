@@ -1,6 +1,14 @@
 // Reset X-check testbench
 `timescale 1ns/1ps
 
+// Level under test and its lane count, lka unless the build names another
+`ifndef LKA_TOP
+`define LKA_TOP lka
+`endif
+`ifndef LKA_LANES
+`define LKA_LANES 8
+`endif
+
 module xcheck_tb;
 
   localparam real CLK_HALF = 0.335;
@@ -9,7 +17,7 @@ module xcheck_tb;
   localparam int CHECK_CYCLES = 400;
   localparam int READ_TIMEOUT = 32;
   localparam int REPORT_LIMIT = 10;
-  localparam logic [31:0] ID_VALUE = 32'h4C4B_0208;
+  localparam logic [31:0] ID_VALUE = {24'h4C4B02, 8'(`LKA_LANES)};
 
   // Clocks and resets
   // The resets start unknown, so the first drive low is a falling edge for the synchronisers.
@@ -48,7 +56,7 @@ module xcheck_tb;
   wire          irq;
   wire [23:0]   scan_out;
 
-  lka dut (
+  `LKA_TOP dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .hclk       (hclk),
