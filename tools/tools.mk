@@ -8,7 +8,7 @@ EQCHECK ?= eqcheck
 
 PNR_THREADS ?= 4
 
-# Synthesis: top, output folder, constraints, RTL
+# Synthesis: output folder, constraints, RTL
 SYNTHESIZE = $(GATESYN) tools/synth.tcl
 
 # Layout stages: one Tcl script each, OpenROAD commands, with the settings of the layout tool
@@ -16,8 +16,11 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 RUN_STAGE = FLOW_HOOKS=$(LAYOUT_HOOKS) $(LAYPNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
 
+# Level under test: top module and lane count, as macros of the testbenches
+SIM_LEVEL = +define+LKA_TOP=$(SIM_TOP) +define+LKA_LANES=$(SIM_LANES)
+
 # Reset X-check: four-state run of the RTL, with the kit's clock gate model as a library file
-XCHECK_SIM = $(POPPY) sim --top xcheck_tb --seed 1 --threads 1 --build-threads 2 -nospecify -v $(CLOCK_GATE_MODEL) $(addprefix -D,$(SIM_DEFINES))
+XCHECK_SIM = $(POPPY) sim --top xcheck_tb --seed 1 --threads 1 --build-threads 2 -nospecify $(SIM_LEVEL) -v $(CLOCK_GATE_MODEL)
 
 # Scan shift: two-state build of the stitched netlist and its generated testbench, then the run
 # Verilator 5.046 lets a value race through a whole chain in one edge with the kit's flip-flop
@@ -25,9 +28,9 @@ XCHECK_SIM = $(POPPY) sim --top xcheck_tb --seed 1 --threads 1 --build-threads 2
 SCAN_BUILD = $(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -j 2 --top-module scan_tb --Mdir $(SCAN_DIR)/obj -o scan_tb -f $(SCAN_DIR)/scan_files.f
 SCAN_RUN = $(SCAN_DIR)/obj/scan_tb +verilator+rand+reset+2
 
-# Equivalence check: top, netlist, work folder, synthesis stages, RTL files
+# Equivalence check: netlist, work folder, synthesis stages, RTL files
 EQUIV_CHECK = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tclsh tools/equiv.tcl
 
 # Testbench under the simulator, in which the RTL's assertions are live: sources, then the run's plusargs
-BENCH_SIM = $(POPPY) sim --top lka_tb --seed 1 --threads 1 --build-threads 2 -nospecify -v $(CLOCK_GATE_MODEL) $(addprefix -D,$(SIM_DEFINES))
+BENCH_SIM = $(POPPY) sim --top lka_tb --seed 1 --threads 1 --build-threads 2 -nospecify $(SIM_LEVEL) -v $(CLOCK_GATE_MODEL)
 BENCH_SIM_ASSERTION = ProcAssertFail
