@@ -18,7 +18,7 @@ LEVEL_DIR := build/$(LEVEL)
 LEVEL_WRAPPERS := rtl/lka4.v
 DESIGN_JSON := $(if $(filter lka,$(LEVEL)),design.json,design_$(LEVEL).json)
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
-SIM_DEFINES := LKA_TOP=$(LEVEL)
+LANES := $(if $(filter lka,$(LEVEL)),8,4)
 HIERARCHY_PREFIX := $(if $(filter lka,$(LEVEL)),,u_lka.)
 
 RTL_FILES ?= $(sort $(filter-out $(filter-out rtl/$(LEVEL).v,$(LEVEL_WRAPPERS)),$(wildcard rtl/*.v)))
@@ -345,9 +345,9 @@ check-pins-catches: $(FLOW_DIR)/1_floorplan.def
 
 FORCE:
 
-# Level under test in the simulator's runs (lka4 with SIM_LANES 4)
-SIM_TOP ?= lka
-SIM_LANES ?= 8
+# Level under test in the simulator's runs
+SIM_TOP ?= $(LEVEL)
+SIM_LANES ?= $(LANES)
 
 # Reset X-check
 CLOCK_GATE_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
