@@ -4,7 +4,9 @@ Lookahead engine interface
 This is what you see of the engine at its ports: the signals, the stream
 records, the registers and the outcome wherever two requests meet on one
 address or resource. The function behind them is in the specification
-(``doc/spec.rst``).
+(``doc/spec.rst``). Both levels, ``lka`` at eight lanes and ``lka4`` at four,
+have the ports, records and registers given here. Their registers differ
+only in the lane field of ID.
 
 Ports
 -----
@@ -169,12 +171,12 @@ SCENE_RATIO ``0x0200`` (2.0), IRQ_ENABLE 0, IRQ_STATUS 0. The core's pending
 and active sets reset to the same values. A width below 4 or a height below 2
 is taken as 4 or 2 when the core takes the set.
 
-ID reads ``0x4C4B0208`` at eight lanes. Version 2 is the first in which a
-SCENE_RATIO of 0 turns scene-cut detection off: a frame that completes under
-an active set with a ratio of 0 has the scene cut bit of its frame record and
-bit 16 of its frame word at 0, and the search sees no cut, whatever the
-frame's sums. Every other ratio flags cuts as the specification gives. A
-frame word written through CTX_MATRIX keeps its bits.
+ID reads ``0x4C4B0208`` in ``lka`` and ``0x4C4B0204`` in ``lka4``. Version 2
+is the first in which a SCENE_RATIO of 0 turns scene-cut detection off: a
+frame that completes under an active set with a ratio of 0 has the scene cut
+bit of its frame record and bit 16 of its frame word at 0, and the search sees
+no cut, whatever the frame's sums. Every other ratio flags cuts as the
+specification gives. A frame word written through CTX_MATRIX keeps its bits.
 
 Writing CONTROL with COMMIT or FLUSH set starts a configuration transfer that
 carries the whole shadow, and the flush request if FLUSH is set. A write of

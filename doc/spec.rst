@@ -15,6 +15,12 @@ AHB-Lite at 400 MHz on ``hclk``. The block is one flat ASAP7 hard macro with
 floorplan and clocking are in the last sections. Ports, registers and record
 formats are in the interface document (``doc/interface.rst``).
 
+The RTL takes the lane count as a parameter (``LANES``: 4, 6, 8 or 10).
+``lka`` has eight lanes. A second level, ``lka4`` (``rtl/lka4.v``), wraps the
+same RTL with four lanes for 8K at 30 or 4K at 120 frames per second. It has
+the same ports, registers and records, and only its ID register and its
+throughput differ.
+
 Frames and blocks
 -----------------
 
@@ -430,7 +436,7 @@ lanes slots cycles per block
 At four and six lanes the bi-predicted slots still use four crossbar paths
 on lane pair 0, and the next block's first step waits four slots after the
 last step rather than three, to leave a cycle for the predictor's median.
-The design is built and signed off at eight lanes.
+``lka`` is built at eight lanes and ``lka4`` at four.
 
 Row change
 ~~~~~~~~~~
@@ -474,6 +480,23 @@ the header of the record that follows the first BLOCK record.
 consecutive block records within a block row, with ``res_tready`` high, and
 ``row_change_cycles`` is the interval across a row change less
 ``cycles_per_block``.
+
+Four-lane frame time
+~~~~~~~~~~~~~~~~~~~~
+
+``lka4`` measures 312 cycles a block on the workload, as its table gives, with
+136 cycles for the longest row change and 2,055 for the longest fill. At
+670 ps an 8K frame then takes
+
+``312 * 129,600 + 269 * 136 + 2,055 = 40,473,839``
+
+cycles of the 49,751,243 in a thirtieth of a second, and a 4K frame (240x135
+blocks)
+
+``312 * 32,400 + 134 * 136 + 2,055 = 10,129,079``
+
+cycles of the 12,437,810 in a 120th of a second. The limits of ``lka4`` hold
+the block interval to 384 cycles and both frames to those times.
 
 Refinement loop
 ~~~~~~~~~~~~~~~
@@ -594,6 +617,12 @@ gets a zero-wait OKAY.
 
 Both resets together reset everything.
 
+The RTL's assertions all run on ``clk``, and each is checked only once its
+module has seen ``rst_n`` low at a clock edge, because until then the
+registers that it reads are unknown. A block driven before its first reset
+therefore fails no assertion. Only the assertions read the flag that records
+the reset, so synthesis removes it.
+
 Floorplan
 ---------
 
@@ -603,14 +632,15 @@ cells and macros over the core. ``flow/floorplan.tcl`` derives it from the
 synthesized netlist and places the macros and pins by query, so you can
 follow every figure below in that script and in its log.
 
-The frozen RTL in ``rtl/`` stays as it is and builds release 1.2. Release 1.3
-changes the function at the request of the encoder's firmware for fixed-GOP
-streams: a ratio of 0 turns scene-cut detection off, and the ID register's
-version field reads 2. The change is the patch ``eco/ratio_zero.patch``,
-which ``make eco-sources`` applies to a copy of the sources: one term in the
-cost unit's cut decision and one constant in the bus registers, with no new
-register, made as a metal-only ECO on the spare cells of the routed layout
-of release 1.2 (``eco/revision_1.3.eco``).
+The frozen RTL built release 1.2. Release 1.3 changes the function at the
+request of the encoder's firmware for fixed-GOP streams: a ratio of 0 turns
+scene-cut detection off, and the ID register's version field reads 2. The
+change is one term in the cost unit's cut decision and one constant in the
+bus registers, with no new register, made as a metal-only ECO on the spare
+cells of the routed layout of release 1.2 (``eco/revision_1.3.eco``). At the
+release commit ``e341460`` it is the patch ``eco/ratio_zero.patch``, which
+``make eco-sources`` applies to a copy of the frozen sources. The sources in
+``rtl/`` now hold release 1.3's function, and ``lka4`` is built from them.
 
 Outline
 ~~~~~~~
