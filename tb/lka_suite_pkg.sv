@@ -939,6 +939,7 @@ package lka_suite_pkg;
       lka_stream y;
       lka_stream r;
       lka_stream q;
+      lka_stream h;
       lka_model scratch;
       config_set_t set;
       config_set_t sets[2];
@@ -1006,6 +1007,32 @@ package lka_suite_pkg;
       end
       void'(check_decision_rules("Y"));
       note($sformatf("ratio 0x0001: %0d cuts", real_cuts));
+
+      // Set one high bit of the ratio a frame, beside bit 0
+      // Frame t runs at 0x0001 | (0x80 << t), so that each bit from 8 to 15 decides one frame's cut.
+      h = cut_stream("H", 9);
+      active = h;
+      ratios.delete();
+      for (int t = 0; t < 9; t++) begin
+        set = make_set(4, 2, 4, t == 0 ? 'h0001 : 'h0001 | ('h80 << t));
+        apply_set(set);
+        ratios.push_back(set.ratio);
+        run_frame(h, t, t == 0, null, 0);
+      end
+      wait_drained(200000);
+      flush_stream(h, set);
+      real_cuts = check_cut_bits("H", ratios);
+      void'(check_decision_rules("H"));
+      foreach (sink.received[i]) begin
+        entry_t e;
+        if (sink.received[i].stream != "H" || sink.received[i].kind != RESULT_FRAME || sink.received[i].frame == 0) continue;
+        e = sink.received[i].first;
+        if (cut_at_ratio(e[95:64], e[63:32], longint'(ratios[sink.received[i].frame])) == cut_at_ratio(e[95:64], e[63:32], 1)) begin
+          report_error($sformatf("frame %0d of the bit sweep cuts alike at ratio 0x%04h and 0x0001", sink.received[i].frame,
+                                 ratios[sink.received[i].frame]));
+        end
+      end
+      note($sformatf("ratio bits 8 to 15, one a frame: %0d cuts", real_cuts));
 
       // Change the ratio by a commit during each frame, 0 and 0x0001 in turn
       r = cut_stream("R", 8);
@@ -1896,6 +1923,17 @@ package lka_suite_pkg;
       end
       run_search(v, "tie", sums, flags, 4'd5, 16'd100, -1, decisions);
       if (decisions.size() == 0 || decision_length(decisions[0]) != 1 || decision_intra(decisions[0])) report_error("tie case: the first mini-GOP is not a single P frame");
+
+      // A cost tie of P,BBP and BP,P,P goes to the path with fewer B frames, which is the longer first mini-GOP
+      sums.delete();
+      flags.delete();
+      make_sums(sums, 5000, 100, 5000, 5000, 5000, 50, 5000, 5000);
+      make_sums(sums, 5000, 100, 50, 5000, 5000, 50, 1000, 5000);
+      make_sums(sums, 5000, 100, 1000, 5000, 5000, 1000, 50, 5000);
+      make_sums(sums, 5000, 100, 5000, 100, 5000, 5000, 5000, 5000);
+      for (int p = 0; p < 4; p++) flags.push_back(0);
+      run_search(v, "tie on B frames", sums, flags, 4'd2, 16'd200, -1, decisions);
+      if (decisions.size() == 0 || decision_length(decisions[0]) != 2 || decision_intra(decisions[0])) report_error("B frame tie case: the first mini-GOP is not BP");
 
       // A scene cut forces an I anchor
       sums.delete();
