@@ -53,7 +53,7 @@ $(SYNTH_DIR)/$(LEVEL).v: $(SYNTH_DIR)/synth.sha
 
 # Floorplan
 floorplan: $(FLOW_DIR)/1_floorplan.def
-$(FLOW_DIR)/floorplan.sha: $(SYNTH_DIR)/$(LEVEL).v flow/floorplan.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/floorplan.sha: $(SYNTH_DIR)/$(LEVEL).v flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 $(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/floorplan.sha
 	$(RUN_STAGE) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/1_floorplan.log

@@ -75,52 +75,22 @@ proc place_on_grid {inst x y orient} {
   return [list [expr {$x + [$master getWidth] / double($dbu)}] [expr {$y + [$master getHeight] / double($dbu)}]]
 }
 
-# Place the window banks along the north edge
-# Three facing pairs, pins towards a shared channel that holds the read and write registers.
-set bank_height 84.0
-set bank_y [snap [expr {$core_y1 - $bank_height}] $macro_grid_y 0 down]
-set banks [macros_of fakeram_256x128]
-set x $core_x0
-foreach pair {0 1 2} {
-  lassign [place_on_grid [lindex $banks [expr {2 * $pair}]] $x $bank_y MY] right
-  set x [snap [expr {$right + $bank_channel}] $site_width $core_x0 up]
-  lassign [place_on_grid [lindex $banks [expr {2 * $pair + 1}]] $x $bank_y R0] right
-  set x [snap [expr {$right + $macro_back_gap}] $site_width $core_x0 up]
+# Width and height of a macro master in um
+proc macro_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
-set bank_row_bottom $bank_y
 
-# Place the vector store on the east edge, right under the keep-out
-# Two stacks of two banks face each other across one channel.
+# Place the macros and set the pin ranges of this level
+# The level file leaves the ranges of the window, result and south pins, each a pair in um
+# along its edge, and keeps them the corner clearance away from macros and corners.
+set clear $pin_corner_clearance
 set keepout_x0 [expr {$die_width - $keepout_size}]
 set keepout_y0 [expr {$die_height - $keepout_size}]
-set store_width 16.72
-set store_height 42.0
-set stores [macros_of fakeram_256x64]
-set store_upper [snap [expr {$keepout_y0 - $store_height}] $macro_grid_y 0 down]
-set store_lower [snap [expr {$store_upper - $store_height}] $macro_grid_y 0 down]
-set store_east [snap [expr {$core_x1 - $store_width}] $site_width $core_x0 down]
-set store_west [snap [expr {$store_east - $macro_channel - $store_width}] $site_width $core_x0 down]
-place_on_grid [lindex $stores 0] $store_west $store_upper MY
-place_on_grid [lindex $stores 1] $store_west $store_lower MY
-place_on_grid [lindex $stores 2] $store_east $store_upper R0
-place_on_grid [lindex $stores 3] $store_east $store_lower R0
-set store_bottom $store_lower
+source flow/floorplan_$design.tcl
 
-# Place the output buffers in the southeast corner, pins facing
-set buffer_width 33.25
-set buffer_height 46.8
-set buffers [macros_of fakeram7_64x256]
-set buffer_east [snap [expr {$core_x1 - $buffer_width}] $site_width $core_x0 down]
-set buffer_west [snap [expr {$buffer_east - $macro_channel - $buffer_width}] $site_width $core_x0 down]
-place_on_grid [lindex $buffers 0] $buffer_west $core_y0 MY
-place_on_grid [lindex $buffers 1] $buffer_east $core_y0 R0
-set buffer_top [expr {$core_y0 + $buffer_height}]
-
-# Place the cost matrix against the back of the west buffer, pins towards the cost unit
-set matrix_width 8.36
-set matrix_x [snap [expr {$buffer_west - $matrix_width - $macro_back_gap}] $site_width $core_x0 down]
-place_on_grid [lindex [macros_of fakeram7_256x32] 0] $matrix_x $core_y0 R0
-
+# Fix the macros and list them
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
@@ -164,16 +134,12 @@ proc ports_matching {patterns} {
   }
   return $names
 }
-set clear $pin_corner_clearance
 set window_ports [ports_matching {win_*}]
 set result_ports [ports_matching {res_*}]
 set south_ports [ports_matching {h* irq scan_* rst_n}]
-set_io_pin_constraint -pin_names $window_ports \
-  -region [format "left:%.3f-%.3f" [expr {$core_y0 + $clear}] [expr {$bank_row_bottom - $clear}]]
-set_io_pin_constraint -pin_names $result_ports \
-  -region [format "right:%.3f-%.3f" [expr {$buffer_top + $clear}] [expr {$store_bottom - $clear}]]
-set_io_pin_constraint -pin_names $south_ports \
-  -region [format "bottom:%.3f-%.3f" [expr {$core_x0 + $clear}] [expr {$matrix_x - $clear}]]
+set_io_pin_constraint -pin_names $window_ports -region [format "left:%.3f-%.3f" {*}$window_pin_range]
+set_io_pin_constraint -pin_names $result_ports -region [format "right:%.3f-%.3f" {*}$result_pin_range]
+set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.3f-%.3f" {*}$south_pin_range]
 
 # The core clock enters at the middle of the south edge, under the tree's root.
 # The middle itself lies a quarter pitch off the M5 tracks, so the pin goes on the nearest track
