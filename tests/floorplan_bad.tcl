@@ -10,7 +10,8 @@ foreach macro $macro_masters {
 }
 read_def $build_dir/1_floorplan.def
 
-# Move the upper east vector-store bank up into the keep-out
+# Move one vector-store bank up into the keep-out
+# It goes to the west edge of the keep-out at the top of the die, wherever the level placed it.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 foreach inst [$block getInsts] {
@@ -19,7 +20,8 @@ foreach inst [$block getInsts] {
   }
 }
 set height [[$moved getMaster] getHeight]
+set keepout_x0 [expr {[$die xMax] - round($keepout_size * [$block getDbUnitsPerMicron])}]
 $moved setPlacementStatus PLACED
-$moved setLocation [[$moved getBBox] xMin] [expr {[$die yMax] - $height}]
+$moved setLocation $keepout_x0 [expr {[$die yMax] - $height}]
 puts "Moved [$moved getName] into the keep-out"
 write_def $build_dir/floorplan_bad.def
