@@ -8,7 +8,7 @@ units = [
     ("window_banks", 0x1f77b4, "window banks"),
     ("crossbar", 0xff7f0e, "crossbar, bi prediction"),
     ("current_block", 0xd62728, "current block"),
-    ("lanes", 0x2ca02c, "SATD lanes 0 to 7"),
+    ("lanes", 0x2ca02c, "SATD lanes"),
     ("search_control", 0x9467bd, "search control, vectors"),
     ("cost_unit", 0x8c564b, "cost unit"),
     ("viterbi", 0xe377c2, "Viterbi search"),
@@ -118,6 +118,7 @@ legend_y = die.top - text_height
 for number, (unit, colour, name) in enumerate(units):
     y = legend_y - number * step
     if unit == "lanes":
+        name = f"{name} 0 to {max(lane_centres)}"
         stripe = text_height / len(lane_layers)
         for shade, layer in enumerate(lane_layers):
             x = legend_x + shade * stripe
