@@ -629,8 +629,10 @@ Floorplan
 The block is a rectangle 1.2 wide by 1 tall. Its outline was fixed at the RTL
 freeze (commit ``b06a42c``) for 63% starting utilisation, counting standard
 cells and macros over the core. ``flow/floorplan.tcl`` derives it from the
-synthesized netlist and places the macros and pins by query, so you can
-follow every figure below in that script and in its log.
+synthesized netlist, and ``flow/floorplan_lka.tcl`` places the macros and
+sets the pin ranges by query, so you can follow every figure below in those
+scripts and in the floorplan log. The four-lane level has its own level file
+and outline, described at the end of this section.
 
 The frozen RTL built release 1.2. Release 1.3 changes the function at the
 request of the encoder's firmware for fixed-GOP streams: a ratio of 0 turns
@@ -805,6 +807,123 @@ across the whole core, and every pad covers three straps of its own rail,
 also with the bump grid half a pitch off in either direction. M8 has 1.7 um
 straps of both rails at a 5.4 um pitch. The static drop is at most 3% per
 rail with the macros at 8, 5, 6 and 3 mW.
+
+Four-lane level
+~~~~~~~~~~~~~~~
+
+The four-lane level ``lka4`` is floorplanned from its own synthesis, with
+its own level file, ``flow/floorplan_lka4.tcl``. The common script sizes its
+outline by the same rule and gives it the same keep-out, rows, taps, pin
+edges and clock pin as ``lka``.
+
+Outline of lka4
+^^^^^^^^^^^^^^^
+
+The synthesis of ``lka4`` gives 68,290 cells, 13 of them macros (its log).
+The floorplan stage measures 10,888 um2 of standard cells and 14,699 um2 of
+macros by their LEF outlines, 25,588 um2 in all. At 63% the core needs
+40,615 um2, or 184.0 um of height at 1.2:1. Rounded to 85 steps of 2.16 um,
+the core is 183.6 um tall. With the 2.16 um margins the die is 187.92 um
+tall and 225.504 um wide (42,377 um2), and the core is 221.184 by 183.6 um
+(4,096 sites, 40,609 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout of lka4
+     - utilisation
+     - run
+   * - floorplan, synthesized cells
+     - 63.0%
+     - floorplan stage (its log)
+   * - floorplan, with tap and end-cap cells
+     - 63.4%
+     - floorplan check on it (``make LEVEL=lka4 check-floorplan``)
+   * - placed and repaired
+     - 68.1%
+     - floorplan check on the placed layout
+   * - routed
+     - 68.7%
+     - final DEF of the flow (76,485 standard cells, 13,026 um2, with
+       5,480 tap and end-cap cells and the macros)
+
+Macros of lka4
+^^^^^^^^^^^^^^
+
+The macros follow the same data flow as in ``lka``, placed on the smaller
+core of ``lka4``. Positions are in um from the die origin, from the
+floorplan stage's log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - size of one
+     - placed at
+     - orientation
+   * - six window banks, 256x128
+     - 16.72 x 84
+     - x 2.16 to 147.83, y 101.52 to 185.52
+     - MY and R0 in each pair
+   * - four vector-store banks, 256x64
+     - 16.72 x 42
+     - x 175.88 to 223.32, y 75.60 to 160.80
+     - MY west stack, R0 east stack
+   * - two output buffers, 64x256
+     - 33.25 x 46.8
+     - x 142.83 to 223.33, y 2.16 to 48.96
+     - MY west, R0 east
+   * - cost matrix, 256x32
+     - 8.36 x 42
+     - x 134.35 to 142.71, y 2.16 to 44.16
+     - R0
+
+The bank row is built as in ``lka``, 145.67 by 84 um, from the west corner
+of the north edge, with its top 0.24 um under the core edge. It leaves
+99.36 um of core height below it. With four lanes the lane field is half
+as wide, so the crossbar sits under the middle pair and all four lanes fit
+between it and the south edge, west of the cost matrix. The east edge is set
+by its two ends: the vector store stands under the keep-out with its top
+2.12 um below it, and the output buffers take the southeast corner, with the
+result pins between them. On the narrower core the vector store stands
+28.05 um east of the bank row, against 46.19 um in ``lka``. The search
+control fills that gap, where it reaches the predictors, the bank addresses
+and the lanes, and the cost unit, the Viterbi search and the result output
+lie south of it by the output buffers.
+
+.. image:: lka4_placed_units.png
+   :alt: placed cells of lka4 coloured by unit
+
+Pins of lka4
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - range
+   * - ``win_*``
+     - west
+     - y 51.84 to 96.52 um, the upper half of the edge under the bank row
+   * - ``res_*``
+     - east
+     - y 53.96 to 70.60 um, between the output buffers and the vector store
+   * - ``clk``
+     - south
+     - the middle of the edge, x 112.76 um
+   * - AHB, ``irq``, scan, ``rst_n``
+     - south
+     - x 7.16 to 129.35 um, west of the cost matrix
+
+The window pins keep to the upper half of the west edge because the window
+ingest's control sits under the bank row, where it writes the banks, and
+selects all 258 bits of the skid registers beside the pins. With the pins
+spread down to the south corner, that select was the longest path before
+repair at placement.
+
+The drop check feeds ``lka4`` from the same bump grid. On its die 16 VDD
+pads and 12 VSS pads lie wholly inside (``signoff/lka4.bumps.toml``).
 
 Clocks
 ------

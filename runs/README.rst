@@ -201,6 +201,24 @@ Area is in um2, and each figure names its kind:
      - 0
      - 32,270 placed
      - `release.rst <release.rst>`_
+   * - ``lka4``, first floorplan, window pins over the west edge
+     - global routing
+     - +10.8
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 25,275 synthesis
+     - `placement_lka4.rst <placement_lka4.rst>`_
+   * - ``lka4``, first layout, window pins on the upper half of the west edge
+     - GDS
+     - +10.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 25,275 synthesis
+     - `placement_lka4.rst <placement_lka4.rst>`_
 
 The second route, the two whole sign-off rows and the clean ``make signoff``
 of the freeze share one layout; the clean ``make signoff`` of the closed
@@ -213,3 +231,7 @@ such edges and none short of tracks. The sign-off rows' TNS is 0 because their w
 slack is positive, and their DRC count is the sign-off routing check's (0
 violations) and DRC deck's (0 markers in the rules that it judges, on the
 105 of the die's 525 windows that it ran).
+
+The ``lka4`` rows are the flow's own figures. Their global routing ended
+with 20 and 16 edges over the capacity that the adjustment leaves, none
+short of tracks, and the synthesis area counts the same 13 macros.
