@@ -113,6 +113,43 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Count the buffers behind each input port
+# A chain whose first buffer is fed from an input port, directly or through the port buffer,
+# counts under the port's bus name with every buffer in it.
+proc chain_size {buffer} {
+  set size 1
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [is_hold_buffer [$iterm getInst]]} {
+      incr size [chain_size [$iterm getInst]]
+    }
+  }
+  return $size
+}
+
+proc input_port_of {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set port_buffers [dict create]
+foreach root $chain_roots {
+  set port [input_port_of [[[lindex $root 0] findITerm A] getNet]]
+  if {$port ne ""} {
+    dict incr port_buffers [regsub {\[[0-9]+\]$} $port ""] [chain_size [lindex $root 0]]
+  }
+}
+
 # Compare the clock leaves across scan links
 # A link whose two flip-flops hang on one leaf net sees no skew, the others see the skew between
 # their leaves. Links behind hold buffers are counted apart.
@@ -164,6 +201,13 @@ foreach {class label} $labels {
 }
 puts [format "%-26s %8d" total $total]
 puts "Hold buffer chains: [llength $chain_roots]"
+puts [format "%-26s %8s" "behind input port" buffers]
+set port_total 0
+foreach port [lsort [dict keys $port_buffers]] {
+  puts [format "%-26s %8d" $port [dict get $port_buffers $port]]
+  incr port_total [dict get $port_buffers $port]
+}
+puts [format "%-26s %8d" "all input ports" $port_total]
 puts [format "%-26s %8s %8s" "scan link" links buffered]
 foreach {kind label} {same "within one clock leaf" other "between clock leaves" latch "from a lockup latch" port "from a scan input port"} {
   set count [expr {[dict exists $links $kind] ? [dict get $links $kind] : 0}]
