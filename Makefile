@@ -102,7 +102,7 @@ $(FLOW_DIR)/timing_place.rpt: $(FLOW_DIR)/report.sha
 
 # Clock trees, scan chains along them, and repair
 cts: $(FLOW_DIR)/7_cts.def
-$(FLOW_DIR)/cts.sha: $(FLOW_DIR)/5_place.def flow/clock_tree.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/cts.sha: $(FLOW_DIR)/5_place.def flow/clock_tree.tcl flow/early_clock.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 $(FLOW_DIR)/7_cts.def: $(FLOW_DIR)/cts.sha
 	$(RUN_STAGE) flow/clock_tree.tcl 2>&1 | tee $(FLOW_DIR)/7_cts.log

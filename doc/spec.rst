@@ -953,6 +953,16 @@ path setup margin, and the read data keep their hold through the SRAM's
 clock-to-output delay. ``hclk`` is delayed at its root to the mean arrival
 of ``clk``, because in scan shift both come from one waveform.
 
+In ``lka4`` the 516 skid registers of the window ingest (``skid_head`` and
+``skid_spare``) hang on a branch of their own. They take ``win_tdata``
+through one mux from the west pins, whose minimum input delay is 0, so on
+the main tree most of them needed a hold buffer behind the pin. The branch is
+built after the main tree and its root buffer climbs the main tree one level
+at a time, like an SRAM clock, until hold from the pins at FF reaches the
+tree stage's margin, or until setup from the pins at SS would fall under
+the setup margin. On the routed layout it arrives about 33 ps before the
+mean register arrival at SS and 14 ps before it at FF.
+
 Hold repair keeps 6 ps at the clock tree stage and 4 ps at global routing,
 both timed with estimates that follow the extraction rules. It pads only
 the ends that miss, and may use the kit's RVT delay cells as well as

@@ -189,6 +189,8 @@ global_connect
 puts [format "hclk delayed by %d buffers: mean arrival %.1f ps against %.1f ps on clk" \
   $delay_stages [mean_clock_arrival hclk func_slow] $register_arrival]
 
+source flow/early_clock.tcl
+
 # Stitch the scan chains along the trees
 # Neighbours on a chain then share a clock leaf or hang on sibling leaves, so a scan link sees
 # little skew and needs no hold buffer. Chains stitched by location before the tree crossed
