@@ -219,6 +219,15 @@ Area is in um2, and each figure names its kind:
      - 0
      - 25,275 synthesis
      - `placement_lka4.rst <placement_lka4.rst>`_
+   * - ``lka4``, skid registers on an early clock branch
+     - GDS
+     - +7.3
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 25,275 synthesis
+     - `early_clock_lka4.rst <early_clock_lka4.rst>`_
 
 The second route, the two whole sign-off rows and the clean ``make signoff``
 of the freeze share one layout; the clean ``make signoff`` of the closed
@@ -233,5 +242,5 @@ violations) and DRC deck's (0 markers in the rules that it judges, on the
 105 of the die's 525 windows that it ran).
 
 The ``lka4`` rows are the flow's own figures. Their global routing ended
-with 20 and 16 edges over the capacity that the adjustment leaves, none
+with 20, 16 and 21 edges over the capacity that the adjustment leaves, none
 short of tracks, and the synthesis area counts the same 13 macros.

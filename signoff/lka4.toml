@@ -74,3 +74,7 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "core reset, asserted asynchronously, released through u_lka.u_core_reset"
+
+[[timing.offset]]
+name = ["u_lka.u_front.u_window_ingest.skid_head*", "u_lka.u_front.u_window_ingest.skid_spare*"]
+reason = "the skid registers behind win_tdata hang on an early clock branch, about 33 ps before the mean register arrival at SS and 14 ps at FF, so that hold from the pins (minimum input delay 0) needs no buffers; setup from the pins keeps about 39 ps at SS"
