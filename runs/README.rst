@@ -228,6 +228,24 @@ Area is in um2, and each figure names its kind:
      - 0
      - 25,275 synthesis
      - `early_clock_lka4.rst <early_clock_lka4.rst>`_
+   * - ``lka4``, first whole sign-off (``4287a86``)
+     - SIGNOFF FAIL (electrical, record)
+     - +14.2
+     - 0
+     - +7.2
+     - 16 over capacity
+     - 0
+     - 27,725 placed
+     - `signoff_lka4_1.rst <signoff_lka4_1.rst>`_
+   * - release 1.3 rebuilt from ``e341460``, clock spacing check of the metal-only change
+     - GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - `metal_eco_spacing.rst <metal_eco_spacing.rst>`_
 
 The second route, the two whole sign-off rows and the clean ``make signoff``
 of the freeze share one layout; the clean ``make signoff`` of the closed
