@@ -268,3 +268,87 @@ release 1.1 layout.
        notes give the track grid and the origin grid that keeps every pin
        on it.
      - ``make check-pins`` and ``make check-pins-catches``
+
+Review of releases 1.2 and 1.3
+------------------------------
+
+The layout of release 1.3 (commit ``e341460``), rebuilt from a fresh clone,
+and the way its function was kept, were read for faults before the block was
+rebuilt and the four-lane level ``lka4`` was derived from it. The figures of
+the failing cases come from runs on that layout. Rows marked open are not
+fixed in the sources yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1.3-a
+     - ``rtl/`` and ``tb/`` held the function of release 1.2, and release
+       1.3's function existed only as a patch applied at build time. A
+       derivative built from it would have stacked patches.
+     - moderate
+     - The change is folded into ``rtl/`` and ``tb/``, which now hold the
+       function of release 1.3 and are the source of both levels. Release
+       1.2's base and release 1.3's revision build from their release
+       commits. The metal-only stage stays and asks for a change file in
+       ``eco/``.
+     - the rebuild of ``e341460`` (base and revision DEFs equal to the
+       release run's by SHA-256, ``runs/metal_eco_spacing.rst``); the
+       sign-off bench on both levels
+   * - R-1.3-b
+     - The RTL's assertions were enabled by ``rst_n`` alone, so under the
+       simulator ``test=both_resets,seed=3`` drove the block from a random
+       state before the first reset and 140 assertions failed between 1.7
+       and 10.4 ns (a listed miss).
+     - minor
+     - Each module with assertions keeps a flag that is set on the first
+       clock edge under reset, and every assertion also needs it. The
+       synthesized netlist of ``lka`` is byte-identical before and after
+       (``cmp``), and the listed miss is gone.
+     - ``make bench-sim`` (12 of 12 runs on each level, fails if a listed
+       miss passes)
+   * - R-1.3-c
+     - Nothing checked the metal-only change's new wires against the double
+       spacing of the clock nets (rule ``CTS_NDR_0`` on 127 clock nets),
+       which the router of the change could not see.
+     - moderate
+     - ``make metal-eco-check`` measures every new shape of a changed net
+       against every shape of a net with a non-default rule on its layer.
+       On release 1.3 rebuilt from ``e341460`` it finds no shape within the
+       rule (nearest 0.120 um on M4, rule 0.048 um). The router is unchanged.
+     - ``make metal-eco-check-catches`` (a wire 0.024 um from a clock net is
+       named); ``runs/metal_eco_spacing.rst``
+   * - R-1.3-d
+     - The release commits of 1.2 and 1.3 fail their own ``make ci`` at
+       ``clock-skew-catches``, whose bad case took a spare flip-flop with a
+       tied clock.
+     - moderate
+     - A commit is named a release only after ``.ci/run`` has passed on it
+       with an empty ``HOME`` in a fresh clone. The step is in the release
+       procedure and applies from release 1.4.
+     - ``doc/release.rst``, Making a release
+   * - R-1.3-e
+     - Hold at FF is +4.8 ps at window bank 0's ``wd_in[69]``, under the aim
+       of +6 ps, and sign-off reads that end 2.5 ps below the flow's own
+       extraction. Its clock is the long wire of R-1.3-f.
+     - minor
+     - Open. The two extractions of that net are to be compared and the
+       flow brought into line at the SRAM ends, with +6 ps at FF as the aim
+       on both levels.
+     - not yet
+   * - R-1.3-f
+     - The six window banks' SRAM clock pins see 137 to 342 ps of slew at SS
+       (124 to 324 ps at FF); bank 0's 342 ps is above the SRAM library's
+       227 ps limit and outside its tables. Each SRAM clock hangs on a branch
+       driver through one BUFx8 that drives a long wire (bank 0's: 67 fF,
+       144 ps of wire delay at FF). No check reads these pins.
+     - serious
+     - Open. Each SRAM clock pin is to be driven within the tree's own slew
+       target, and a project check is to hold every macro pin's transition
+       to its library's limit at every corner.
+     - listed in ``signoff/pending`` (``sram_clock_slew``)
