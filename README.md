@@ -1,4 +1,4 @@
-# lka: lookahead frame-type engine, release 1.3
+# lka: lookahead frame-type engine, releases 1.3 and 1.4 in progress
 
 `lka` is the lookahead engine of an 8K video encoder SoC. For every 8x8 block of a
 quarter-resolution luma frame it scores the block against five reference windows
@@ -6,48 +6,66 @@ quarter-resolution luma frame it scores the block against five reference windows
 the costs into per-frame sums, flags scene cuts and picks the mini-GOP structure
 with a Viterbi search over a sixteen-frame lookahead. It is one flat ASAP7 block
 at 670 ps (1.493 GHz), 243.648 by 203.040 um, with 13 SRAM macros and eight SATD
-lanes.
+lanes. A four-lane level, `lka4` (225.504 by 187.92 um, the same 13 macros),
+serves the SoC's lower grades at 8K30 or 4K120.
 
 ![routed layout](doc/lka_routed.png)
 
-This is release 1.3, a metal-only revision of release 1.2. At the request of
-the encoder's firmware for fixed-GOP streams, a SCENE_RATIO of 0 turns
-scene-cut detection off, and the ID register reads version 2
-(`doc/interface.rst`). The change is made on 12 spare cells of the routed
-database of release 1.2, with 40 nets routed on M1 to M4: the masks M1, V1,
-M2, V2, M3, V3 and M4 differ from release 1.2, and every base layer, fill
-and V4 to M9 are release 1.2's. The frozen sources in `rtl/` and `tb/` still
-build release 1.2; the RTL and test change is the patch in `eco/`, which
-make applies to a copy (`make eco-sources`), and `eco/revision_1.3.eco` is
-the change list. Its figures come from the revision built in this
-repository on the 1.2 base and signed off with `signoff run
-signoff/lka_eco.toml --record`, which ended in SIGNOFF PASS
-(`runs/signoff_6.rst`), with every own check passing. Its release commit
-`e341460` passed `make signoff-eco SIGNOFF_FLAGS=--release` from a fresh
-clone, which rebuilt the 1.2 base and the revision: SIGNOFF PASS, every own
-check passing, the recorded figures matched (`runs/release.rst`). The
-picture above is the 1.2 layout; the revision differs from it by 387 um of
-wire on M2 to M4, which the picture below shows over the region of the
-change, drawn by `make eco-picture` from the revision that the release run
-of `e341460` built: the 12 new nets in green, the 19 nets that gained a
-branch in yellow with their base wiring, and the 9 that lost a pin in cyan.
-
-![the metal-only change of release 1.3](doc/lka_eco_change.png)
-
-Release 1.2 (release commit `ea98d3c`, figures from `a096960`,
-`runs/signoff_5.rst`) is the base: spare cells and the fixes of the review
-of release 1.1. Its release commit passed `make signoff SIGNOFF_FLAGS=--release` from a
-fresh clone: SIGNOFF PASS, every own check passing, the recorded figures
-matched (`runs/release.rst`). Release 1.1 (commit `972f655`) stays buildable from
-its commit: `make layout` in a fresh clone of it ran through in 11 minutes,
-and `make clock-skew` on the result read 31.1 and 26.7 ps at SS and FF, as
-its record run did (`runs/signoff_4.rst`). The figures of 1.2 and 1.1 stand beside 1.3's below.
-The release note is
-[doc/release.rst](doc/release.rst). The specification is
-[doc/spec.rst](doc/spec.rst), the ports, records and registers are in
-[doc/interface.rst](doc/interface.rst), the review of the plan is
+The last signed-off release is 1.3 (release commit `e341460`), a metal-only
+revision of release 1.2 (release commit `ea98d3c`): a SCENE_RATIO of 0 turns
+scene-cut detection off, and the ID register reads version 2. The figures
+of 1.3, 1.2 and 1.1 in the table below come from their record runs. Each
+release builds from its own release commit; the rebuild of `e341460` gave
+base and revision DEFs equal to its release run's
+(`runs/metal_eco_spacing.rst`). The release note is
+[doc/release.rst](doc/release.rst), which also says how a release is made.
+The specification is [doc/spec.rst](doc/spec.rst), the ports, records and
+registers are in [doc/interface.rst](doc/interface.rst), the review is
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip
 integration are in [doc/integration.rst](doc/integration.rst).
+
+## Work towards release 1.4
+
+Release 1.4 rebuilds `lka` on all layers from the function of release 1.3,
+with the fixes of the review of releases 1.2 and 1.3, and adds the four-lane
+level `lka4`. It is not signed off. Done so far:
+
+- `rtl/` and `tb/` now hold release 1.3's function and build both levels
+  (`LEVEL=lka` or `LEVEL=lka4`, each in `build/LEVEL/`). The RTL's
+  assertions wait for their domain's first reset, so every bench run passes
+  under the simulator; the synthesized netlist of `lka` is byte-identical to
+  the one before.
+- The metal-only stage checks new wire against the clock nets' double
+  spacing (R-1.3-c), and the release procedure asks for CI in a fresh clone
+  before a commit is named (R-1.3-d).
+- `lka4`: 68,277 synthesized cells against the estimate of about 70,000;
+  312 cycles a block, 136 a row change and 2,055 of fill, so an 8K30 frame
+  takes 40,473,839 cycles (limit 49,751,243) and a 4K120 frame 10,129,079
+  (limit 12,437,810). Its floorplan is its own (`flow/floorplan_lka4.tcl`,
+  the specification's floorplan section): outline 225.504 x 187.92 um
+  (42,377 um2) from 63% starting utilisation, which is to be locked as its
+  outline goal. Its first whole `signoff run signoff/lka4.toml`, on the
+  layout of commit `4287a86`, ended in SIGNOFF FAIL with 27 checks passed:
+  setup +14.2 ps at SS, hold +7.2 ps at FF, drop 2.37%, 76,485 placed
+  cells, 13,026 um2 (68.7%); it failed on a missing buffer at port
+  `win_tdata[2]` and on the record row that it does not have yet
+  (`runs/signoff_lka4_1.rst`, both in `signoff/pending`).
+- `lka4` clocks its window-ingest skid registers from an early branch,
+  which took its hold cells from 307 to 190 and those on `win_tdata` from 94
+  to none, at +39.3 ps of input setup at SS (`runs/early_clock_lka4.rst`).
+  That layout came after the sign-off run above and is not signed off.
+
+Open for release 1.4:
+
+- R-1.3-f (serious): the window banks' SRAM clock pins see up to 342 ps of
+  slew at SS on release 1.3, above the SRAM library's 227 ps, and no check
+  reads macro pins. The clock tree fix and the check are not in yet
+  (`signoff/pending`, `sram_clock_slew`). R-1.3-e, hold at the SRAM inputs
+  against the aim of +6 ps, waits on it.
+- The whole sign-off of `lka` rebuilt on the 1.4 sources, and the figures
+  against release 1.3's.
+- `lka4`'s port buffer on `win_tdata[2]`, its record, its outline goal, and
+  a sign-off run of the layout with the early clock branch.
 
 ## Targets and results
 
@@ -96,12 +114,11 @@ derives the outline and gives the macro and pin positions.
 
 ## Status
 
-The RTL is frozen at commit `b06a42c` and is unchanged in `rtl/`, which
-builds release 1.2. The only change since, release 1.3's, asked for by the
-encoder's firmware, stands as the patch `eco/ratio_zero.patch` and is made
-as a metal-only ECO. The outline is fixed at 243.648 by 203.040 um
-(49,470 um2), sized for 63% starting utilisation, and the locked limits hold
-it.
+The RTL was frozen at commit `b06a42c`, and release 1.2 builds from its
+release commit. Release 1.3's change, asked for by the encoder's firmware,
+was made as a metal-only ECO and is now folded into `rtl/` and `tb/`. The
+outline of `lka` is fixed at 243.648 by 203.040 um (49,470 um2), sized for
+63% starting utilisation, and the locked limits hold it.
 
 Closed in release 1.3 (`runs/signoff_6.rst`, `doc/release.rst`):
 
@@ -168,28 +185,12 @@ Open points:
   stage changes, and its leaves fall differently; no change to the tree
   stage was tried, since the skew has no limit and setup and hold are met.
 - The metal-only change's router sees the base wires as fixed shapes without
-  their non-default rules. On a trial base it warned of one place of new wire
-  inside the double spacing of a clock net (no rule of the kit's LEF); on
-  the release base it gave no such warning, but nothing checks it.
-- `make bench-sim` runs all twelve of the sign-off bench's runs under the
-  simulator with the RTL's assertions live, on the base and on the patched
-  sources. `test=both_resets,seed=3` stays a listed miss there: its random
-  start drives the block before the first reset, and the RTL's assertions,
-  enabled by `rst_n` alone, fail on the unreset state (126 failures in the
-  window banks, all before 10.4 ns; without the seed, the result output's
-  too); the run itself ends in BENCH PASS. The fix is
-  a reset-seen term in those assertions, an RTL change that was not made
-  after the freeze. Sign-off's bench builds without the RTL's assertions.
-  `test=config` failed there too until its core reset was made to outlast
-  the writes that it must hold off (its CONTROL write ended 10 ns after a
-  40 ns reset); the test now fails if the write ends after the reset. This
-  bench change came after both release commits, whose benches keep the
-  40 ns reset (it passes in sign-off's bench); sign-off's lock, design,
-  bench, coverage and mutants passed on the new bench.
-- 278 of the 510 hold cells pad functional logic inputs. In 1.1, 246 of
-  306 padded the `win_tdata` inputs, whose minimum delay of 0 from the mean
-  clock arrival no tree can meet; clocking the window ingest registers early
-  was not tried.
+  their non-default rules. `make metal-eco-check` now measures the new wire
+  against them and found none within the rule on release 1.3; the router
+  itself is unchanged.
+- 278 of release 1.2's 510 hold cells pad functional inputs, mostly
+  `win_tdata`. `lka4` now clocks its window-ingest skid registers early;
+  `lka` does not yet.
 - Drop and power rest on the SRAMs' estimated power, and SRAM timing on
   typical-only views. The sign-off drop is limited by the M4 to M8 stack
   over the SRAMs, not by the bump feed.
@@ -198,9 +199,14 @@ Open points:
   and one that changes no output.
 - The reset assertion reaches five outputs through a synchroniser's clear
   pin, which no timing view covers; the integration notes give the delay.
-- The lane count stays at the planned eight. Six lanes would come nearer the
+- `lka` stays at the planned eight lanes. Six lanes would come nearer the
   estimated 80,000 cells but take 232 cycles a block, which misses the 8K60
-  frame time (see `runs/trial_synthesis.rst`).
+  frame time (see `runs/trial_synthesis.rst`). `lka4` has four.
+- Mutants on `lka4`'s RTL: 27 of 30 and 20 of 20 with its new tests; of
+  the three survivors, one (a pair sum's bit 0 stuck at 0) changes no
+  output because both terms have the same parity, and two rely on inputs
+  that stay stable between load and use, which was read from the RTL and
+  not proved.
 - The design is flat, so there is no timing across a hierarchy to add up.
 
 The tools that run each step and their versions are listed in
@@ -217,11 +223,11 @@ built; make it a link to a roomy folder if you like.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the lock, design, bench, mutants and coverage, the flow at full size through the ECO stage and GDS, the floorplan and scan check, the early sign-off on the placed layout, the equivalence check of the routed netlist, the views read as a top, the project's own checks, and the revision of release 1.3 with its checks |
-| `make layout` | synthesis, floorplan, power grid, scan, placement, clock trees with the scan chains stitched along them, routing, ECO, fill, GDS, pictures, static drop and routed timing |
-| `make signoff` | the whole layout of release 1.2 from a clean checkout, its own checks and `signoff run signoff/lka.toml`, then the revision of release 1.3, its own checks and `signoff run signoff/lka_eco.toml` (`SIGNOFF_FLAGS=--record` or `--release` are passed on); `make signoff-eco` does the revision alone |
-| `make eco-sources`, `make eco-synth`, `make eco-layout`, `make eco-checks`, `make eco-picture` | release 1.3: the sources with `eco/*.patch` applied in `build/eco/src`, their synthesis, the change list `eco/revision_1.3.eco` made on the routed base, the revision's own checks, views and picture of the change in `build/eco/flow`, and that picture's copy in `doc/` |
-| `make views`, `make views-read` | the hand-off views of the routed block (GDS, LEF abstract, Liberty of each mode at SS and FF, netlist, SPEF, SDC) in `build/flow/views/`, and their reading as a top would read them |
+| `make ci` | the test command, for `lka` and `lka4` side by side: sign-off of the lock, design, bench, mutants and coverage, the flow at full size through the ECO stage and GDS, the floorplan and scan check, the early sign-off on the placed layout, the equivalence check of the routed netlist, the views read as a top and the project's own checks |
+| `make layout`, `make LEVEL=lka4 layout` | for the level named (`lka` by default), in `build/LEVEL/`: synthesis, floorplan, power grid, scan, placement, clock trees with the scan chains stitched along them, routing, ECO, fill, GDS, pictures, static drop and routed timing |
+| `make signoff` | each level in turn from a clean build: its layout, its own checks and `signoff run signoff/LEVEL.toml` (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
+| `make eco-sources`, `make eco-synth`, `make eco-layout`, `make eco-checks`, `make eco-picture`, `make signoff-eco` | a late change made metal-only, as release 1.3 was: the sources with `eco/*.patch` applied, their synthesis, the change file in `eco/` made on the routed base, the revision's own checks and picture, and its sign-off with `signoff/lka_eco.toml`; no change is pending, and these ask for a change file |
+| `make views`, `make views-read` | the hand-off views of the routed block (GDS, LEF abstract, Liberty of each mode at SS and FF, netlist, SPEF, SDC) in `build/LEVEL/flow/views/`, and their reading as a top would read them |
 | `make eco`, `make power` | the ECO stage on the routed database, and the flow's estimate of workload power before and after it |
 | `make hold-census`, `make clock-skew`, `make ir-drop-shifted`, `make unit-picture` | hold buffers by the pins they protect, clock arrivals by clock (gated and free apart) at the tree stage and on the routed layout at SS and FF, the early drop with the bumps half a pitch off, and the placement picture by unit |
 | `make check-spares`, `make check-pins`, `make flat-top` | the spare groups of the routed layout against their plan and their reach, the pins against a top's routing tracks, and the routed netlist timed flat in a test top with its own clock trees |
@@ -229,8 +235,9 @@ built; make it a link to a roomy folder if you like.
 
 Each layout stage reads the previous stage's DEF and is redone only when the
 content of its inputs changes. `make ci` (through `.ci/run`, with an empty
-HOME) passed in 41 minutes in a fresh clone of commit `6b748ce`, beside
-another CI run; the commits after it change documents alone. The release commits `ea98d3c` (1.2) and
+HOME) passed in 41 minutes in a fresh clone of commit `6b748ce`, which built
+`lka` alone; `make ci` now runs both levels side by side and has not been
+timed in a fresh clone yet. The release commits `ea98d3c` (1.2) and
 `e341460` (1.3) fail it at `make clock-skew-catches`, whose bad case took a
 spare flip-flop; `9eece1d` mends that test alone.
 
