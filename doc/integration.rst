@@ -3,7 +3,7 @@ Integration notes
 
 The engine is delivered as one hard block, ``lka``, 243.648 by 203.040 um,
 with its views built by ``make views`` from the routed, filled layout in
-``build/flow/views/``. ``make views-read`` reads each view as a top would and
+``build/LEVEL/flow/views/`` (``build/lka/`` or ``build/lka4/``). ``make views-read`` reads each view as a top would and
 stops on the first one that does not hold. Figures on this page come from
 those two targets on the final layout of commit ``06f7f49`` (release 1.1),
 after the ECO stage, in the ``make signoff`` run of ``runs/signoff_4.rst``,
