@@ -49,10 +49,10 @@ reason = "every register access is a word (hsize 2), so the byte lanes of haddr 
 
 [[crossing]]
 scheme = "other"
-from = ["u_ahb_regs.ctx_request_wdata"]
+from = ["u_ahb_regs.*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the flip-flop ends the scan chain that passes from clk to hclk, as the clock tree stage stitches it; in functional operation scan_en is 0 and scan_out carries no data, and the chain step is timed in shift"
+reason = "the bus register that ends the scan chain passing from clk to hclk, which the clock tree stage picks by location, so the register changes with the layout; in functional operation scan_en is 0 and scan_out carries no data, and the chain step is timed in shift"
 
 [[crossing]]
 scheme = "synchroniser"
