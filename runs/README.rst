@@ -246,6 +246,15 @@ Area is in um2, and each figure names its kind:
      - 0
      - n/a
      - `metal_eco_spacing.rst <metal_eco_spacing.rst>`_
+   * - ``lka`` rebuilt for release 1.4 (``43e587f``), whole sign-off
+     - SIGNOFF FAIL (crossings)
+     - +5.9
+     - 0
+     - +2.7
+     - n/a
+     - 0
+     - 32,261 placed
+     - `signoff_7.rst <signoff_7.rst>`_
 
 The second route, the two whole sign-off rows and the clean ``make signoff``
 of the freeze share one layout; the clean ``make signoff`` of the closed
