@@ -62,8 +62,14 @@ Open for release 1.4:
   reads macro pins. The clock tree fix and the check are not in yet
   (`signoff/pending`, `sram_clock_slew`). R-1.3-e, hold at the SRAM inputs
   against the aim of +6 ps, waits on it.
-- The whole sign-off of `lka` rebuilt on the 1.4 sources, and the figures
-  against release 1.3's.
+- `lka` rebuilt on the 1.4 sources (layout of `43e587f`): its whole
+  `signoff run signoff/lka.toml --record` passed 27 checks and failed
+  crossings on the name of the register that ends the clk-to-hclk scan
+  chain, which `49f76e4` mends (crossings then passed alone on that layout).
+  Setup +5.9 ps at SS (1.3: +11.7), hold +2.7 ps at FF (1.3: +4.8) at window
+  bank 0's SRAM inputs, skew 32.2 ps, 104,926 placed cells, 17,562 um2,
+  194.9 mW, drop 2.30%, Vt 8.0% SLVT and 78.8% RVT (`runs/signoff_7.rst`).
+  It is not the layout to release while R-1.3-e and R-1.3-f are open.
 - `lka4`'s port buffer on `win_tdata[2]`, its record, its outline goal, and
   a sign-off run of the layout with the early clock branch.
 
