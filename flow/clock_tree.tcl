@@ -99,15 +99,153 @@ proc sram_input_slack {inst side} {
   return $worst
 }
 
+# Find the macro outlines with their halo, and the placement blockages, in DEF units
+set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+set obstacles {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Measure how much of a straight leg runs over the obstacles
+proc blocked_length {x0 y0 x1 y1} {
+  global obstacles
+  set length 0
+  foreach box $obstacles {
+    lassign $box left bottom right top
+    if {$y0 == $y1 && $y0 > $bottom && $y0 < $top} {
+      incr length [expr {max(0, min(max($x0, $x1), $right) - max(min($x0, $x1), $left))}]
+    } elseif {$x0 == $x1 && $x0 > $left && $x0 < $right} {
+      incr length [expr {max(0, min(max($y0, $y1), $top) - max(min($y0, $y1), $bottom))}]
+    }
+  }
+  return $length
+}
+
+# Move a point that falls on an obstacle to the nearest edge outside it
+proc clear_of_obstacles {x y} {
+  global obstacles
+  foreach box $obstacles {
+    lassign $box left bottom right top
+    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+    set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+      [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  list $x $y
+}
+
+# Drive an SRAM clock pin from a net of the tree through a chain of buffers
+# The first buffer stands at the driver of the tapped net, so that the chain loads the registers'
+# branch with one input pin. With more than one, the last stands beside the SRAM clock pin, whose
+# 25 fF would slow the edge at the end of a long wire, and the others are spread evenly along an
+# L-shaped path, whichever of the two runs less over macros. Returns the chain's buffers.
+proc hang_sram_clock {inst tap count} {
+  global block db macro_clock_buffer sram_chains
+  set name [string map {. _} [$inst getName]]_clock
+  if {[dict exists $sram_chains $inst]} {
+    foreach buffer [dict get $sram_chains $inst] {
+      foreach iterm [$buffer getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isInputSignal]} continue
+        $iterm disconnect
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $buffer
+    }
+  }
+  set pin_box [[$inst findITerm clk] getBBox]
+  set end_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set end_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [[driver_of $tap] getLocation] start_x start_y
+  set horizontal_first [expr {[blocked_length $start_x $start_y $end_x $start_y] + [blocked_length $end_x $start_y $end_x $end_y] \
+    <= [blocked_length $start_x $start_y $start_x $end_y] + [blocked_length $start_x $end_y $end_x $end_y]}]
+  set width [expr {abs($end_x - $start_x)}]
+  set height [expr {abs($end_y - $start_y)}]
+  set step_x [expr {$end_x >= $start_x ? 1 : -1}]
+  set step_y [expr {$end_y >= $start_y ? 1 : -1}]
+
+  set chain {}
+  set input_net $tap
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {$count == 1 ? 0 : ($width + $height) * $index / ($count - 1)}]
+    if {$horizontal_first} {
+      set x [expr {$start_x + $step_x * min($along, $width)}]
+      set y [expr {$start_y + $step_y * max(0, $along - $width)}]
+    } else {
+      set x [expr {$start_x + $step_x * max(0, $along - $height)}]
+      set y [expr {$start_y + $step_y * min($along, $height)}]
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] ${name}_buffer_$index]
+    $buffer setLocation {*}[clear_of_obstacles $x $y]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $net
+    lappend chain $buffer
+    set input_net $net
+  }
+  [$inst findITerm clk] disconnect
+  [$inst findITerm clk] connect $input_net
+  dict set sram_chains $inst $chain
+  return $chain
+}
+
+# Find the worst slew that an SRAM clock chain gives, at the SRAM clock pin and the inputs that
+# its own buffers drive
+proc sram_clock_slew {inst} {
+  global sram_chains
+  set pins [list [get_pins [$inst getName]/clk]]
+  foreach buffer [lrange [dict get $sram_chains $inst] 1 end] {
+    lappend pins [get_pins [$buffer getName]/A]
+  }
+  set worst 0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+# Hang an SRAM clock on a net with as many buffers as its slew needs
+# The count starts from the distance and grows until the slew along the chain meets the tree's
+# own aim at register clock pins.
+proc hang_within_slew {inst tap} {
+  global macro_clock_reach macro_clock_slew
+  set pin_box [[$inst findITerm clk] getBBox]
+  lassign [[driver_of $tap] getLocation] x y
+  set distance [expr {(abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - $x) + abs(([$pin_box yMin] + [$pin_box yMax]) / 2 - $y)) \
+    / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set count [expr {$distance <= $macro_clock_reach ? 1 : int(ceil($distance / $macro_clock_reach)) + 1}]
+  while {1} {
+    hang_sram_clock $inst $tap $count
+    estimate_parasitics -placement
+    set slew [sram_clock_slew $inst]
+    if {$slew <= $macro_clock_slew} {
+      return [list $count $slew]
+    }
+    if {$count >= 16} {
+      error [format "%s: slew %.1f ps with %d clock buffers, over the aim of %.1f ps" [$inst getName] $slew $count $macro_clock_slew]
+    }
+    incr count
+  }
+}
+
 # Hang each SRAM clock on the register tree next to it, early enough for hold at its inputs
 # The SRAM views ask 50 ps of hold at every input, so an SRAM clocked with the registers needs
-# hold buffers on most inputs. A buffer of its own beside each SRAM clock pin (25 fF) is fed from
-# the nearest ungated branch, one level higher at a time, until the worst hold slack at the
-# SRAM's inputs at FF reaches the tree stage's hold margin, or until a level up would take the
-# setup slack at its inputs at SS below the setup margin (or below that of the level under it,
-# where that is lower still). An earlier SRAM clock gives its read path setup slack, and the read
-# data keep their hold through the SRAM's own clock-to-output delay (218 ps in its view).
+# hold buffers on most inputs. Each SRAM clock chain is fed from the nearest ungated branch, one
+# level higher at a time, until the worst hold slack at the SRAM's inputs at FF reaches the tree
+# stage's hold margin, or until a level up would take the setup slack at its inputs at SS below
+# the setup margin (or below that of the level under it, where that is lower still). An earlier
+# SRAM clock gives its read path setup slack, and the read data keep their hold through the
+# SRAM's own clock-to-output delay (218 ps in its view).
 set register_arrival [mean_clock_arrival clk func_slow]
+set sram_chains [dict create]
 foreach inst $macros {
   set pin_box [[$inst findITerm clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -123,32 +261,16 @@ foreach inst $macros {
       set nearest $leaf
     }
   }
-  set name [string map {. _} [$inst getName]]_clock
-  set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] ${name}_buffer]
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  [$inst findITerm clk] connect $net
 
   # Climb the branch until hold at the SRAM's inputs is met, as far as setup allows
   # The net of the clock port is left out, so that no SRAM hangs ahead of the root buffer.
   set chosen ""
-  # The buffer stands at the driver of the net that it taps, so that the wire to the SRAM loads
-  # the SRAM's own net and not the registers' branch.
   foreach branch [lrange [dict get $branches $nearest] 0 end-1] {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $branch
-    $buffer setLocation {*}[[driver_of $branch] getLocation]
-    estimate_parasitics -placement
+    set hung [hang_within_slew $inst $branch]
     set hold [sram_input_slack $inst min]
     set setup [sram_input_slack $inst max]
     if {$chosen ne "" && $setup < min($setup_margin, $chosen_setup)} {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $chosen
-      $buffer setLocation {*}[[driver_of $chosen] getLocation]
-      estimate_parasitics -placement
+      set hung [hang_within_slew $inst $chosen]
       break
     }
     set chosen $branch
@@ -156,8 +278,9 @@ foreach inst $macros {
     set chosen_hold $hold
     if {$hold >= $hold_margin_tree} break
   }
-  puts [format "  %-45s on %-24s %6.1f ps (registers %6.1f ps), input hold at FF %6.1f ps, setup at SS %6.1f ps" \
-    [$inst getName] [$chosen getName] [clock_arrival [$inst getName]/clk] $register_arrival $chosen_hold $chosen_setup]
+  lassign $hung count slew
+  puts [format "  %-45s on %-24s %2d buffers, slew %5.1f ps, %6.1f ps (registers %6.1f ps), input hold at FF %6.1f ps, setup at SS %6.1f ps" \
+    [$inst getName] [$chosen getName] $count $slew [clock_arrival [$inst getName]/clk] $register_arrival $chosen_hold $chosen_setup]
 }
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

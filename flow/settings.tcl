@@ -138,7 +138,12 @@ set clock_wire_layer M5
 set clock_max_skew 30
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
-set macro_clock_lead 10
+# Each SRAM clock reaches its pin through a chain of these buffers, held at SS to the slew that
+# the tree builder aims at on register clock pins (42 ps). A lone buffer that drove 300 um of wire
+# to a window bank gave its pin 339 ps at SS in sign-off's extraction. The chain starts with one
+# buffer per 80 um, which met the aim at the tree stage's estimates, and grows where it does not.
+set macro_clock_slew 42
+set macro_clock_reach 80
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
 set clock_balance_tolerance 10
 # The skid registers of the window ingest take win_tdata straight from the west pins, so their
