@@ -8,7 +8,6 @@ read_def $build_dir/9_route.def
 # Extract in a session of its own
 # The ECO writes its DEF from a session that has run no extraction, because an extraction
 # can drop the router's patches from the database.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+extract_routed
 write_spef $build_dir/9_route.spef
 puts "Wrote $build_dir/9_route.spef"

@@ -12,8 +12,7 @@ source flow/libraries.tcl
 read_def $::env(POWER_DEF)
 
 # Extract the wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+extract_routed
 set spef [file rootname $report].spef
 write_spef $spef
 read_spef $spef

@@ -10,8 +10,7 @@ read_def $build_dir/final/$design.def
 
 # Extract the wires
 # One corner a session, as sign-off times them, so that no view of one corner leaks into another.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+extract_routed
 set spef $build_dir/timing_${mode}_${corner}.spef
 write_spef $spef
 read_spef $spef

@@ -169,6 +169,9 @@ set routing_adjustment 0.25
 # Rows keep each threshold's implant, so every threshold needs its own fillers.
 set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 set rcx_rules $platform_dir/rcx_patterns.rules
+# Via resistance in ohms a cut, the platform's values (setRC.tcl gives them in kilohms for the
+# estimates). The technology LEF has none.
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 
 # Pictures
 # Cells under a pixel are not drawn, so the 0.27 um rows need about 900 pixels across the die.

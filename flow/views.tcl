@@ -105,8 +105,7 @@ if {$mode eq "func" && $corner eq "slow"} {
 
 # Extract the wires of this corner
 # The functional session of each corner writes the hand-off SPEF, the shift session its own copy.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+extract_routed
 if {$mode eq "func"} {
   set spef $views_dir/${design}_$corner.spef
 } else {

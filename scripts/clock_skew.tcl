@@ -29,8 +29,7 @@ if {![llength [$block getInsts]]} {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 if {$spef_file eq "extract"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
+  extract_routed
   set parasitics "extracted here"
 } elseif {$spef_file ne ""} {
   if {![file exists $spef_file]} {
