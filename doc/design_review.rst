@@ -276,7 +276,7 @@ The layout of release 1.3 (commit ``e341460``), rebuilt from a fresh clone,
 and the way its function was kept, were read for faults before the block was
 rebuilt and the four-lane level ``lka4`` was derived from it. The figures of
 the failing cases come from runs on that layout. Rows marked open are not
-fixed in the sources yet.
+fixed in the sources yet, or not yet covered.
 
 .. list-table::
    :header-rows: 1
@@ -337,10 +337,14 @@ fixed in the sources yet.
        of +6 ps, and sign-off reads that end 2.5 ps below the flow's own
        extraction. Its clock is the long wire of R-1.3-f.
      - minor
-     - Open. The two extractions of that net are to be compared and the
-       flow brought into line at the SRAM ends, with +6 ps at FF as the aim
-       on both levels.
-     - not yet
+     - The technology LEF gives no via resistance, so the flow's
+       extraction guessed its own and read about 30% more resistance on
+       signal nets than sign-off's. The flow now gives V1 to V8 the
+       platform's via resistance before every routed extraction, and the two
+       agree within 2%. With the SRAM clock chains of R-1.3-f, sign-off's
+       slack check read +7.75 ps of hold at FF on ``lka`` rebuilt in a work
+       clone. Not yet read on a whole run of either level.
+     - sign-off slack on the next whole run of each level
    * - R-1.3-f
      - The six window banks' SRAM clock pins see 137 to 342 ps of slew at SS
        (124 to 324 ps at FF); bank 0's 342 ps is above the SRAM library's
@@ -348,7 +352,12 @@ fixed in the sources yet.
        driver through one BUFx8 that drives a long wire (bank 0's: 67 fF,
        144 ps of wire delay at FF). No check reads these pins.
      - serious
-     - Open. Each SRAM clock pin is to be driven within the tree's own slew
-       target, and a project check is to hold every macro pin's transition
-       to its library's limit at every corner.
-     - listed in ``signoff/pending`` (``sram_clock_slew``)
+     - Each SRAM clock hangs on a buffer chain (one buffer at the tapped
+       driver, one beside the clock pin, others along an L-shaped path)
+       that grows until every pin it drives meets the tree's 42 ps aim at
+       SS. On ``lka`` rebuilt in a work clone every SRAM clock pin read
+       31.6 to 39.5 ps at SS, and hold buffers on SRAM inputs fell from 70 to
+       0. Open: the project check of every macro pin's transition against its
+       library's limit is not in yet.
+     - listed in ``signoff/pending`` (``sram_clock_slew``) until that check
+       is in

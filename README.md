@@ -57,11 +57,16 @@ level `lka4`. It is not signed off. Done so far:
 
 Open for release 1.4:
 
-- R-1.3-f (serious): the window banks' SRAM clock pins see up to 342 ps of
-  slew at SS on release 1.3, above the SRAM library's 227 ps, and no check
-  reads macro pins. The clock tree fix and the check are not in yet
-  (`signoff/pending`, `sram_clock_slew`). R-1.3-e, hold at the SRAM inputs
-  against the aim of +6 ps, waits on it.
+- R-1.3-f (serious): on release 1.3 the window banks' SRAM clock pins saw
+  up to 342 ps of slew at SS, above the SRAM library's 227 ps. The tree
+  stage now drives each SRAM clock through a buffer chain held to the
+  tree's 42 ps aim (31.6 to 39.5 ps at SS on `lka` rebuilt in a work
+  clone), and the routed extraction takes the platform's via resistance, so
+  that it agrees with sign-off's within 2% (R-1.3-e; sign-off's slack check
+  then read +7.75 ps of hold at FF there). The project check of every macro
+  pin's transition is not in yet (`signoff/pending`, `sram_clock_slew`),
+  and neither level's layout with the chains has had a whole sign-off; the
+  sign-off figures below come from layouts built before these changes.
 - `lka` rebuilt on the 1.4 sources (layout of `43e587f`): its whole
   `signoff run signoff/lka.toml --record` passed 27 checks and failed
   crossings on the name of the register that ends the clk-to-hclk scan
