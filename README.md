@@ -67,6 +67,10 @@ Open for release 1.4:
   pin's transition is not in yet (`signoff/pending`, `sram_clock_slew`),
   and neither level's layout with the chains has had a whole sign-off; the
   sign-off figures below come from layouts built before these changes.
+  `make layout` and `make LEVEL=lka4 layout` on commit `0cecfae`, in a
+  fresh clone, ran through with 0 router violations and, on the flow's own
+  extraction, setup +10.0 and +9.9 ps at SS and hold +7.7 and +8.3 ps at FF
+  for `lka` and `lka4`.
 - `lka` rebuilt on the 1.4 sources (layout of `43e587f`): its whole
   `signoff run signoff/lka.toml --record` passed 27 checks and failed
   crossings on the name of the register that ends the clk-to-hclk scan
