@@ -301,6 +301,32 @@ flat-top-catches: $(FINAL_DIR)/timing_shift_fast.rpt $(FLAT_DIR)/$(LEVEL)_top.v 
 	  tail -20 $(FLAT_BAD_DIR)/no_block_wires.log; echo "FAIL: the flat timing stopped without naming the two wires"; exit 1; \
 	fi
 
+# Transition at every macro pin of the routed layout against its Liberty limit (the pin's
+# max_transition, else the library's default), at SS and FF, on the parasitics of the routed timing
+MACRO_SLEW_CHECK = MACRO_SLEW_SDC=constraints/lka_func.sdc MACRO_SLEW_DEF=$(1) MACRO_SLEW_CORNER=$(2) \
+  MACRO_SLEW_SPEF=$(FLOW_DIR)/timing_func_$(2).spef MACRO_SLEW_REPORT=$(3) $(RUN_STAGE) scripts/check_macro_slew.tcl
+.PHONY: macro-slew macro-slew-catches
+macro-slew: $(foreach corner,$(SKEW_CORNERS),$(FINAL_DIR)/timing_func_$(corner).rpt) scripts/check_macro_slew.tcl
+	@status=0; for corner in $(SKEW_CORNERS); do \
+	  $(call MACRO_SLEW_CHECK,$(FINAL_DIR)/$(LEVEL).def,$$corner,$(FINAL_DIR)/macro_slew_$$corner.rpt) \
+	    > $(FLOW_DIR)/macro_slew_$$corner.log 2>&1 || status=1; \
+	  grep -E "^FAIL|^macro slew: (PASS|FAIL)|^Error" $(FLOW_DIR)/macro_slew_$$corner.log || tail -5 $(FLOW_DIR)/macro_slew_$$corner.log; \
+	done; exit $$status
+
+# The macro slew check must refuse a layout whose first SRAM clock is driven by a delay cell
+macro-slew-catches: $(FINAL_DIR)/timing_func_slow.rpt scripts/check_macro_slew.tcl tests/macro_slew_bad.tcl
+	MACRO_SLEW_GOOD_DEF=$(FINAL_DIR)/$(LEVEL).def MACRO_SLEW_BAD_DEF=$(FLOW_DIR)/macro_slew_bad.def \
+	  MACRO_SLEW_BAD_PIN=$(FLOW_DIR)/macro_slew_bad.txt $(RUN_STAGE) tests/macro_slew_bad.tcl > $(FLOW_DIR)/macro_slew_bad.log 2>&1
+	@grep "^macro_slew_bad:" $(FLOW_DIR)/macro_slew_bad.log
+	@if $(call MACRO_SLEW_CHECK,$(FLOW_DIR)/macro_slew_bad.def,slow,$(FLOW_DIR)/macro_slew_bad.rpt) \
+	    > $(FLOW_DIR)/macro_slew_bad_check.log 2>&1; then \
+	  echo "FAIL: the macro slew check passed an SRAM clock driven by a delay cell"; exit 1; \
+	elif grep -qF "FAIL: $$(cat $(FLOW_DIR)/macro_slew_bad.txt): transition" $(FLOW_DIR)/macro_slew_bad_check.log; then \
+	  grep "FAIL" $(FLOW_DIR)/macro_slew_bad_check.log; echo "PASS: the macro slew check rejects the weak SRAM clock driver"; \
+	else \
+	  tail -20 $(FLOW_DIR)/macro_slew_bad_check.log; echo "FAIL: the macro slew check stopped without naming the SRAM clock pin"; exit 1; \
+	fi
+
 # Everything after placement
 layout: gds images ir-drop timing-routed clock-skew
 
@@ -625,7 +651,7 @@ vt-mix-catches:
 # when it ends.
 CI_STEPS := signoff-sources layout check-floorplan check-floorplan-catches early route-check route-check-catches \
   equiv equiv-catches xcheck xcheck-catches scan-shift scan-shift-catches vt-mix vt-mix-catches \
-  views-read views-read-catches clock-skew-catches check-spares check-spares-catches \
+  views-read views-read-catches clock-skew-catches macro-slew macro-slew-catches check-spares check-spares-catches \
   check-pins check-pins-catches bench-sim
 .PHONY: ci-level $(addprefix ci-,$(LEVELS))
 ci:
@@ -644,7 +670,7 @@ signoff:
 	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) signoff-level &&) true
 signoff-level: clean
 	$(MAKE) layout
-	$(MAKE) route-check vt-mix hold-census check-spares check-pins ir-drop-shifted xcheck scan-shift equiv views-read
+	$(MAKE) route-check vt-mix hold-census check-spares check-pins ir-drop-shifted xcheck scan-shift equiv views-read macro-slew
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 clean:
