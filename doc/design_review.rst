@@ -342,8 +342,9 @@ fixed in the sources yet, or not yet covered.
        signal nets than sign-off's. The flow now gives V1 to V8 the
        platform's via resistance before every routed extraction, and the two
        agree within 2%. With the SRAM clock chains of R-1.3-f, sign-off's
-       slack check read +7.75 ps of hold at FF on ``lka`` rebuilt in a work
-       clone. Not yet read on a whole run of either level.
+       slack check read +7.7 ps of hold at FF on ``lka`` rebuilt in a work
+       clone (``runs/clock_tree_3.rst``). Not yet read on a whole run of
+       either level.
      - sign-off slack on the next whole run of each level
    * - R-1.3-f
      - The six window banks' SRAM clock pins see 137 to 342 ps of slew at SS
@@ -357,7 +358,10 @@ fixed in the sources yet, or not yet covered.
        that grows until every pin it drives meets the tree's 42 ps aim at
        SS. On ``lka`` rebuilt in a work clone every SRAM clock pin read
        31.6 to 39.5 ps at SS, and hold buffers on SRAM inputs fell from 70 to
-       0. Open: the project check of every macro pin's transition against its
-       library's limit is not in yet.
-     - listed in ``signoff/pending`` (``sram_clock_slew``) until that check
-       is in
+       0. ``make macro-slew`` holds every macro pin's transition at SS and
+       FF to its Liberty limit; it read window bank 0's clock pin at 326.8 ps
+       on the old layout and passes on both levels rebuilt with the chains
+       (worst pin 168.3 ps on ``lka``, 195.5 ps on ``lka4``, data inputs).
+       Neither layout has had a whole sign-off yet.
+     - ``make macro-slew`` and ``make macro-slew-catches`` (a weak driver on
+       an SRAM clock is named); ``runs/clock_tree_3.rst``

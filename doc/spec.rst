@@ -944,11 +944,14 @@ signed off at SS (0.63 V, 100 C) and hold at FF, with 5% on-chip variation.
 ``clk`` has one tree from the south centre, built for skew alone: the tree
 builder spends no skew on data paths, and its skew limit is 30 ps. The
 SRAMs' clock pins are taken off the tree and hung on it afterwards, each
-through a buffer of its own at the driver of the branch it taps. Their
-views ask for 50 ps of hold at every input, so each SRAM clock climbs its
-branch one level at a time until hold at its inputs at FF reaches the tree
-stage's hold margin, or until setup at its inputs at SS would fall under the
-setup margin. This early clock is kept on purpose: it also gives the read
+through a chain of buffers of its own. The first buffer stands at the driver
+of the branch it taps, the last beside the SRAM clock pin, and the others
+along the way, as many as keep every pin of the chain within 42 ps at SS,
+which is the slew the tree aims at on register clock pins. Their views ask
+for 50 ps of hold at every input, so each SRAM clock climbs its branch one
+level at a time until hold at its inputs at FF reaches the tree stage's hold
+margin, or until setup at its inputs at SS would fall under the setup
+margin. This early clock is kept on purpose: it also gives the read
 path setup margin, and the read data keep their hold through the SRAM's
 clock-to-output delay. ``hclk`` is delayed at its root to the mean arrival
 of ``clk``, because in scan shift both come from one waveform.
@@ -967,7 +970,10 @@ Hold repair keeps 6 ps at the clock tree stage and 4 ps at global routing,
 both timed with estimates that follow the extraction rules. It pads only
 the ends that miss, and may use the kit's RVT delay cells as well as
 buffers. ``make clock-skew`` reports the arrival at every register and
-SRAM clock pin, by clock, gated and free apart.
+SRAM clock pin, by clock, gated and free apart. ``make macro-slew`` holds the
+transition at every macro pin of the routed layout, at SS and FF, to its
+Liberty limit (the pin's ``max_transition``, else the library's
+``default_max_transition``, 227 ps for every SRAM view).
 
 Clock gates (ICG cells behind a wrapper, test enable on ``scan_en``) sit on
 every lane's registers and on the buffer registers: the current block, the

@@ -255,6 +255,15 @@ Area is in um2, and each figure names its kind:
      - 0
      - 32,261 placed
      - `signoff_7.rst <signoff_7.rst>`_
+   * - ``lka``, SRAM clocks on buffer chains and via resistance in the flow's extraction
+     - GDS, sign-off slack, electrical and clocks
+     - +12.1
+     - 0
+     - +7.7
+     - 0 short of tracks
+     - 0
+     - n/a
+     - `clock_tree_3.rst <clock_tree_3.rst>`_
 
 The second route, the two whole sign-off rows and the clean ``make signoff``
 of the freeze share one layout; the clean ``make signoff`` of the closed

@@ -63,10 +63,11 @@ Open for release 1.4:
   tree's 42 ps aim (31.6 to 39.5 ps at SS on `lka` rebuilt in a work
   clone), and the routed extraction takes the platform's via resistance, so
   that it agrees with sign-off's within 2% (R-1.3-e; sign-off's slack check
-  then read +7.75 ps of hold at FF there). The project check of every macro
-  pin's transition is not in yet (`signoff/pending`, `sram_clock_slew`),
-  and neither level's layout with the chains has had a whole sign-off; the
-  sign-off figures below come from layouts built before these changes.
+  then read +7.7 ps of hold at FF there, `runs/clock_tree_3.rst`). `make
+  macro-slew` holds every macro pin's transition to its Liberty limit at SS
+  and FF and passes on both levels rebuilt with the chains. Neither level's
+  layout with the chains has had a whole sign-off; the sign-off figures
+  below come from layouts built before these changes.
   `make layout` and `make LEVEL=lka4 layout` on commit `0cecfae`, in a
   fresh clone, ran through with 0 router violations and, on the flow's own
   extraction, setup +10.0 and +9.9 ps at SS and hold +7.7 and +8.3 ps at FF
