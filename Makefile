@@ -23,7 +23,7 @@ HIERARCHY_PREFIX := $(if $(filter lka,$(LEVEL)),,u_lka.)
 
 RTL_FILES ?= $(sort $(filter-out $(filter-out rtl/$(LEVEL).v,$(LEVEL_WRAPPERS)),$(wildcard rtl/*.v)))
 SDC_FILES := constraints/lka_common.sdc constraints/lka_func.sdc constraints/lka_shift.sdc
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/scenes.tcl flow/keep_spares.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/scenes.tcl flow/keep_spares.tcl flow/keep_port_buffers.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
 export SYNTH_DIR := $(LEVEL_DIR)/synth
 export FLOW_DIR := $(LEVEL_DIR)/flow
 FINAL_DIR := $(FLOW_DIR)/final

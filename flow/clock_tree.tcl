@@ -6,6 +6,7 @@ source flow/libraries.tcl
 
 read_def $build_dir/5_place.def
 source flow/keep_spares.tcl
+source flow/keep_port_buffers.tcl
 source flow/scenes.tcl
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

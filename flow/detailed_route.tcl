@@ -6,6 +6,7 @@ source flow/libraries.tcl
 
 read_def $build_dir/8_groute.def
 source flow/keep_spares.tcl
+source flow/keep_port_buffers.tcl
 set ::clock_tree_built 1
 source flow/scenes.tcl
 source $platform_dir/setRC.tcl

@@ -5,6 +5,7 @@ source flow/libraries.tcl
 
 read_def $build_dir/9_eco.def
 source flow/keep_spares.tcl
+source flow/keep_port_buffers.tcl
 
 # Fill every gap in the rows
 # Only plain filler is used, because decap cells placed after routing can break spacing to the wires.

@@ -19,6 +19,7 @@ estimate_parasitics -placement
 
 # Repair slew, load and fanout, then setup at the slow corner
 repair_design -case_ports
+source flow/keep_port_buffers.tcl
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
