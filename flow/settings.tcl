@@ -182,8 +182,10 @@ set image_width 1000
 # extraction read the worst setup 5 ps below the sign-off timer on the same layout, and the
 # rest allows for a layout from a later run. Swaps may not take hold below the final margin, and
 # the ECO pads every end under it. A block timed flat in a top read internal hold as alone, so
-# the margin serves the block's own aim of 6 ps at FF. Sign-off read one SRAM input 2.5 ps below
-# the flow's extraction, and every other end above 6 ps.
+# the margin serves the block's own aim of 6 ps at FF. Before the routed extraction took the via
+# resistance (libraries.tcl), sign-off read one SRAM input 2.5 ps below the flow; with it, the two
+# agree within 2% on resistance, though the flow still reads signal nets with about 15% more
+# capacitance than sign-off's extraction (runs/clock_tree_3.rst).
 set eco_setup_margin 10
 set eco_hold_floor 7
 set eco_hold_margin 7
