@@ -147,10 +147,13 @@ if {$view eq "model"} {
       if {"-" in [list $slack $with $without]} {
         set result "FAIL, not compared"
       } else {
+        # The slacks are read at 0.1 ps, so the differences are rounded to that too: taken in
+        # floating point, 31.2 - 33.2 reads 2.0000000000000036 and fails a tolerance of 2.0.
         set difference [format %.1f [expr {$slack - $without}]]
-        if {$slack - $without > $rounding || $slack - $with > $rounding} {
+        set difference_with [format %.1f [expr {$slack - $with}]]
+        if {$difference > $rounding || $difference_with > $rounding} {
           set result "FAIL, optimistic"
-        } elseif {abs($slack - $without) > $tolerance} {
+        } elseif {abs($difference) > $tolerance} {
           set result "FAIL, outside the tolerance"
         } else {
           set result "pass"
