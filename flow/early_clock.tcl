@@ -108,27 +108,46 @@ if {[llength $early_registers]} {
     expr {$sum / [llength $early_registers]}
   }
 
-  # Climb the branch until hold from the pins is met, as far as the input budget allows
-  # Each level up takes one tree stage off the registers' clock. The input setup slack at SS
-  # must stay above the setup margin, because the input delay is a fixed budget of the SoC.
+  # Worst hold slack at FF from the registers to everything they feed
+  proc early_out_hold {} {
+    global early_registers
+    set pins [lmap inst $early_registers { string cat [$inst getName] /CLK }]
+    set path [find_timing_paths -path_delay min -from [get_pins $pins] -scenes func_fast \
+      -group_path_count 1 -endpoint_path_count 1]
+    get_property $path slack
+  }
+
+  # Climb the branch one tree level at a time, and take the level that best balances hold
+  # Each level up takes one tree stage off the registers' clock: hold from the pins gains what
+  # hold from the registers to their loads loses. The level taken has the largest of the two
+  # sides' smaller hold slack at FF, so that neither side's repair pays for the other. The climb
+  # ends at the first level that meets the tree's hold margin from the pins, since a higher one
+  # only takes more from the other side, and before a level whose input setup slack at SS falls
+  # below the setup margin, because the input delay is a fixed budget of the SoC. In lka4's first layouts the climb stopped at the first
+  # level that met hold from the pins, 33 to 60 ps early, and hold repair then put up to 269
+  # buffers behind the registers.
   set chosen ""
+  set chosen_score ""
   foreach tap $tap_nets {
     [$root findITerm A] disconnect
     [$root findITerm A] connect $tap
     estimate_parasitics -placement
     set hold [early_port_slack min]
     set setup [early_port_slack max]
-    puts [format "  on %-28s arrival SS %6.1f ps FF %6.1f ps, input hold at FF %6.1f ps, setup at SS %6.1f ps" \
-      [$tap getName] [early_arrival func_slow] [early_arrival func_fast] $hold $setup]
-    if {$chosen ne "" && $setup < $setup_margin} {
-      [$root findITerm A] disconnect
-      [$root findITerm A] connect $chosen
-      estimate_parasitics -placement
-      break
+    set out [early_out_hold]
+    puts [format "  on %-28s arrival SS %6.1f ps FF %6.1f ps, input hold at FF %6.1f ps, setup at SS %6.1f ps, hold behind at FF %6.1f ps" \
+      [$tap getName] [early_arrival func_slow] [early_arrival func_fast] $hold $setup $out]
+    if {$chosen ne "" && $setup < $setup_margin} break
+    set score [expr {min($hold, $out)}]
+    if {$chosen eq "" || $score > $chosen_score} {
+      set chosen $tap
+      set chosen_score $score
     }
-    set chosen $tap
     if {$hold >= $hold_margin_tree} break
   }
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect $chosen
+  estimate_parasitics -placement
   puts [format "Early clock on %s: arrival SS %.1f ps (registers %.1f ps), FF %.1f ps (registers %.1f ps)" \
     [$chosen getName] [early_arrival func_slow] [mean_clock_arrival clk func_slow] \
     [early_arrival func_fast] [mean_clock_arrival clk func_fast]]
