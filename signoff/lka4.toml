@@ -77,4 +77,4 @@ reason = "core reset, asserted asynchronously, released through u_lka.u_core_res
 
 [[timing.offset]]
 name = ["u_lka.u_front.u_window_ingest.skid_head*", "u_lka.u_front.u_window_ingest.skid_spare*"]
-reason = "the skid registers behind win_tdata hang on an early clock branch, about 33 ps before the mean register arrival at SS and 14 ps at FF, so that hold from the pins (minimum input delay 0) needs no buffers; setup from the pins keeps about 39 ps at SS"
+reason = "the skid registers behind win_tdata hang on an early clock branch of their own, so that hold from the pins (minimum input delay 0) needs no buffers; the tree stage taps it at the tree level that best balances hold at FF from the pins against hold from the registers to their loads, within the input setup budget at SS, so the offset follows the layout (on the layout of commit 672a73e, 32 ps before the mean register arrival at SS and 16 ps at FF in the flow's extraction)"
