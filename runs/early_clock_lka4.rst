@@ -151,3 +151,77 @@ Not checked
 - The worst setup at SS of +7.3 ps is under the 10 ps that the ECO stage
   keeps for threshold swaps, and the worst hold at FF of +6.8 ps is under its
   7 ps floor.
+
+Tap choice, with the SRAM clock chains
+--------------------------------------
+
+The first rule climbed the branch to the first tree level that met the tree
+stage's hold margin from the pins. Once the SRAM clocks hung on their own
+chains and the port buffers were kept (commit ``3f5b687``), the tree under
+the registers came out one level deeper, and that rule clocked the skid
+registers 60 ps before the mean register arrival at SS. Hold from the pins
+then needed nothing, but hold from the registers to their loads did: hold
+repair put 388 buffers in the layout, 269 of them with a skid register in
+their fan-in (counted on the final DEF with ``get_fanin -startpoints_only``
+from each ``hold*`` buffer).
+
+Since commit ``672a73e`` the tree stage also reads the worst hold at FF from
+the registers to their loads at each level, and takes the level with the
+larger of the two sides' smaller slack, never one whose input setup slack at
+SS is under the setup margin. On the same placed layout its levels read, at
+the tree stage's estimates:
+
+::
+
+   on clknet_5_2__f_clk   arrival SS 318.4 ps FF 199.6 ps, input hold at FF -46.1 ps, setup at SS 110.6 ps, hold behind at FF  29.9 ps
+   on clknet_leaf_16_clk  arrival SS 281.0 ps FF 177.8 ps, input hold at FF -22.8 ps, setup at SS  75.8 ps, hold behind at FF  29.9 ps
+   on clknet_3_0__f_clk   arrival SS 248.7 ps FF 158.4 ps, input hold at FF  -2.1 ps, setup at SS  45.7 ps, hold behind at FF  12.4 ps
+   on clknet_leaf_0_clk   arrival SS 224.8 ps FF 145.1 ps, input hold at FF  18.4 ps, setup at SS  15.0 ps, hold behind at FF  -7.4 ps
+
+The first rule took ``clknet_leaf_0_clk``, the new one ``clknet_3_0__f_clk``.
+Both layouts were built with ``make LEVEL=lka4 layout hold-census`` at 4
+threads; the routed figures come from the flow's extraction, one corner a
+session, and the census and fan-in count from the final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first level meeting input hold (``3f5b687``)
+     - balanced (``672a73e``)
+   * - hold buffers (census)
+     - 388
+     - 200
+   * - with a skid register in their fan-in
+     - 269
+     - not counted
+   * - behind ``win_tdata``
+     - 0
+     - 0
+   * - skid registers before the mean, SS / FF
+     - 60 / 33 ps
+     - 32 / 16 ps
+   * - setup from the window pins to the skid registers, SS
+     - +27.0 ps
+     - +48.2 ps
+   * - setup from every window pin, SS
+     - +27.0 ps (a skid register)
+     - +27.6 ps (``port_left[1]``)
+   * - hold from the window pins, FF
+     - +23.8 ps
+     - +21.8 ps
+   * - worst setup func SS, hold func FF
+     - +10.1 ps, +7.0 ps
+     - +10.1 ps, +8.3 ps
+   * - ``make clock-skew``, ``clk`` register spread, SS / FF
+     - 75.9 / 50.5 ps
+     - 47.1 / 34.7 ps
+   * - cells in the routed layout (no fill, tap, decap or macros)
+     - 76,579
+     - 76,343
+
+Against the layout without the branch (307 hold buffers, first section), the
+balanced tap keeps the gain: 200 hold buffers, none on the window pins, and
+the input budget met with 27.6 ps to spare. The whole sign-off run of
+``lka4`` on the layout of ``3f5b687`` passed the ``clocks`` check with the
+``[[timing.offset]]`` entry (``runs/signoff_lka4_2.rst``).
