@@ -264,6 +264,42 @@ Area is in um2, and each figure names its kind:
      - 0
      - n/a
      - `clock_tree_3.rst <clock_tree_3.rst>`_
+   * - ``lka4``, second whole sign-off, port buffers kept (``3f5b687``)
+     - SIGNOFF FAIL (only the pending rows of electrical and record, which nothing failed under)
+     - +10.1
+     - 0
+     - +5.7
+     - 0 short of tracks
+     - 0
+     - 27,739 placed
+     - `signoff_lka4_2.rst <signoff_lka4_2.rst>`_
+   * - ``lka4``, early branch tapped where hold on both its sides is balanced (``672a73e``)
+     - GDS
+     - +10.1
+     - 0
+     - +8.3
+     - 0 short of tracks
+     - 0
+     - n/a
+     - `early_clock_lka4.rst <early_clock_lka4.rst>`_
+   * - ``lka`` rebuilt for release 1.4 with the review's fixes (``888a6d1``), whole sign-off
+     - SIGNOFF PASS
+     - +11.3
+     - 0
+     - +8.6
+     - 0 short of tracks
+     - 0
+     - 32,256 placed
+     - `signoff_8.rst <signoff_8.rst>`_
+   * - ``lka4`` record run (``672a73e``), whole sign-off
+     - SIGNOFF PASS
+     - +13.2
+     - 0
+     - +8.3
+     - 0 short of tracks
+     - 0
+     - 27,686 placed
+     - `signoff_lka4_2.rst <signoff_lka4_2.rst>`_
 
 The second route, the two whole sign-off rows and the clean ``make signoff``
 of the freeze share one layout; the clean ``make signoff`` of the closed
