@@ -341,11 +341,13 @@ fixed in the sources yet, or not yet covered.
        extraction guessed its own and read about 30% more resistance on
        signal nets than sign-off's. The flow now gives V1 to V8 the
        platform's via resistance before every routed extraction, and the two
-       agree within 2%. With the SRAM clock chains of R-1.3-f, sign-off's
-       slack check read +7.7 ps of hold at FF on ``lka`` rebuilt in a work
-       clone (``runs/clock_tree_3.rst``). Not yet read on a whole run of
-       either level.
-     - sign-off slack on the next whole run of each level
+       agree within 2%. With the SRAM clock chains of R-1.3-f, the whole
+       sign-off runs read hold at FF of +8.6 ps on ``lka`` (flow: +8.5 ps)
+       and +8.3 ps on ``lka4`` (flow: +8.3 ps), above the aim of +6 ps.
+       The flow's extraction still reads about 15% more capacitance on
+       signal nets than sign-off's.
+     - the whole ``signoff run`` of each level (``runs/signoff_8.rst``,
+       ``runs/signoff_lka4_2.rst``), both SIGNOFF PASS
    * - R-1.3-f
      - The six window banks' SRAM clock pins see 137 to 342 ps of slew at SS
        (124 to 324 ps at FF); bank 0's 342 ps is above the SRAM library's
@@ -362,6 +364,9 @@ fixed in the sources yet, or not yet covered.
        FF to its Liberty limit; it read window bank 0's clock pin at 326.8 ps
        on the old layout and passes on both levels rebuilt with the chains
        (worst pin 168.3 ps on ``lka``, 195.5 ps on ``lka4``, data inputs).
-       Neither layout has had a whole sign-off yet.
+       On the signed-off layouts, with sign-off's parasitics, the SRAM clock
+       pins read 31.6 to 39.0 ps at SS on ``lka`` and 31.6 to 33.0 ps on
+       ``lka4``.
      - ``make macro-slew`` and ``make macro-slew-catches`` (a weak driver on
-       an SRAM clock is named); ``runs/clock_tree_3.rst``
+       an SRAM clock is named), in ``make ci`` for both levels;
+       ``runs/clock_tree_3.rst``; the whole ``signoff run`` of each level

@@ -764,7 +764,8 @@ Logic placement
 
 Standard cells are placed by timing-driven global placement at a target
 density of 0.72, with no regions or fences. The picture shows where each unit
-landed in the placed layout of the freeze.
+landed in the placed layout of release 1.4's rebuild (the sources of commit
+``888a6d1``).
 
 .. image:: lka_placed_units.png
    :alt: placed cells coloured by unit
@@ -772,20 +773,22 @@ landed in the placed layout of the freeze.
 The window stream enters at the west edge, where the window ingest sits by the
 ``win_*`` pins beside the current block. The window banks' registers fill the
 bank channels and a band under the bank row. The crossbar lies under the
-middle of the row, and six of the eight lanes gather south of it.
-Lanes 0 and 6 were placed further east, beside the search control, which sits
-against the vector store. The cost unit, the Viterbi search and the result
-output fill the space between the search control and the output buffers, by
-the ``res_*`` pins, and the AHB slave and the crossings lie just north of the
-cost matrix.
+middle of the row, and six of the eight lanes gather south and west of it.
+Lanes 0 and 1 were placed northeast, between the bank row and the vector
+store, above the search control, which sits against the vector store. The
+cost unit, the Viterbi search and the result output fill the space between
+the search control and the output buffers, by the ``res_*`` pins, and the AHB
+slave and the crossings lie just west of the cost matrix. The placer draws
+the lanes to different places from one layout to the next (in the layout of
+the freeze, lanes 0 and 6 lay beside the search control).
 
 ``make unit-picture`` draws the picture from the placed layout and copies it to ``doc/lka_placed_units.png``. Registers, clock gates
 and macros keep their RTL instance path (``u_front.g_lane[3].u_lane...``),
 which gives their unit. Every other cell takes the unit that most of its neighbours have,
-over nets of at most 24 pins, one logic level a pass. On the freeze layout
-24,393 cells took their unit from the path and 75,494 from their neighbours.
-The other 173 cells, mostly buffers, sit only on wider nets and are drawn
-grey.
+over nets of at most 24 pins, one logic level a pass. On the layout of the
+1.4 rebuild 24,393 cells took their unit from the path and 77,597 were left
+to their neighbours; those that sit only on wider nets, mostly buffers, are
+drawn grey (173 of them on the layout of the freeze).
 
 Keep-out and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -27,65 +27,68 @@ integration are in [doc/integration.rst](doc/integration.rst).
 ## Work towards release 1.4
 
 Release 1.4 rebuilds `lka` on all layers from the function of release 1.3,
-with the fixes of the review of releases 1.2 and 1.3, and adds the four-lane
-level `lka4`. It is not signed off. Done so far:
+with the fixes of the review of releases 1.2 and 1.3 (rows R-1.3-a to
+R-1.3-f in [doc/design_review.rst](doc/design_review.rst)), and adds the
+four-lane level `lka4`. It is not released. The figures of this section come
+from the layouts that commit `9121351` builds: `.ci/run` in a fresh clone of
+that commit, with an empty HOME, passed in 32 minutes beside a sign-off
+run, and its final DEFs of both levels are equal by SHA-256 to the ones that
+were signed off. Later commits change only documents and records.
 
-- `rtl/` and `tb/` now hold release 1.3's function and build both levels
+- `lka`, rebuilt: `signoff run signoff/lka.toml --record` ended in
+  **SIGNOFF PASS** (`runs/signoff_8.rst`). Setup +11.3 ps at SS, hold
+  +8.6 ps at FF (1.3: +4.8), skew 27.3 ps, SRAM clock pins 31.6 to 39.0 ps
+  at SS (1.3: up to 342 ps), 522 hold buffers, 95,083 synthesized and
+  104,969 placed cells, 17,557 um2 (68.2%), 194.6 mW, drop 2.31%, Vt 7.7%
+  SLVT and 79.0% RVT.
+- `lka4`: `signoff run signoff/lka4.toml --record` ended in **SIGNOFF PASS**
+  (`runs/signoff_lka4_2.rst`). Setup +13.2 ps at SS, hold +8.3 ps at FF,
+  skew 43.4 ps, SRAM clock pins 31.6 to 33.0 ps at SS, 200 hold buffers,
+  68,277 synthesized and 76,343 placed cells, 12,987 um2 (68.6%),
+  177.8 mW, drop 2.37%, Vt 5.7% SLVT and 83.7% RVT, mutants 27 of 30 and
+  20 of 20. Its first whole run failed on a missing port buffer
+  (`runs/signoff_lka4_1.rst`).
+- `rtl/` and `tb/` hold release 1.3's function and build both levels
   (`LEVEL=lka` or `LEVEL=lka4`, each in `build/LEVEL/`). The RTL's
   assertions wait for their domain's first reset, so every bench run passes
   under the simulator; the synthesized netlist of `lka` is byte-identical to
   the one before.
-- The metal-only stage checks new wire against the clock nets' double
-  spacing (R-1.3-c), and the release procedure asks for CI in a fresh clone
-  before a commit is named (R-1.3-d).
+- The SRAM clocks hang on buffer chains held to the tree's 42 ps aim, and
+  `make macro-slew` holds every macro pin's transition to its Liberty limit
+  at SS and FF (R-1.3-f); the flow's routed extraction takes the platform's
+  via resistance and agrees with sign-off's within 2% (R-1.3-e). The
+  metal-only stage checks new wire against the clock nets' double spacing
+  (R-1.3-c), and the release procedure asks for CI in a fresh clone before a
+  commit is named (R-1.3-d).
+- Each repairing stage keeps every port's buffer (`lka4`'s first sign-off
+  failed on `win_tdata[2]`, whose load setup repair had moved onto the
+  port).
 - `lka4`: 68,277 synthesized cells against the estimate of about 70,000;
   312 cycles a block, 136 a row change and 2,055 of fill, so an 8K30 frame
   takes 40,473,839 cycles (limit 49,751,243) and a 4K120 frame 10,129,079
   (limit 12,437,810). Its floorplan is its own (`flow/floorplan_lka4.tcl`,
   the specification's floorplan section): outline 225.504 x 187.92 um
   (42,377 um2) from 63% starting utilisation, which is to be locked as its
-  outline goal. Its first whole `signoff run signoff/lka4.toml`, on the
-  layout of commit `4287a86`, ended in SIGNOFF FAIL with 27 checks passed:
-  setup +14.2 ps at SS, hold +7.2 ps at FF, drop 2.37%, 76,485 placed
-  cells, 13,026 um2 (68.7%); it failed on a missing buffer at port
-  `win_tdata[2]` and on the record row that it does not have yet
-  (`runs/signoff_lka4_1.rst`, both in `signoff/pending`).
+  outline goal.
 - `lka4` clocks its window-ingest skid registers from an early branch,
-  which took its hold cells from 307 to 190 and those on `win_tdata` from 94
-  to none, at +39.3 ps of input setup at SS (`runs/early_clock_lka4.rst`).
-  That layout came after the sign-off run above and is not signed off.
+  tapped where hold at FF from the pins and from the registers to their
+  loads is best balanced: 200 hold buffers (307 without the branch), none
+  behind `win_tdata`, input setup +27.6 ps at SS
+  (`runs/early_clock_lka4.rst`). `lka` does not use the branch yet, and 264
+  of its 522 hold buffers sit behind `win_tdata`.
 
-Open for release 1.4:
+Open for release 1.4: the lock of `lka4`'s outline goal, the hand-off views
+and integration notes of both levels (`doc/integration.rst` still gives
+release 1.1's figures), and the release itself.
 
-- R-1.3-f (serious): on release 1.3 the window banks' SRAM clock pins saw
-  up to 342 ps of slew at SS, above the SRAM library's 227 ps. The tree
-  stage now drives each SRAM clock through a buffer chain held to the
-  tree's 42 ps aim (31.6 to 39.5 ps at SS on `lka` rebuilt in a work
-  clone), and the routed extraction takes the platform's via resistance, so
-  that it agrees with sign-off's within 2% (R-1.3-e; sign-off's slack check
-  then read +7.7 ps of hold at FF there, `runs/clock_tree_3.rst`). `make
-  macro-slew` holds every macro pin's transition to its Liberty limit at SS
-  and FF and passes on both levels rebuilt with the chains. Neither level's
-  layout with the chains has had a whole sign-off; the sign-off figures
-  below come from layouts built before these changes.
-  `make layout` and `make LEVEL=lka4 layout` on commit `0cecfae`, in a
-  fresh clone, ran through with 0 router violations and, on the flow's own
-  extraction, setup +10.0 and +9.9 ps at SS and hold +7.7 and +8.3 ps at FF
-  for `lka` and `lka4`.
-- `lka` rebuilt on the 1.4 sources (layout of `43e587f`): its whole
-  `signoff run signoff/lka.toml --record` passed 27 checks and failed
-  crossings on the name of the register that ends the clk-to-hclk scan
-  chain, which `49f76e4` mends (crossings then passed alone on that layout).
-  Setup +5.9 ps at SS (1.3: +11.7), hold +2.7 ps at FF (1.3: +4.8) at window
-  bank 0's SRAM inputs, skew 32.2 ps, 104,926 placed cells, 17,562 um2,
-  194.9 mW, drop 2.30%, Vt 8.0% SLVT and 78.8% RVT (`runs/signoff_7.rst`).
-  It is not the layout to release while R-1.3-e and R-1.3-f are open.
-- `lka4`'s port buffer on `win_tdata[2]`, its record, its outline goal, and
-  a sign-off run of the layout with the early clock branch.
+![routed layout of lka4](doc/lka4_routed.png)
 
 ## Targets and results
 
-Each row names the run that measured it. "Sign-off" is the whole
+The table gives the released figures; those of release 1.4's work on both
+levels are in the section above, in `runs/signoff_8.rst` (against 1.3) and
+in `runs/signoff_lka4_2.rst`. Each row names the run that measured it.
+"Sign-off" is the whole
 `signoff run signoff/lka_eco.toml` of `runs/signoff_6.rst` for 1.3, and the
 whole `signoff run signoff/lka.toml` of `runs/signoff_5.rst` for 1.2 and of
 `runs/signoff_4.rst` for 1.1. SRAM timing rests on the
@@ -185,10 +188,10 @@ checkout (`runs/hold_buffers.rst`, `runs/eco_1.rst`, `runs/ir_drop.rst`).
 
 Open points:
 
-- Hold at FF is +4.8 ps at sign-off, at one SRAM input that sign-off reads
-  2.5 ps below the flow's own extraction; every other end is above the aim
-  of 6 ps. The flat run in a test top read the ends within one clock as
-  alone, so the margin holds inside a top.
+- In release 1.3, hold at FF is +4.8 ps at sign-off, at one SRAM input that
+  sign-off reads 2.5 ps below the flow's own extraction. The 1.4 rebuild
+  reads +8.6 ps (`runs/signoff_8.rst`). The flat run in a test top read the
+  ends within one clock as alone, so the margin holds inside a top.
 - Clock skew is 31.8 ps at sign-off in 1.2 (30.0 in 1.1). `make
   clock-skew` on the layouts rebuilt from `972f655` and `e341460` reads the
   spread of the register clocks on the flow's extraction as 31.1 and
@@ -251,9 +254,8 @@ built; make it a link to a roomy folder if you like.
 
 Each layout stage reads the previous stage's DEF and is redone only when the
 content of its inputs changes. `make ci` (through `.ci/run`, with an empty
-HOME) passed in 41 minutes in a fresh clone of commit `6b748ce`, which built
-`lka` alone; `make ci` now runs both levels side by side and has not been
-timed in a fresh clone yet. The release commits `ea98d3c` (1.2) and
+HOME) ran both levels side by side and passed in 32 minutes in a fresh clone
+of commit `9121351`, beside a whole sign-off run of `lka4`. The release commits `ea98d3c` (1.2) and
 `e341460` (1.3) fail it at `make clock-skew-catches`, whose bad case took a
 spare flip-flop; `9eece1d` mends that test alone.
 
@@ -265,7 +267,7 @@ spare flip-flop; `9eece1d` mends that test alone.
 | `models/` | simulation models of the four SRAM macros |
 | `tb/` | the testbench and the reference model |
 | `tests/` | the X-check testbench and the bad inputs of the own checks |
-| `eco/` | release 1.3: the patch of the RTL and tests, and the change list on the spare cells |
+| `eco/` | not in the tree while no late change is pending: a metal-only change puts its patch of the RTL and tests and its change list on the spare cells here |
 | `constraints/` | the SDC of the functional and the scan-shift mode |
 | `flow/` | the layout stages and their settings |
 | `scripts/` | the schedule table generator and the own checks |
