@@ -58,3 +58,15 @@ The worst hold at FF rose from +4.8 to +8.6 ps, above the review's aim of
 +6 ps (R-1.3-e); the flow's own extraction read +8.5 ps on this layout. Of
 the 522 hold buffers, 264 sit behind ``win_tdata``: ``lka`` does not clock
 its window-ingest registers early, as ``lka4`` does.
+
+Run with the record compared
+----------------------------
+
+``signoff run signoff/lka.toml -j 8`` (no ``--record``) on the same layout,
+with the sources of commit ``9d2d7d3``, compared the figures with the
+committed record rows and ended:
+
+::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lka: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

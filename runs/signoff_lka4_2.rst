@@ -92,3 +92,15 @@ Hold at FF, +8.3 ps, is above the review's aim of +6 ps (R-1.3-e); the
 flow's own extraction read +8.3 ps too. The mutant survivors are 2 and 24,
 which rely on inputs that stay stable between load and use (read from the
 RTL, not proved), and 26, a pair sum's bit 0, which changes no output.
+
+Run with the record compared
+----------------------------
+
+``signoff run signoff/lka4.toml -j 8`` (no ``--record``) on the same layout,
+with the sources of commit ``9d2d7d3``, compared the figures with the
+committed record rows and ended:
+
+::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lka4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -33,7 +33,10 @@ four-lane level `lka4`. It is not released. The figures of this section come
 from the layouts that commit `9121351` builds: `.ci/run` in a fresh clone of
 that commit, with an empty HOME, passed in 32 minutes beside a sign-off
 run, and its final DEFs of both levels are equal by SHA-256 to the ones that
-were signed off. Later commits change only documents and records.
+were signed off. Later commits change only documents and records; at
+commit `9d2d7d3` a whole `signoff run` of each level without `--record`
+compared the figures with the committed record rows and ended in SIGNOFF
+PASS (29 checks passed on each).
 
 - `lka`, rebuilt: `signoff run signoff/lka.toml --record` ended in
   **SIGNOFF PASS** (`runs/signoff_8.rst`). Setup +11.3 ps at SS, hold
