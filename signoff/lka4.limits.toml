@@ -108,3 +108,9 @@ max = 49751243
 figure = "frame_cycles_4k120"
 value = "bench_cycles_per_block * 32400 + bench_row_change_cycles * 134 + bench_frame_fill_cycles"
 max = 12437810
+
+# Outline fixed at the first full pass: 225.504 x 187.92 um (1.2:1, 63% starting utilisation)
+[[goal]]
+figure = "die_area_um2"
+min = 42376
+max = 42377
