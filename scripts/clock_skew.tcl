@@ -7,7 +7,8 @@
 # SKEW_REPORT  report to write
 #
 # The spread of a clock is the latest minus the earliest rising arrival at its register clock pins
-# (flip-flops and latches, SRAMs apart), in the functional mode. Each register is put under the
+# (flip-flops and latches), in the functional mode. SRAMs and the registers of the early
+# window-ingest branch are summed apart, with the branch's offset. Each register is put under the
 # clock gate that its clock passes, if any, and the report lists the gates whose registers are
 # latest and earliest, with the leaf buffer that drives them.
 
@@ -93,6 +94,19 @@ proc trace_clock {net} {
   return $trace_cache($key)
 }
 
+# Tell the registers of the early window-ingest branch
+# They are held apart from the skew, as sign-off's clock check holds them by their offset entry.
+proc on_early_branch {name} {
+  global early_clock_registers
+  set plain [string map {\\ {}} $name]
+  foreach pattern $early_clock_registers {
+    if {[string match $pattern $plain]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Collect the arrivals
 set rows {}
 set unclocked 0
@@ -127,6 +141,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set class [expr {$kind eq "sram" ? "sram" : ($gate eq "" ? "free" : "gated")}]
+  if {$class ne "sram" && [on_early_branch [$inst getName]]} {
+    set class early
+  }
   lappend rows [list $port $class $arrival [$inst getName] $gate $leaf $leaf_master $fanout]
 }
 if {$unclocked} {
@@ -154,14 +171,16 @@ puts $out [format "%-6s %-10s %7s %9s %9s %9s %9s" clock pins count earliest mea
 set clocks [lsort -unique [lmap row $rows { lindex $row 0 }]]
 foreach clock $clocks {
   set of_clock [lsearch -all -inline -index 0 $rows $clock]
-  set registers [lmap row $of_clock { if {[lindex $row 1] ne "sram"} { set row } else continue }]
+  set registers [lmap row $of_clock { if {[lindex $row 1] in {free gated}} { set row } else continue }]
   foreach {label subset} [list registers $registers \
       free [lsearch -all -inline -index 1 $of_clock free] \
       gated [lsearch -all -inline -index 1 $of_clock gated] \
+      early [lsearch -all -inline -index 1 $of_clock early] \
       sram [lsearch -all -inline -index 1 $of_clock sram]] {
     if {![llength $subset]} continue
     lassign [summary $subset] count low mean high spread
     puts $out [format "%-6s %-10s %7d %9.1f %9.1f %9.1f %9.1f" $clock $label $count $low $mean $high $spread]
+    set mean_of($clock,$label) $mean
     if {$label eq "registers"} {
       set skew($clock) $spread
     }
@@ -170,6 +189,22 @@ foreach clock $clocks {
 puts $out ""
 foreach clock $clocks {
   puts $out [format "skew %s %.1f ps" $clock $skew($clock)]
+}
+
+# Offset of the early branch
+# The offset is the mean arrival of the other registers of the clock minus the branch's mean.
+set offsets {}
+foreach clock $clocks {
+  if {![info exists mean_of($clock,early)]} continue
+  set offset [expr {$mean_of($clock,registers) - $mean_of($clock,early)}]
+  lappend offsets $clock $offset
+  puts $out [format "early branch %s %.1f ps before the mean register arrival" $clock $offset]
+}
+if {[llength $early_clock_registers] && ![llength $offsets]} {
+  error "clock skew: no register on the early branch ([join $early_clock_registers])"
+}
+if {![llength $early_clock_registers]} {
+  puts $out "early branch: none on this level"
 }
 
 # Clock gates by the mean arrival of their registers
@@ -204,7 +239,7 @@ foreach clock $clocks {
 
 # The latest and earliest registers with their leaf
 foreach clock $clocks {
-  set registers [lmap row [lsearch -all -inline -index 0 $rows $clock] { if {[lindex $row 1] ne "sram"} { set row } else continue }]
+  set registers [lmap row [lsearch -all -inline -index 0 $rows $clock] { if {[lindex $row 1] in {free gated}} { set row } else continue }]
   set ordered [lsort -real -index 2 $registers]
   foreach {label subset} [list latest [lreverse [lrange $ordered end-9 end]] earliest [lrange $ordered 0 9]] {
     puts $out ""
@@ -228,5 +263,8 @@ close $out
 
 foreach clock $clocks {
   puts [format "clock skew: %s %.1f ps at %s" $clock $skew($clock) $corner]
+}
+foreach {clock offset} $offsets {
+  puts [format "clock skew: early branch of %s %.1f ps before the mean at %s" $clock $offset $corner]
 }
 puts "clock skew: wrote $report_file"

@@ -77,4 +77,4 @@ reason = "core reset, asserted asynchronously, released through u_lka.u_core_res
 
 [[timing.offset]]
 name = ["u_lka.u_front.u_window_ingest.skid_head*", "u_lka.u_front.u_window_ingest.skid_spare*"]
-reason = "the skid registers behind win_tdata hang on an early clock branch of their own, so that hold from the pins (minimum input delay 0) needs no buffers; the tree stage taps it at the tree level that best balances hold at FF from the pins against hold from the registers to their loads, within the input setup budget at SS, so the offset follows the layout (on the layout of commit 672a73e, 32 ps before the mean register arrival at SS and 16 ps at FF in the flow's extraction)"
+reason = "the skid registers behind win_tdata hang on an early clock branch of their own, so that hold from the pins (minimum input delay 0) needs no buffers; the tree stage taps the branch at the level above the nearest ungated leaf that best balances hold at FF from the pins against hold from the registers to their loads, climbs no higher once hold from the pins meets the tree's 10 ps margin, and never to a level that leaves input setup at SS from the pins (maximum input delay 270 ps) under 10 ps; the offset is therefore between 0 and the tree's insertion delay above that leaf, follows the layout, and is given for each layout by the clock report (make clock-skew) and in the run records"
