@@ -29,16 +29,183 @@ because its bad case opened the clock pin of a spare flip-flop whose clock is
 tied, which the skew report leaves out by design. Commit ``9eece1d`` mended
 that test alone, so the layouts and verdicts of both releases stand.
 
+Release 1.4
+-----------
+
+Release 1.4 rebuilds ``lka`` on all layers from the function of release 1.3
+and adds ``lka4``, a level of four lanes (``rtl/lka4.v``) for 8K at 30 or 4K
+at 120 frames per second. It changes no function, so the ID register keeps
+version 2 and reads ``0x4C4B0208`` in ``lka`` and ``0x4C4B0204`` in
+``lka4``. The layouts take the fixes of the review of releases 1.2 and 1.3
+(rows R-1.3-a to R-1.3-f in ``doc/design_review.rst``). The release run has
+not been made yet, so the figures below come from the last whole sign-off of
+each level.
+
+What changed:
+
+- ``rtl/`` and ``tb/`` hold release 1.3's function, folded in from its
+  patch, and build both levels (``LEVEL=lka`` or ``LEVEL=lka4``, each in
+  ``build/LEVEL/``). Release 1.2's base and release 1.3's revision build from
+  their release commits. The metal-only stage stays and asks for a change
+  file in ``eco/`` (R-1.3-a).
+- The RTL's assertions wait for their domain's first reset, so every bench
+  run passes under the simulator. The synthesized netlist of ``lka`` is
+  byte-identical to the one before (R-1.3-b).
+- ``make metal-eco-check`` measures every new wire of a metal-only change
+  against the double spacing of the clock nets. On release 1.3 rebuilt from
+  ``e341460`` it found no wire within the rule, the nearest being 0.120 um
+  on M4 against the rule's 0.048 um (R-1.3-c,
+  ``runs/metal_eco_spacing.rst``).
+- A commit is named a release only after ``.ci/run`` has passed on it with
+  an empty ``HOME`` in a fresh clone (R-1.3-d, step 2 of the procedure
+  above).
+- Every routed extraction of the flow first gives V1 to V8 the platform's
+  via resistance, and then agrees with sign-off's within 2% (R-1.3-e).
+- Each SRAM clock hangs on a buffer chain held to the tree's 42 ps aim at
+  SS, and ``make macro-slew`` holds every macro pin's transition at SS and
+  FF to its Liberty limit (R-1.3-f, ``runs/clock_tree_3.rst``).
+- Each repairing stage keeps every port's buffer. The first whole sign-off
+  of ``lka4`` failed on ``win_tdata[2]``, whose load setup repair had moved
+  onto the port (``runs/signoff_lka4_1.rst``).
+- ``lka4`` is floorplanned from its own synthesis (``flow/floorplan_lka4.tcl``
+  and the specification's floorplan section). Its outline of 225.504 by
+  187.92 um comes from 63% starting utilisation and is now locked as the
+  goal ``die_area_um2`` of 42,376 to 42,377 um2 in
+  ``signoff/lka4.limits.toml``. It synthesizes to 68,277 cells, against an
+  estimate of about 70,000.
+- ``lka4`` clocks its window-ingest skid registers from an early branch,
+  tapped where hold at FF from the pins and from the registers to their
+  loads is best balanced. That leaves 200 hold buffers (307 without the
+  branch), none of them behind ``win_tdata``, and input setup of +27.6 ps
+  at SS (``runs/early_clock_lka4.rst``). ``lka`` does not use the branch
+  yet.
+
+``signoff run signoff/lka.toml --record`` on the layout that commit
+``888a6d1`` builds ended in SIGNOFF PASS (``runs/signoff_8.rst``), and so did
+``signoff run signoff/lka4.toml --record`` on the layout that commit
+``672a73e`` builds (``runs/signoff_lka4_2.rst``). At commit ``9d2d7d3`` a
+whole run of each level without ``--record`` compared the figures with the
+record rows and ended in SIGNOFF PASS, with 29 checks passed on each.
+``.ci/run`` in a fresh clone of commit ``9121351`` with an empty ``HOME``
+passed in 32 minutes beside a sign-off run, and its final DEFs of both
+levels are equal by SHA-256 to the signed-off ones. The record run of
+``lka4`` came before its outline goal was locked. Its die area of
+42,376.7 um2 lies inside the goal, but no sign-off has read the goal yet.
+
+The ``lka 1.3`` column comes from the record run of release 1.3
+(``runs/signoff_6.rst``), except three rows and the CI time. The clock
+power is the one that ``runs/signoff_8.rst`` gives for release 1.3, the SRAM
+clock slew and the hold buffers come from release 1.3's layout rebuilt from
+``e341460`` as ``runs/signoff_8.rst`` gives them, and the CI time comes from
+``runs/release.rst``. The
+``lka 1.4`` column comes from ``runs/signoff_8.rst`` and the ``lka4 1.4``
+column from ``runs/signoff_lka4_2.rst``. Frame cycles are the bench figures
+of each run (cycles per block, per row change and of the fill) put into the
+formula of the limits. Timing through the SRAMs, power and drop rest on
+typical-only SRAM views and estimated SRAM power, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - figure
+     - lka 1.3
+     - lka 1.4
+     - lka4 1.4
+   * - setup slack at SS, func / shift
+     - +11.7 / +542.9 ps
+     - +11.3 / +543.3 ps
+     - +13.2 / +554.4 ps
+   * - hold slack at FF, func / shift
+     - +4.8 / +4.8 ps
+     - +8.6 / +8.6 ps
+     - +8.3 / +8.3 ps
+   * - clock skew, port skew
+     - 31.8 ps, 9.1 ps
+     - 27.3 ps, 11.0 ps
+     - 43.4 ps, 13.1 ps
+   * - SRAM clock pin slew, SS / FF
+     - 137 to 342 ps (window banks) and 34 to 56 ps (others) / 124 to 324 ps
+       (window banks)
+     - 31.6 to 39.0 ps / 17.8 to 25.2 ps
+     - 31.6 to 33.0 ps / 17.8 to 19.3 ps
+   * - hold buffers (``make hold-census``)
+     - 510
+     - 522
+     - 200
+   * - cells synthesized / placed
+     - 95,083 / 104,911
+     - 95,083 / 104,969
+     - 68,277 / 76,343
+   * - standard-cell area, utilisation
+     - 17,571 um2, 68.2%
+     - 17,557 um2, 68.2%
+     - 12,987 um2, 68.6%
+   * - power on the workload, clock, leakage
+     - 194.9, 10.7, 1.808 mW
+     - 194.6, 10.5, 1.803 mW
+     - 177.8, 8.3, 1.755 mW
+   * - static drop
+     - 2.31% (VSS)
+     - 2.31%
+     - 2.37%
+   * - Vt mix, SLVT / LVT / RVT (``make vt-mix``)
+     - 8.1 / 13.1 / 78.8%
+     - 7.7 / 13.3 / 79.0%
+     - 5.7 / 10.6 / 83.7%
+   * - coverage, lines / branches
+     - 99.6 / 99.0%
+     - 99.6 / 99.0%
+     - 99.6 / 99.1%
+   * - mutants caught, all / control
+     - 28 of 30 / 20 of 20
+     - 28 of 30 / 20 of 20
+     - 27 of 30 / 20 of 20
+   * - cycles per block
+     - 184
+     - 184
+     - 312
+   * - frame cycles, 8K (8K60 for ``lka``, 8K30 for ``lka4``)
+     - 23,908,583
+     - 23,908,583
+     - 40,473,839
+   * - frame cycles, 4K120
+     - not measured
+     - not measured
+     - 10,129,079
+   * - CI time (``.ci/run``, empty ``HOME``, fresh clone)
+     - 34 minutes at ``9eece1d`` (the release commit fails at
+       ``make clock-skew-catches``)
+     - 32 minutes at ``9121351``, both levels side by side
+     - the same run as ``lka``
+
+Hold at FF is above the review's aim of +6 ps on both levels, where release
+1.3 had +4.8 ps at window bank 0's ``wd_in[69]``. Of the 522 hold buffers of
+``lka``, 264 sit behind ``win_tdata``, because ``lka`` does not clock its
+window-ingest registers early. Both levels are flat, so no timing across a
+hierarchy needs adding up.
+
 Release 1.3
 -----------
 
 Release 1.3 revises release 1.2 in the metal layers alone, at the request of
 the encoder's firmware for fixed-GOP streams: a SCENE_RATIO of 0 turns
-scene-cut detection off, and the ID register reads version 2. The frozen
-sources still build release 1.2. ``make eco-sources`` applies
-``eco/ratio_zero.patch`` (two RTL lines, an assertion, the testbench cases and
-the X-check's ID value) to a copy, and ``make eco-layout`` makes the change
-list ``eco/revision_1.3.eco`` on the routed database of release 1.2.
+scene-cut detection off, and the ID register reads version 2. At the release
+commit ``e341460`` the frozen sources still build release 1.2. ``make
+eco-sources`` applies ``eco/ratio_zero.patch`` (two RTL lines, an assertion,
+the testbench cases and the X-check's ID value) to a copy, and ``make
+eco-layout`` makes the change list ``eco/revision_1.3.eco`` on the routed
+database of release 1.2. Release 1.4 folds the change into ``rtl/`` and
+``tb/``, and a rebuild of ``e341460`` gave base and revision DEFs equal to
+its release run's (``runs/metal_eco_spacing.rst``).
+
+The change was made as a design change first: the specification, the
+interface and integration notes, the reference model, the RTL (one term of
+the cut decision and the ID constant, with no new register), an assertion
+that no frame starts during a frame's end, and testbench cases for real cuts
+under ratio 0, ratio 0x0001, commits between frames and a commit swept across
+a FRAME record. ``make bench-sim-catches`` shows the assertion failing
+without that interlock.
 
 The spares used, in four groups near the bus and core registers and one beside
 the cost unit:
@@ -63,7 +230,10 @@ terms of the ID load) and keep their base wiring, and 9 that lose a pin (the
 three old data inputs and six tie nets), which are routed anew. The router
 works on a scratch copy of the layout in which every other net is held as
 fixed wiring, on M2 to M4 only. It adds 402.6 um of wire and takes 15.4 um
-away (``make metal-eco-check``).
+away (``make metal-eco-check``). The same check finds the same cells in the
+same places and only the changed nets rewired, on M1 to M4 and V1 to V3, and
+``make metal-eco-check-catches`` sees it fail on a moved cell and on a
+rewired net.
 
 The masks that differ from release 1.2 are M1, V1, M2, V2, M3, V3 and M4.
 Every base layer and fill cell, V4 and everything above it (M5 to M9, V8
@@ -78,7 +248,9 @@ committed sources ended in SIGNOFF PASS with every own check passing
 (``runs/signoff_6.rst``): setup +11.7 ps at SS and hold +4.8 ps at FF, the
 base's worst ends, 31.8 ps of clock skew, 194.9 mW on the workload and
 1.808 mW of leakage, the Vt mix of the base (8.1% SLVT, 78.8% RVT), and the
-bench, the new cases included, passing on the routed netlist. The release
+bench, the new cases included, passing on the routed netlist. The revision
+is proved equal to the resynthesized patched RTL and matches it in the
+sign-off's RTL check. The release
 commit ``e341460`` adds those figures and the documents: ``make signoff-eco
 SIGNOFF_FLAGS=--release`` in a fresh clone of it rebuilt the base and the
 revision and gave SIGNOFF PASS, every own check passing and the recorded
@@ -91,15 +263,139 @@ on every path through a used spare. The first change list drove the 40 um
 wire from the NOR4 itself and missed setup by 70.8 ps at a 525 ps slew; the
 group's BUFx4 now drives it.
 
+Figures of release 1.3, from the whole ``signoff run signoff/lka_eco.toml``
+of ``runs/signoff_6.rst`` and the own checks that ran with it, each named by
+the check that measured it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 28 24
+
+   * - figure
+     - target
+     - 1.3
+     - measured by
+   * - core clock ``clk``, setup at SS
+     - 670 ps, slack >= 0
+     - +11.7 ps (func), +542.9 ps (shift), changed paths +69.4 ps or more
+     - sign-off slack, ``scripts/changed_paths.tcl``
+   * - hold at FF
+     - slack >= 0
+     - +4.8 ps in both modes, changed paths +46.0 ps or more
+     - sign-off slack, ``scripts/changed_paths.tcl``
+   * - fabric clock ``hclk``
+     - 2.5 ns
+     - met in both modes
+     - sign-off slack
+   * - cycles per block, 8K frame at 670 ps
+     - 192, 24,875,622 cycles
+     - 184, 23,908,583
+     - sign-off bench (``test=workload``), its figures in the limits' formula
+   * - scene cuts at SCENE_RATIO 0
+     - none, ID version 2
+     - none, version 2
+     - sign-off bench ``test=scenecut`` on the RTL and the routed netlist
+       (gatesim)
+   * - clock skew, clock slew, port skew
+     - none, 60 ps, 5% of the period or 30 ps
+     - 31.8, 38.5, 9.1 ps
+     - sign-off clocks
+   * - outline
+     - 1.2:1, 63% at the floorplan
+     - 243.648 x 203.040 um (49,470 um2), 62.6%
+     - sign-off goals, floorplan check
+   * - keep-out, pin sides, macros
+     - as specified
+     - clean
+     - floorplan check, sign-off placement and macros
+   * - pins on a top's tracks
+     - on the kit's track grid
+     - 532 of 532
+     - ``make check-pins``
+   * - routing
+     - M1 to M7, no DRC
+     - 0 violations, 0 markers in the judged rules
+     - sign-off routing and drc
+   * - masks kept from the base
+     - base layers and every unchanged layer
+     - base layers, fill, V4 and M5 to M9 as in 1.2
+     - sign-off frozen, ``make metal-eco-check``
+   * - static drop
+     - 3% per rail
+     - 2.31% (VSS)
+     - sign-off ir, at the assumed bumps
+   * - Vt mix, SLVT / LVT / RVT
+     - SLVT <= 32%, RVT >= 30%
+     - 8.1 / 13.1 / 78.8%
+     - ``make vt-mix`` on the final layout
+   * - power on the workload, leakage
+     - none
+     - 194.9 mW, 1.808 mW
+     - sign-off power
+   * - standard-cell area
+     - none
+     - 17,571 um2 with the spares (68.2%)
+     - sign-off placement
+   * - spare cells
+     - 1 to 2% of the standard-cell area
+     - 2,442 in 111 groups, 12 of them used
+     - ``make check-spares``
+   * - cells
+     - about 80,000 (estimate)
+     - 95,083 synthesized from the patched RTL, 104,911 placed
+     - sign-off size and placement
+   * - bench coverage, lines / branches
+     - 90% / 90%
+     - 99.6 / 99.0%
+     - sign-off coverage
+   * - mutants caught, all / control
+     - 26 of 30 / 14 of 20
+     - 28 of 30 / 20 of 20
+     - sign-off mutants
+   * - equivalence, RTL to routed netlist
+     - proved
+     - proved against the patched RTL (``scan_en`` = 0)
+     - ``make equiv``, sign-off equiv and rtl
+   * - scan shift
+     - 24 balanced chains
+     - 24 chains, all shift
+     - ``make scan-shift`` on the routed netlist
+   * - hold buffers
+     - none
+     - 510
+     - ``make hold-census``
+
+Open points of release 1.3:
+
+- Hold at FF is +4.8 ps at one SRAM input, which sign-off reads 2.5 ps below
+  the flow's own extraction. The flat run in a test top read the ends within
+  one clock as alone, so the margin holds inside a top. The rebuild of
+  release 1.4 reads +8.6 ps (``runs/signoff_8.rst``).
+- The router of the metal-only change sees the base wires as fixed shapes
+  without their non-default rules. ``make metal-eco-check`` now measures the
+  new wire against them and found none within the rule on release 1.3. The
+  router itself is unchanged.
+- Drop and power rest on the SRAMs' estimated power, and SRAM timing on
+  typical-only views. The sign-off drop is limited by the M4 to M8 stack
+  over the SRAMs, not by the bump feed.
+- Two mutants survive the whole sign-off run (8 and 11). The simulator
+  evaluates one (a negative byte-select index) as the original design, and
+  the other changes no output.
+
 Release 1.2
 -----------
 
 Release 1.2 is the base for late changes in the metal layers. It keeps the
 RTL, the outline, the bump grid, the pins and the macro positions of release
 1.1, places spare cells, and fixes the findings of the review of release 1.1
-(``doc/design_review.rst``). Its layout and figures come from commit
+(rows R-1.1-a to R-1.1-e in ``doc/design_review.rst``). The RTL was frozen
+at commit ``b06a42c``. The layout and figures come from commit
 ``a096960``, which ``make signoff SIGNOFF_FLAGS=--record`` built in a fresh
 clone with SIGNOFF PASS and every own check passing (``runs/signoff_5.rst``).
+The release commit ``ea98d3c`` adds those figures and the documents, and
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of it gave SIGNOFF
+PASS with every own check passing and the recorded figures matched
+(``runs/release.rst``). Release 1.2 builds from that commit.
 
 What changed:
 
@@ -114,18 +410,27 @@ What changed:
   stands in each 21.6 um tile of the rows, two where the tile holds the
   registers of the bus and core registers, the cost unit, the Viterbi search
   or the search control (48 groups), none in the keep-out or a macro halo.
+  The spares are fixed, with their inputs tied and their outputs open.
   Every later stage marks them untouchable, the scan stitch leaves the
   spare flip-flops out, and ``make check-spares`` holds the routed layout to
   the plan: a spare of each type within 17.5 um of every point of the
-  standard-cell area.
+  standard-cell area (limit 20 um). ``make check-spares-catches`` removes a
+  group and sees the check fail. The integration notes say how a change
+  uses the spares, the spare flip-flop's clock included.
 - Hold: budgets read on the extracted wires in the ECO, take-back only of
   swaps that move a clock, repair to 7 ps at FF in the ECO and to 8 ps at
-  global routing, and 10 ps more hold uncertainty between the clocks in
-  shift. Sign-off hold +4.8 ps at FF (1.1: +2.7 ps), 510 hold cells (306).
+  global routing, and 10 ps more hold uncertainty between ``hclk`` and
+  ``clk`` in shift, for a top whose two clock trees share no path (``make
+  flat-top``, ``runs/flat_top.rst``). Sign-off hold +4.8 ps at FF (1.1:
+  +2.7 ps), 510 hold cells (306).
 - The timing views carry the derates on the clock-to-output arcs too, and
-  their reference arrivals are measured with the port driver.
+  their reference arrivals are measured with the port driver. ``make
+  views-read`` holds them to the netlist timed alone within 2 ps.
 - ``make check-pins`` holds every pin to its layer's track grid, and the
   integration notes give the origin grid for a top.
+
+The 1.2 column comes from ``runs/signoff_5.rst`` and the 1.1 column from
+``runs/signoff_4.rst``, with the own checks that ran with each.
 
 ================================ ========================= =========================
 figure                           1.2                       1.1
@@ -136,7 +441,8 @@ hold slack, FF                   +4.8 ps in both modes     +2.7 ps
 clock skew, port skew, slew      31.8 ps, 9.0 ps, 38.5 ps  30.0 ps, 7.9 ps, 38.9 ps
 hold cells, hold census          510                       306
 spare cells                      2,442 (111 groups),       none
-                                 218.5 um2
+                                 218.5 um2 (1.24%), each
+                                 type within 17.5 um
 cells                            94,652 synthesized,       94,652, 101,893
                                  104,911 placed
 standard-cell area               17,571 um2 (68.2%)        17,316 um2 (67.7%)
@@ -144,7 +450,36 @@ workload power, leakage          194.9 mW, 1.808 mW        194.5 mW, 1.809 mW
 Vt mix (``make vt-mix``)         8.1% SLVT, 13.1% LVT,     8.4%, 13.0%, 78.7%
                                  78.8% RVT
 static drop, sign-off            2.31% (VSS)               2.30% (VSS)
+fabric clock ``hclk``            met                       met
+cycles per block, 8K frame       184, 23,908,583           184, 23,908,583
+scene cuts at SCENE_RATIO 0      cuts, ID version 1        cuts, ID version 1
+outline, floorplan utilisation   243.648 x 203.040 um      same
+                                 (49,470 um2), 62.6%
+keep-out, pin sides, macros      clean                     clean
+pins on a top's tracks           532 of 532                532 of 532 (not checked
+                                                           then)
+routing                          0 violations, 0 markers   same
+                                 in the judged rules
+coverage, lines / branches       99.6 / 99.0%              same
+mutants caught, all / control    28 of 30 / 20 of 20       same
+equivalence, RTL to routed       proved                    proved
+scan shift                       24 chains, all shift      same
 ================================ ========================= =========================
+
+Open points of release 1.2:
+
+- Clock skew is 31.8 ps at sign-off (30.0 ps in 1.1). ``make clock-skew``
+  on the layouts rebuilt from ``972f655`` (1.1) and ``e341460`` (1.3) reads
+  the spread of the register clocks on the flow's extraction as 31.1 and
+  31.8 ps at SS, and 26.7 and 31.2 ps at FF. At FF the early end moved from
+  lane 0 and bank 5's port gate (184.1 ps) to the leaves under lane 5's top
+  gate (180.4 ps), and the late end from the leaves of bank 5, entry 1
+  (210.9 ps) to a leaf of four registers under bank 0's port gate
+  (211.7 ps) and a free leaf of 52 registers in the search control
+  (210.2 ps). The tree is built anew on the placement that the spares stage
+  changes, and its leaves fall differently. No change to the tree stage was
+  tried, since the skew has no limit and setup and hold are met.
+- 278 of the 510 hold cells pad functional inputs, mostly ``win_tdata``.
 
 Release 1.1
 -----------
@@ -211,6 +546,10 @@ built in a fresh clone with SIGNOFF PASS and every own check passing
 figures and the documents, and ``make signoff
 SIGNOFF_FLAGS=--release`` in a fresh clone of it gave SIGNOFF PASS with
 every own check passing and the same figures (``runs/release.rst``).
+Release 1.0 closed the scan chains stitched along the clock tree, the
+threshold swaps after routing, the interleaved M9 straps and ``make
+signoff`` from a clean checkout (``runs/hold_buffers.rst``,
+``runs/eco_1.rst``, ``runs/ir_drop.rst``).
 
 Delivered views
 ~~~~~~~~~~~~~~~
