@@ -163,20 +163,23 @@ address name           kind fields
 0x400   CTX_MATRIX     ctx  256 words to 0x7FC: cost matrix word ``(address - 0x400) / 4``
 ======= ============== ==== =================================================
 
-The table gives release 1.3. Releases 1.0 to 1.2 read version 1 in ID and
-compare a SCENE_RATIO of 0 as any other ratio.
+The table gives release 1.4, whose registers are those of release 1.3.
+Releases 1.0 to 1.2 read version 1 in ID and compare a SCENE_RATIO of 0 as
+any other ratio.
 
 Reset values: FRAME_SIZE ``0x010D01DF`` (480 by 270 blocks), LAMBDA 4,
 SCENE_RATIO ``0x0200`` (2.0), IRQ_ENABLE 0, IRQ_STATUS 0. The core's pending
 and active sets reset to the same values. A width below 4 or a height below 2
 is taken as 4 or 2 when the core takes the set.
 
-ID reads ``0x4C4B0208`` in ``lka`` and ``0x4C4B0204`` in ``lka4``. Version 2
-is the first in which a SCENE_RATIO of 0 turns scene-cut detection off: a
-frame that completes under an active set with a ratio of 0 has the scene cut
-bit of its frame record and bit 16 of its frame word at 0, and the search sees
-no cut, whatever the frame's sums. Every other ratio flags cuts as the
-specification gives. A frame word written through CTX_MATRIX keeps its bits.
+In release 1.4, ID reads ``0x4C4B0208`` in ``lka``, as in release 1.3, and
+``0x4C4B0204`` in ``lka4``, whose first release it is. Release 1.4 changes no
+function, so both read version 2. Version 2 is the first in which a
+SCENE_RATIO of 0 turns scene-cut detection off: a frame that completes under
+an active set with a ratio of 0 has the scene cut bit of its frame record and
+bit 16 of its frame word at 0, and the search sees no cut, whatever the
+frame's sums. Every other ratio flags cuts as the specification gives. A
+frame word written through CTX_MATRIX keeps its bits.
 
 Writing CONTROL with COMMIT or FLUSH set starts a configuration transfer that
 carries the whole shadow, and the flush request if FLUSH is set. A write of

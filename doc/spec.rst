@@ -19,7 +19,9 @@ The RTL takes the lane count as a parameter (``LANES``: 4, 6, 8 or 10).
 ``lka`` has eight lanes. A second level, ``lka4`` (``rtl/lka4.v``), wraps the
 same RTL with four lanes for 8K at 30 or 4K at 120 frames per second. It has
 the same ports, registers and records, and only its ID register and its
-throughput differ.
+throughput differ. In release 1.4 the ID register reads ``0x4C4B0208`` in
+``lka`` and ``0x4C4B0204`` in ``lka4``, which is version 2 followed by the
+lane count.
 
 Frames and blocks
 -----------------
@@ -642,7 +644,9 @@ bus registers, with no new register, made as a metal-only ECO on the spare
 cells of the routed layout of release 1.2 (``eco/revision_1.3.eco``). At the
 release commit ``e341460`` it is the patch ``eco/ratio_zero.patch``, which
 ``make eco-sources`` applies to a copy of the frozen sources. The sources in
-``rtl/`` now hold release 1.3's function, and ``lka4`` is built from them.
+``rtl/`` now hold release 1.3's function, and release 1.4 builds both ``lka``
+and ``lka4`` from them. Release 1.4 changes no function, so the version
+field stays 2.
 
 Outline
 ~~~~~~~
@@ -828,7 +832,8 @@ macros by their LEF outlines, 25,588 um2 in all. At 63% the core needs
 40,615 um2, or 184.0 um of height at 1.2:1. Rounded to 85 steps of 2.16 um,
 the core is 183.6 um tall. With the 2.16 um margins the die is 187.92 um
 tall and 225.504 um wide (42,377 um2), and the core is 221.184 by 183.6 um
-(4,096 sites, 40,609 um2).
+(4,096 sites, 40,609 um2). The limits of ``lka4`` lock this outline as the
+goal of 42,376 to 42,377 um2 of die area.
 
 .. list-table::
    :header-rows: 1
