@@ -126,9 +126,11 @@ read_sdc constraints/lka_${mode}.sdc
 read_parasitics
 
 # Check that every register and SRAM clock pin has a clock
+# Spare flip-flops have their clock tied off until a metal-only change uses them.
 set clock_pins [all_registers -clock_pins]
 set unclocked {}
 foreach pin $clock_pins {
+  if {[regexp "(^|/)$spare_prefix" [get_full_name [get_cells -of_objects $pin]]]} continue
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
     lappend unclocked [get_full_name $pin]
