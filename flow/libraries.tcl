@@ -27,11 +27,12 @@ foreach lib $macro_libs {
 # Extract the routed wires
 # Each cut layer gets the platform's via resistance first, as sign-off's extraction does. Without
 # it the extractor guessed its own and read about 30% more resistance on signal nets than sign-off.
+# The layout tool's settings add extraction_options, which are empty by default.
 proc extract_routed {} {
-  global via_resistance rcx_rules
+  global via_resistance rcx_rules extraction_options
   foreach {layer ohms} $via_resistance {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
+  extract_parasitics -ext_model_file $rcx_rules {*}$extraction_options
 }

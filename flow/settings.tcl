@@ -184,8 +184,9 @@ set image_width 1000
 # the ECO pads every end under it. A block timed flat in a top read internal hold as alone, so
 # the margin serves the block's own aim of 6 ps at FF. Before the routed extraction took the via
 # resistance (libraries.tcl), sign-off read one SRAM input 2.5 ps below the flow; with it, the two
-# agree within 2% on resistance, though the flow still reads signal nets with about 15% more
-# capacitance than sign-off's extraction (runs/clock_tree_3.rst).
+# agree within 2% on resistance (runs/clock_tree_3.rst). The layout tool's extraction options bring
+# capacitance within 5% of sign-off's, and the flow then reads worst hold at FF within 0.5 ps of
+# sign-off's parasitics (runs/extraction_1.rst).
 set eco_setup_margin 10
 set eco_hold_floor 7
 set eco_hold_margin 7
@@ -205,9 +206,11 @@ set eco_top_layer M4
 # Options of the layout tool beyond OpenROAD's commands
 # They stand in the file that FLOW_HOOKS names, in the tools folder. Without it every stage runs
 # on OpenROAD's commands alone: estimates go by the wire values of the platform, the tree is
-# built as the tool likes, and hold repair keeps its own defaults.
+# built as the tool likes, hold repair keeps its own defaults, and extraction takes the default
+# context and coupling reach.
 set clock_tree_options {}
 set hold_repair_options {}
+set extraction_options {}
 proc estimate_as_extracted {} {}
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
   source $::env(FLOW_HOOKS)
