@@ -149,11 +149,7 @@ set clock_balance_tolerance 10
 # The skid registers of the window ingest take win_tdata straight from the west pins, so their
 # hold at FF rests on a few picoseconds of wire. They hang on an early branch of their own.
 set early_clock_ports {win_tdata* win_tvalid win_tlast win_tuser}
-# lka keeps them on its main tree until its layout has been rebuilt and timed with the branch.
-set early_clock_units [dict get {
-  lka {}
-  lka4 {u_front.u_window_ingest.skid_head* u_front.u_window_ingest.skid_spare*}
-} $design]
+set early_clock_units {u_front.u_window_ingest.skid_head* u_front.u_window_ingest.skid_spare*}
 set early_clock_registers [lmap unit $early_clock_units { string cat $design_prefix $unit }]
 set early_clock_root_buffer BUFx12_ASAP7_75t_SL
 # Hold repair aims at a margin of its own at each stage. Global routing read hold up to 5 ps

@@ -47,6 +47,10 @@ what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]"]
 reason = "every register access is a word (hsize 2), so the byte lanes of haddr carry nothing, and a SEQ transfer is served as a NONSEQ one"
 
+[[timing.offset]]
+name = ["u_front.u_window_ingest.skid_head*", "u_front.u_window_ingest.skid_spare*"]
+reason = "the skid registers behind win_tdata hang on an early clock branch of their own, so that hold from the pins (minimum input delay 0) needs no buffers; the tree stage taps the branch at the level above the nearest ungated leaf that best balances hold at FF from the pins against hold from the registers to their loads, climbs no higher once hold from the pins meets the tree's 10 ps margin, and never to a level that leaves input setup at SS from the pins (maximum input delay 270 ps) under 10 ps; the offset is therefore between 0 and the tree's insertion delay above that leaf, follows the layout, and is given for each layout by the clock report (make clock-skew) and in the run records"
+
 [[crossing]]
 scheme = "other"
 from = ["u_ahb_regs.*"]
