@@ -771,6 +771,14 @@ views-read-catches: views $(FLOW_DIR)/1_floorplan.def
 	  tail -20 $(VIEW_BAD_DIR)/spef.log; echo "FAIL: the SPEF check stopped without naming the net"; exit 1; \
 	fi
 
+# Figures of the integration notes from this level's reports, as tables to paste
+# It reads the reports as they stand and runs none of the targets that make them.
+.PHONY: integration-figures
+integration-figures: $(FLOW_DIR)/integration_figures.rst
+$(FLOW_DIR)/integration_figures.rst: scripts/integration_figures.py FORCE
+	python3 scripts/integration_figures.py $(FLOW_DIR) $(LEVEL) > $@
+	@echo "integration-figures: wrote $@"
+
 # Supply feed points of the drop check, from the die and the M9 straps (committed; redo when either moves)
 .PHONY: bumps
 bumps: $(FLOW_DIR)/2_pdn.def
