@@ -394,6 +394,7 @@ def spare_table(flow):
 def flat_table(flow, prefix):
     rows = []
     clocks = []
+    moved = []
     for mode in ("func", "shift"):
         for corner in ("fast", "slow"):
             path = flow / f"flat_top_{mode}_{corner}.rpt"
@@ -404,6 +405,11 @@ def flat_table(flow, prefix):
             rows.append([mode, CORNER_NAMES[corner], alone.group(1), flat.group(1),
                          f"{float(flat.group(1)) - float(alone.group(1)):+.2f}", f"``{short(flat.group(2), prefix)}``",
                          verdict.group(1)])
+            for row in block_after(lines, path, "class        clocks"):
+                found = match(r"(\w+)\s+(\w+>\w+)\s+(\d+)\s+([-+]?\d+\.\d+)\s+([-+]?\d+\.\d+)", row, path)
+                if max(abs(float(found.group(4))), abs(float(found.group(5)))) > 0.05:
+                    moved.append([mode, CORNER_NAMES[corner], found.group(1), found.group(2), found.group(3),
+                                  found.group(4), found.group(5)])
             for line in lines:
                 found = re.match(rf"flat\s+(clk|hclk)\s+\S+\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})$", line)
                 if found:
@@ -418,7 +424,10 @@ def flat_table(flow, prefix):
                   ["mode", "corner", "alone", "flat", "flat - alone", "worst end flat", "verdict"], rows)
     second = table("clock at the block's first cells in the test top, ps",
                    ["mode", "corner", "clock", "early", "late", "slew"], clocks)
-    return first + "\n" + second
+    third = table("ends within 40 ps that moved more than 0.05 ps flat, least and most move in ps",
+                  ["mode", "corner", "class", "clocks", "ends", "least", "most"], moved) if moved else \
+        ".. no end within 40 ps moved more than 0.05 ps flat\n"
+    return "\n".join([first, second, third])
 
 
 def power_rows(path, label):
