@@ -1,37 +1,45 @@
 Integration notes
 =================
 
-The engine is delivered as one hard block, ``lka``, 243.648 by 203.040 um,
-with its views built by ``make views`` from the routed, filled layout in
-``build/LEVEL/flow/views/`` (``build/lka/`` or ``build/lka4/``). ``make views-read`` reads each view as a top would and
-stops on the first one that does not hold. Figures on this page come from
-those two targets on the final layout of commit ``06f7f49`` (release 1.1),
-after the ECO stage, in the ``make signoff`` run of ``runs/signoff_4.rst``,
-unless a section names another run. ``runs/views.rst`` describes the readers
-and compares them with sign-off on earlier layouts.
+Release 1.4 delivers the engine as two hard blocks built from the same RTL:
+``lka`` with eight lanes, 243.648 by 203.040 um, and ``lka4`` with four
+lanes, 225.504 by 187.92 um. Both have the same ports, pin edges, clocks and
+keep-out. ``make views LEVEL=lka`` or ``LEVEL=lka4`` builds a level's views
+from its routed, filled layout in ``build/LEVEL/flow/views/``, and
+``make views-read`` reads each view as a top would and stops on the first one
+that does not hold.
+
+The figures of ``lka`` come from the runs named at each table on the layout
+of commit COMMIT_LKA, and those of ``lka4`` on the layout of commit
+COMMIT_LKA4. ``make integration-figures LEVEL=...`` prints every table below
+from the reports of those runs, and stops on a missing report or a line that
+it cannot read. The SRAM views are abstract models, so every figure that
+includes an SRAM's timing or power is an estimate.
 
 Views
 -----
 
-============================ ================================== ==========================================
-file                         use                                read by ``make views-read``
-============================ ================================== ==========================================
-``lka.gds``                  the block's layout, cells merged   not read (copied from the GDS stage)
-``lka.lef``                  abstract for floorplan and routing placed in an empty top: size, pin
-                                                                sides and layers, keep-out
-``lka_func_CORNER.lib``      timing model in functional mode    timed in a top with the specified
-                                                                drivers, loads and budgets
-``lka_shift_CORNER.lib``     timing model in scan shift         timed in a top likewise
-``lka.v``                    routed netlist, fill and taps in   compared cell by cell with the layout
-``lka_CORNER.spef``          parasitics                         every loaded net annotated
-``lka_MODE.sdc``             the block's constraints as read,   not read
-                             reference registers named
-``lka_CORNER_boundary.rpt``  clock insertion, reference         read by the top timing run
-                             registers, reset-gated outputs
-============================ ================================== ==========================================
+============================== ================================== ==========================================
+file                           use                                read by ``make views-read``
+============================== ================================== ==========================================
+``LEVEL.gds``                  the block's layout, cells merged   not read (copied from the GDS stage)
+``LEVEL.lef``                  abstract for floorplan and routing placed in an empty top: size, pin
+                                                                  sides and layers, keep-out
+``LEVEL_func_CORNER.lib``      timing model in functional mode    timed in a top with the specified
+                                                                  drivers, loads and budgets
+``LEVEL_shift_CORNER.lib``     timing model in scan shift         timed in a top likewise
+``LEVEL.v``                    routed netlist, fill and taps in   compared cell by cell with the layout
+``LEVEL_CORNER.spef``          parasitics                         every loaded net annotated
+``LEVEL_MODE.sdc``             the block's constraints as read,   not read
+                               reference registers named
+``LEVEL_CORNER_boundary.rpt``  clock insertion, reference         read by the top timing run
+                               registers, reset-gated outputs
+============================== ================================== ==========================================
 
-CORNER is ``slow`` (SS, 0.63 V) or ``fast`` (FF, 0.77 V), and MODE is
-``func`` or ``shift``.
+LEVEL is ``lka`` or ``lka4``, CORNER is ``slow`` (SS, 0.63 V) or ``fast``
+(FF, 0.77 V), and MODE is ``func`` or ``shift``. In ``lka4`` every instance
+stands under ``u_lka``. The tables below give instance names below that
+level.
 
 Each model is written in a session with one corner loaded and without the
 port driver, so the fast model has the fast clock-to-output and no arc counts
@@ -40,10 +48,8 @@ same reason, so add your own drivers when you time the block from it.
 
 The models carry the block's on-chip variation derates as its sign-off sets
 them: 5% late on data and the launching clock and 5% early on the capturing
-clock for setup, and the reverse for hold. Their arcs to the outputs and their
-clock tree delays are scaled by 5% once written, because the model writer
-puts the derates only into the setup, hold and pulse width checks. Leave the
-block's cell out of your own derates, or its variation is counted twice:
+clock for setup, and the reverse for hold. Leave the block's cell out of your
+own derates, or its variation is counted twice:
 
 .. code-block:: tcl
 
@@ -52,41 +58,128 @@ block's cell out of your own derates, or its variation is counted twice:
 
 The abstract blocks M1 to M9 over the die, except M1 to M4 over the 25 by
 25 um corner at the northeast, which is left to the SoC's process and thermal
-monitor. The block has no cells there and no wires below M5. Its own signals
-may cross the corner on M5 to M7. A placer will still see the block's whole
-outline as taken, so you must place the monitor there by hand, as a fixed
-instance.
+monitor. The block has no cells there and no wires below M5. A placer will
+still see the block's whole outline as taken, so you must place the monitor
+there by hand, as a fixed instance.
 
 Clocks
 ------
 
-``clk`` (670 ps) enters at the centre of the south edge (121.8 um from the
-west corner, M5) and ``hclk`` (2.5 ns) near it. The two are asynchronous in
-functional mode and every crossing inside the block is synchronised, so you
-need no relation between them. In scan shift both must come from one tester
-waveform at 100 MHz, because the chains pass between the domains through
-lockup latches and that step is timed with both clocks in phase.
+``clk`` (670 ps) enters at the middle of the south edge on M5 (121.84 um from
+the west corner in ``lka``, 112.76 um in ``lka4``), and ``hclk`` (2.5 ns)
+near it. The two are asynchronous in functional mode and every crossing
+inside the block is synchronised, so you need no relation between them. In
+scan shift both must come from one tester waveform at 100 MHz, because the
+chains pass between the domains through lockup latches and that step is
+timed with both clocks in phase.
 
 Your clock tree must balance its own sinks against the block's insertion
-delay. Arrival in ps from the block's clock pin, with extracted parasitics
-and the 5% derates, without a driver on the pin:
+delay. The boundary reports give the arrival in ps from the block's clock
+pin, with extracted parasitics and the 5% derates, without a driver on the
+pin (``make views`` on the layouts of commits COMMIT_LKA and COMMIT_LKA4):
 
-=========== ==================== ============= =============== ============= ===============
-clock       sinks                SS early mean SS late         FF early mean FF late
-=========== ==================== ============= =============== ============= ===============
-``clk``     713 port registers   262.5         294.7 to 312.7  170.0         187.2 to 203.7
-``clk``     every register       262.8         288.3 to 319.4  169.3         180.0 to 206.7
-``clk``     13 SRAM clock pins   207.4         198.5 to 301.7  143.9         141.5 to 192.2
-``hclk``    157 registers        258.5         294.9 to 296.3  161.1         181.8 to 183.2
-=========== ==================== ============= =============== ============= ===============
+======== ====================== ======= ============= =============== ============= ===============
+clock    sinks                  level   SS early mean SS late         FF early mean FF late
+======== ====================== ======= ============= =============== ============= ===============
+``clk``  every register         lka     286.9         289.2 to 345.0  177.7         182.6 to 214.2
+``clk``  every register         lka4    246.7         252.9 to 299.9  154.8         161.2 to 195.9
+``clk``  port registers         lka     261.7         289.2 to 340.9  166.0         182.6 to 212.1
+``clk``  port registers         lka4    228.8         252.9 to 296.7  146.8         161.2 to 190.3
+``clk``  13 SRAM clock pins     lka     229.4         220.6 to 320.9  143.8         136.6 to 202.5
+``clk``  13 SRAM clock pins     lka4    206.7         188.1 to 271.4  130.6         117.9 to 170.9
+``hclk`` 157 registers          lka     276.7         316.2 to 317.5  170.7         193.2 to 194.3
+``hclk`` 157 registers          lka4    219.7         251.5 to 252.7  136.7         154.6 to 155.8
+======== ====================== ======= ============= =============== ============= ===============
 
-Release 1.0 had ``clk`` registers from 287.2 to 334.1 ps late at SS and SRAM
-clock pins from 237.6 to 281.0 ps. The arrival at each SRAM is listed in
-``lka_CORNER_boundary.rpt``. The SRAMs are clocked early on purpose, by up
-to about 100 ps, because their views ask for 50 ps of hold at every input;
-the early clock also gives their read paths setup margin. The models' clock
-tree delays give only the earliest and the latest sink, so balance against
-this table rather than against the models.
+``lka`` has 24,104 ``clk`` registers, 709 of them at ports, and ``lka4`` has
+18,862, 711 of them at ports. These rows include the early ingest branch
+described below. The models' clock tree delays give only the earliest and
+the latest sink, so balance against this table rather than against the
+models.
+
+The spread of each clock, from ``make clock-skew`` on the same layouts, is
+below. That report times the clock pin with the specified
+``BUFx2_ASAP7_75t_R`` on it, so its arrivals are 8 to 12 ps later at SS
+than the boundary reports'. The register rows leave out the early branch,
+which has a row of its own.
+
+======== ====================== ================= ================= ================= =================
+clock    pins                   lka SS            lka FF            lka4 SS           lka4 FF
+======== ====================== ================= ================= ================= =================
+``clk``  registers, spread      28.5              26.3              32.3              33.4
+``clk``  registers, mean        343.5             209.0             294.0             181.5
+``clk``  early branch, mean     302.2             189.2             262.3             166.5
+``clk``  SRAMs, earliest        232.4             141.8             196.4             121.7
+``clk``  SRAMs, mean            269.9             166.5             240.7             150.3
+``hclk`` registers, spread      1.3               1.1               1.1               1.2
+======== ====================== ================= ================= ================= =================
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM clock pin hangs on a chain of buffers of its own. The first buffer
+stands at the driver of the tree branch that the chain taps, the last beside
+the SRAM clock pin, and the clock tree stage adds buffers along the way
+until every pin of the chain reads 42 ps of slew or less at SS. The tap
+climbs the tree one level at a time until hold at the SRAM inputs at FF
+meets the tree stage's margin, so the SRAMs are clocked early on purpose,
+by about 74 ps on average in ``lka`` and 53 ps in ``lka4`` at SS. The early
+clock also gives the read paths setup margin. Late arrival in ps from the
+boundary reports:
+
+================================== ======== ======== ========= =========
+SRAM                               lka SS   lka FF   lka4 SS   lka4 FF
+================================== ======== ======== ========= =========
+``u_cost_unit.u_matrix``           320.9    202.5    271.4     170.9
+``u_front.u_vector_store.u_bank0`` 262.1    164.4    238.1     150.7
+``u_front.u_vector_store.u_bank1`` 233.6    145.6    265.0     166.4
+``u_front.u_vector_store.u_bank2`` 264.7    166.0    240.3     152.1
+``u_front.u_vector_store.u_bank3`` 253.1    157.9    234.2     148.0
+``u_front.u_window_banks.u_bank0`` 263.0    164.2    219.0     138.1
+``u_front.u_window_banks.u_bank1`` 234.2    145.6    221.1     139.6
+``u_front.u_window_banks.u_bank2`` 224.8    139.2    190.6     119.7
+``u_front.u_window_banks.u_bank3`` 220.6    136.6    188.1     117.9
+``u_front.u_window_banks.u_bank4`` 262.7    164.6    232.1     146.3
+``u_front.u_window_banks.u_bank5`` 259.1    162.0    229.2     144.3
+``u_result_output.u_buffer0``      267.1    167.3    263.5     165.7
+``u_result_output.u_buffer1``      289.0    181.7    228.4     145.0
+================================== ======== ======== ========= =========
+
+The SRAM clocks are internal to the block. Their chains and their early
+arrival are timed in the block's sign-off, and a top needs to do nothing
+about them beyond balancing against the insertion above.
+
+Early window-ingest branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 516 skid registers of the window ingest (``skid_head`` and
+``skid_spare``) take ``win_tdata`` through one mux from the west pins. They
+hang on a branch of ``clk`` of their own, whose root buffer taps the main
+tree where hold from the pins at FF and hold from the registers to their
+loads are best balanced. ``make clock-skew`` reads the branch's offset
+before the mean arrival of the other ``clk`` registers:
+
+======= ======= ======= ================================== ============================
+level   SS      FF      hold buffers behind ``win_tdata``  run
+======= ======= ======= ================================== ============================
+lka     41.3 ps 19.8 ps 2                                  layout of commit COMMIT_LKA
+lka4    31.7 ps 15.1 ps 0                                  layout of commit COMMIT_LKA4
+======= ======= ======= ================================== ============================
+
+The hold buffers are counted by ``make hold-census``. The branch is internal,
+but it sets what the block asks of the top on ``win_tdata``:
+
+- Hold at the pins is met inside the block for the minimum input delay of 0
+  at the specified driver, against the branch's early clock. Your top needs
+  no hold buffer in front of the pins, and must not remove any delay that
+  the specified driver and minimum input delay assume.
+- The maximum input delay is the 270 ps budget, counted from the reference
+  register named below, like every other budget. The branch does not move
+  that reference.
+- Take the hold margin at the pins from the views alone (the window input
+  row of the next table). The block promises no margin beyond it, so a
+  stronger driver, a shorter wire or a launch earlier than the reference
+  register's early arrival needs a hold check in your top.
 
 Port budgets
 ------------
@@ -108,70 +201,71 @@ from its model:
 
 1. Put the budgets on a virtual clock whose latency is your arrival at the
    block's clock pin plus the reference register's early and late arrival
-   from the ``reference`` lines at the end of ``lka_CORNER_boundary.rpt``.
+   from the ``reference`` lines at the end of ``LEVEL_CORNER_boundary.rpt``.
    These are measured with the specified ``BUFx2_ASAP7_75t_R`` on the clock
    pin, less its own delay, because the tree's first stage is slower on the
-   driver's slew than on an ideal edge. At SS they are 266.1 and 306.6 ps
-   on ``clk`` and 261.5 and 299.0 ps on ``hclk``, at FF 170.3 and 195.4 ps,
-   and 162.2 and 183.8 ps.
+   driver's slew than on an ideal edge.
 2. Keep your derates off the model, as shown under Views.
 3. Bound the paths between ``clk`` and ``hclk`` to 670 ps in functional
    mode, as the block does, and leave ``scan_out`` from ``hclk`` out there.
+   That is ``scan_out[23]`` in ``lka`` and ``scan_out[21]`` in ``lka4``.
 
-Read that way, the models of release 1.2 agree with the block's netlist and
-SPEF timed alone with the derates to within 0.4 ps in both modes and at both
-corners, once the flat timing's credit for the clock path that the reference
-register shares with a port register is left out (``make views-read`` on the
-layout of release 1.1). The most any port group reads better than the block
-is 0.1 ps. ``make views-read`` makes this
-comparison for every model and stops if a port group reads more than 0.5 ps
-better than the block, with or without the credit, or lies more than 2 ps
-from the block without it. Release 1.1's models, read in a top without a
-derate, read the outputs up to 28.3 ps optimistic at SS and 16.2 ps at FF,
-and ``make views-read-catches`` shows the reader rejecting such a model.
+Reference arrivals in ps from ``make views``:
 
-The models cannot earn the common path credit, so a top reads the outputs up
-to 40 ps worse than flat timing of the same parasitics, and up to 56 ps worse
-than the block's sign-off (``runs/views.rst``). Every difference is on the
-safe side. On the bus outputs the gap is mostly the common path credit. On
-the ``clk`` outputs it is mostly sign-off's own reading of the output
-budgets, which captures setup at the reference register's late arrival and
-hold at its early one. These comparisons were made on the layout of the RTL
-freeze. On the layout of release 1.1, read the conservative way, the least
-output margins are 20.2 ps of setup at SS (``res_*``) and 37.5 ps of hold at
-FF, both from the top run of ``make views-read`` with the views of release
-1.2.
+======== ====== ============= ============= ============= =============
+clock    corner lka early     lka late      lka4 early    lka4 late
+======== ====== ============= ============= ============= =============
+``clk``  SS     291.0         335.3         250.5         287.4
+``clk``  FF     179.4         205.0         155.9         178.9
+``hclk`` SS     283.7         324.7         227.2         260.6
+``hclk`` FF     173.0         196.0         139.3         158.2
+======== ====== ============= ============= ============= =============
+
+The worst port slack of each group in ps, read that way from the models with
+``BUFx2_ASAP7_75t_R`` on every input and 5 fF on every output
+(``make views-read``, functional mode):
+
+======== ========= ============ ============ ============= =============
+group    direction lka SS setup lka FF hold  lka4 SS setup lka4 FF hold
+======== ========= ============ ============ ============= =============
+window   input     31.2         9.2          28.9          10.2
+window   output    59.0         49.5         33.7          91.0
+result   input     24.8         17.2         33.2          16.3
+result   output    12.7         28.9         30.3          39.3
+bus      input     286.7        12.0         334.1         10.8
+bus      output    941.4        49.7         1013.4        49.7
+scan     input     28.7         8.6          88.1          12.5
+scan     output    18.1         48.7         14.4          55.8
+======== ========= ============ ============ ============= =============
+
+Read that way, every model agrees with its netlist and SPEF timed alone
+without the common path credit to within 0.9 ps, in both modes and at both
+corners, and no group reads more than 0.1 ps better than the block.
+``make views-read`` makes this comparison for every model and stops if a
+port group reads more than 0.5 ps better than the block, or lies more than
+2 ps from it. ``make views-read-catches`` shows the reader rejecting a model
+written without the derates.
+
+The models cannot earn the common path credit, so a top reads the outputs
+some tens of picoseconds worse than the block's sign-off, which takes that
+credit (``runs/views.rst`` measured up to 56 ps on an earlier layout). Every
+such difference is on the safe side.
 
 Drivers and loads
 -----------------
 
-The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input,
-clocks included, and 5 fF on every output. A weaker driver or a heavier load
-costs setup, and a stronger driver or a shorter wire makes hold paths
-shorter. If your drivers or loads differ, time the models with your own
-cells and loads, and check at least these, which have the least margin in
-the top run with the specified driver and load:
-
-========================= ======================= ==========================
-check                     where                   slack with BUFx2 and 5 fF
-========================= ======================= ==========================
-setup at SS               ``res_*`` outputs       17.2 ps
-setup at SS               ``res_tready``          31.2 ps
-setup at SS               ``win_*`` inputs        33.5 ps
-hold at FF                ``scan_in``             3.3 ps
-hold at FF                ``win_*`` inputs        4.5 ps
-hold at FF                AHB inputs              7.7 ps
-hold at FF                ``res_tready``          12.1 ps
-========================= ======================= ==========================
-
-Hold at the inputs is smaller than in release 1.0 (``win_*`` 17.8 ps,
-``scan_in`` 14.9 ps, ``res_tready`` 21.6 ps), because hold repair now aims
-at 4 ps at global routing rather than 10 ps. A stronger driver than
-``BUFx2_ASAP7_75t_R`` or a shorter wire on these inputs needs a hold check
-in the top.
-
-The models give each input's capacitance and each output's delay against
-its load, up to the 92 fF of their tables and the 320 ps slew limit.
+Both blocks were closed with a ``BUFx2_ASAP7_75t_R`` driving every input,
+clocks included, and 5 fF on every output, in both modes, as the
+``[[timing.port]]`` entries of ``signoff/lka.limits.toml`` and
+``signoff/lka4.limits.toml`` set them. The minimum input and output delay is
+0 on every port. A weaker driver or a heavier load costs setup, and a
+stronger driver or a shorter wire makes hold paths shorter. If your drivers
+or loads differ, time the models with your own cells and loads. The least
+margins are hold at FF on the inputs (table above): ``scan_in`` and
+``win_*`` in ``lka`` (8.6 and 9.2 ps), and ``win_*`` and the bus inputs in
+``lka4`` (10.2 and 10.8 ps). The models give each input's capacitance and
+each output's delay against its load, up to the 92 fF of their tables and
+the 320 ps slew limit.
 
 Resets
 ------
@@ -183,59 +277,64 @@ must be released synchronously to ``hclk``, like any other AHB input with the
 must also stay low for at least 10 ns.
 
 While ``rst_n`` is low, ``win_tready`` and ``res_tvalid`` are low, so neither
-stream moves a beat. While ``hresetn`` is low, ``hreadyout`` is high and ``irq``
-low.
+stream moves a beat. While ``hresetn`` is low, ``hreadyout`` is high and
+``irq`` low.
 
 Outputs gated by a reset
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Not every output comes straight from a register. Five of them also pass a
-gate with the output of a reset synchroniser, whose second flip-flop the
-reset clears at once: ``win_tready`` and ``res_tvalid`` are ANDed with the
-core reset synchroniser (``u_core_reset``), and ``hreadyout``, ``hresp`` and
-``irq`` with the bus one (``u_bus_reset``). From the clock they are timed
-like any other output, and for ``win_tready`` and ``res_tvalid`` the
-synchroniser's flip-flop is itself the late start point. Arrival in ps from
-the block's clock pin, from the routed layout with extracted parasitics and
-derates, without a port driver:
+Five outputs also pass a gate with the output of a reset synchroniser, whose
+second flip-flop the reset clears at once: ``win_tready`` and ``res_tvalid``
+are ANDed with the core reset synchroniser (``u_core_reset``), and
+``hreadyout``, ``hresp`` and ``irq`` with the bus one (``u_bus_reset``).
+From the clock they are timed like any other output. Arrival in ps from the
+block's clock pin, with the start point of the worst path, from the
+boundary reports:
 
-=============== ============ ======================== ============ ==========================
-output          late at SS   late start point         early at FF  early start point
-=============== ============ ======================== ============ ==========================
-``win_tready``  596.2        ``u_core_reset`` stage 2 259.7        ``win_tready`` register
-``res_tvalid``  547.4        ``u_core_reset`` stage 2 241.4        ``res_tvalid`` register
-``hreadyout``   628.1        ``bus_ready``            270.6        ``bus_reset_wait``
-``hresp``       554.1        ``u_bus_reset`` stage 2  251.6        ``hresp`` register
-``irq``         591.6        ``u_bus_reset`` stage 2  267.7        ``irq`` register
-=============== ============ ======================== ============ ==========================
+=============== ===== ========== ======================== =========== ========================
+output          level late at SS late start point         early at FF early start point
+=============== ===== ========== ======================== =========== ========================
+``win_tready``  lka   606.0      ``u_core_reset`` stage 2 261.6       ``win_tready`` register
+``win_tready``  lka4  591.5      ``win_tready`` register  277.2       ``win_tready`` register
+``res_tvalid``  lka   586.4      ``u_core_reset`` stage 2 263.1       ``res_tvalid`` register
+``res_tvalid``  lka4  491.1      ``res_tvalid`` register  240.8       ``res_tvalid`` register
+``hreadyout``   lka   632.0      ``u_bus_reset`` stage 2  261.3       ``bus_reset_wait``
+``hreadyout``   lka4  527.4      ``bus_ready``            225.7       ``bus_reset_wait``
+``hresp``       lka   634.4      ``u_bus_reset`` stage 2  254.4       ``hresp`` register
+``hresp``       lka4  502.5      ``u_bus_reset`` stage 2  216.6       ``hresp`` register
+``irq``         lka   656.2      ``u_bus_reset`` stage 2  271.0       ``irq`` register
+``irq``         lka4  502.8      ``u_bus_reset`` stage 2  220.5       ``irq`` register
+=============== ===== ========== ======================== =========== ========================
 
-The path from the reset pin through the synchroniser's clear pin is timed
-neither in the block's sign-off nor in the models, because the timer leaves
-set and clear arcs out by default. With those arcs on, the late delay from
-the block's pin is:
+The path from the
+reset pin through the synchroniser's clear pin is timed neither in the
+block's sign-off nor in the models, because the timer leaves set and clear
+arcs out by default. With those arcs on, the late delay from the block's pin
+in ps is:
 
-============================ ========= =========
-path                         SS        FF
-============================ ========= =========
-``rst_n`` to ``win_tready``  432.4 ps  237.8 ps
-``rst_n`` to ``res_tvalid``  383.6 ps  202.4 ps
-``hresetn`` to ``hreadyout`` 493.5 ps  228.4 ps
-``hresetn`` to ``hresp``     432.6 ps  207.2 ps
-``hresetn`` to ``irq``       462.2 ps  221.1 ps
-============================ ========= =========
+============================ ====== ====== ======= =======
+path                         lka SS lka FF lka4 SS lka4 FF
+============================ ====== ====== ======= =======
+``rst_n`` to ``win_tready``  429.8  224.0  428.1   230.9
+``rst_n`` to ``res_tvalid``  410.2  209.3  322.7   166.6
+``hresetn`` to ``hreadyout`` 509.3  236.2  498.1   228.7
+``hresetn`` to ``hresp``     511.7  238.5  479.2   221.8
+``hresetn`` to ``irq``       533.5  249.3  479.5   222.2
+============================ ====== ====== ======= =======
 
 These outputs change at an arbitrary time after the reset is asserted, so the
 logic that reads them must be in reset as well, or must tolerate one
 unsynchronised change. The block's constraints bound only the reset's wire to
 the clear pins (one core period for ``rst_n``, the bus input budget for
 ``hresetn``), not these paths. Note that ``hresetn`` to ``hreadyout`` takes
-more than the 300 ps left between the two bus budgets, so a top must not
-sample ``hreadyout`` on the first ``hclk`` edge after it asserts ``hresetn``.
+more than the 300 ps left between the two bus budgets in both levels, so a
+top must not sample ``hreadyout`` on the first ``hclk`` edge after it
+asserts ``hresetn``.
 
 Scan shift
 ----------
 
-In shift mode (``lka_shift.sdc``) both clocks run at 10 ns from one
+In shift mode (``LEVEL_shift.sdc``) both clocks run at 10 ns from one
 waveform, ``scan_en`` is held high, and every port has a 3.0 ns budget. To
 time shift across the block, read the shift models at both corners with the
 same clocks and budgets, and time ``scan_in`` from the previous element of
@@ -244,29 +343,62 @@ each chain and ``scan_out`` to the next one. The functional models also carry
 check stands whatever ``scan_en`` is, but a top that reads them times those
 ports against the functional clocks and budgets. Neither model has an arc on
 ``scan_en`` itself, which both modes hold by case analysis, so the tester
-must hold ``scan_en`` steady for several cycles around each change, and the
-block's scan enable tree is not timed from the top. Hold is the check to
-watch: in the top run at FF it was 14.9 ps on the core inputs and 7.7 ps on
-the bus inputs. ``scan_out[20]`` comes from an ``hclk`` flip-flop, the others
-from ``clk`` flip-flops.
+must hold ``scan_en`` steady for several cycles around each change. In the
+shift models every group has more than 5.8 ns of setup slack, and hold at FF
+is the check to watch: 8.6 ps on the core inputs and 12.0 ps on the bus
+inputs in ``lka``, 10.2 and 10.8 ps in ``lka4`` (``make views-read``).
 
-The chains cross between ``hclk`` and ``clk`` inside the block. Those steps
-are timed in shift with 10 ps more hold uncertainty than the rest, because in
-a top the two clocks reach the block through trees that share no path, and
-the derates take a tenth of that unshared insertion from their hold. Keep the
-unshared insertion of the two clocks at the block's pins to 90 ps or less at
-FF in shift, for example by driving both from one tester clock through a
-common tree.
+The chains cross between ``hclk`` and ``clk`` inside the block, and those
+steps are timed in shift with 10 ps more hold uncertainty than the rest.
+In a top the two clocks reach the block through trees that share no path,
+and the derates then take hold from those steps in proportion to the
+unshared insertion. ``make flat-top`` times each block flat in a test top
+whose separate trees bring both clocks to the block's pins 71 to 83 ps after
+their ports at FF:
+
+====================================== ============ ============
+figure, shift at FF                    lka          lka4
+====================================== ============ ============
+worst internal hold, block alone       +8.55 ps     +8.27 ps
+worst internal hold, flat in the top   -0.97 ps     -4.16 ps
+hold lost, ``hclk`` to ``clk`` steps   12.66 ps     14.19 ps
+====================================== ============ ============
+
+Every end within one clock reads the same flat as alone, to 0.01 ps, and
+the functional mode loses nothing. Keep the unshared insertion of the two
+clocks at the block's pins to 55 ps or less at FF in shift, for example by
+driving both from one tester clock through a common tree. The bound comes
+from the worst of those steps, which reads 11.55 ps alone in ``lka4`` and
+loses 14.19 ps to the test top's 76 ps of ``clk`` insertion, so it would
+reach 0 at about 62 ps. At 55 ps it keeps about 1 ps.
 
 Power and floor space
 ---------------------
 
+================================= ==================== ====================
+figure                            lka                  lka4
+================================= ==================== ====================
+outline                           243.648 x 203.040 um 225.504 x 187.92 um
+power, placed, default activity,  103.0 mW             88.5 mW
+SS (estimate)
+of which SRAMs                    54.0 mW              54.0 mW
+leakage                           2.57 mW              2.25 mW
+SLVT / RVT instances, final       7.96% / 78.80%       5.70% / 83.74%
+================================= ==================== ====================
+
+The power figures are the flow's own estimate on the placed layout (the
+power report of ``make ir-drop``), with the timer's default activity and the
+SRAM views' own power. The threshold mix is from ``make vt-mix`` on the
+final layout. The workload power of ``make power`` was not run on these
+layouts.
+
 The block's supply pins are the M9 straps of VDD and VSS, 1.5 um wide and
-alternating every 2.5 um across the core. The static drop in
-the block was computed with the SoC's bumps on a 50 um grid for each rail (VDD
-pads centred at 25 + 50i, 25 + 50j um from the block's origin, VSS at
-50 + 50i, 50 + 50j um), 16 um square pads. If your bump map differs, the drop
-figures in the README do not hold for it.
+alternating every 2.5 um across the core. The static drop in the block was
+computed with the SoC's bumps on a 50 um grid for each rail (VDD pads centred
+at 25 + 50i, 25 + 50j um from the block's origin, VSS at 50 + 50i,
+50 + 50j um), 16 um square pads, and each SRAM charged with the
+specification's estimate. If your bump map differs, the drop figures do not
+hold for it.
 
 The 25 by 25 um corner at the northeast is kept free of cells and of routing
 on M1 to M4 for the SoC's process and thermal monitor. Elsewhere M1 to M7
@@ -277,8 +409,9 @@ to open that obstruction by hand where its wires leave the mesh intact.
 Placement grid and pin tracks
 -----------------------------
 
-Every signal pin is centred on a routing track of its layer as the kit's
-``openRoad/make_tracks.tcl`` lays them out, counted from the block's origin:
+Both levels have 532 signal pins, and every one is centred on a routing
+track of its layer as the kit's ``openRoad/make_tracks.tcl`` lays them out,
+counted from the block's origin:
 
 ======= =========== ================================ ===========
 layer   edges       track centres                    pin width
@@ -293,14 +426,15 @@ own tracks when you place the block in R0 with its origin x a multiple of
 0.048 um and y a multiple of 0.192 um, the least common multiple of the M4
 and M6 pitches. A 0.192 um grid in both directions is the simplest choice.
 Mirrored in x (MY), the origin x must be 0.024 um plus a multiple of
-0.048 um instead. Do not flip the block in y (MX or R180), because its
-203.04 um height is a whole number of M4 pitches but not of M6 pitches, so
-no origin puts both layers on tracks. Note that the technology LEF gives
-other offsets (M4 0.003 um, M5 0), and a top that makes its tracks from
-those sees the M4 pins 0.009 um and the M5 pins 0.012 um off its tracks.
+0.048 um instead, because both widths are whole numbers of M5 pitches. Do
+not flip either block in y (MX or R180). Its height (203.04 um or
+187.92 um) is a whole number of M4 pitches but not of M6 pitches, so no
+origin puts both layers on tracks. Note that the technology LEF gives other
+offsets (M4 0.003 um, M5 0), and a top that makes its tracks from those sees
+the M4 pins 0.009 um and the M5 pins 0.012 um off its tracks.
 ``make check-pins`` checks every signal pin of the floorplan, the final
-layout and the abstract against these tracks. On the final layout and the
-abstract of release 1.1 it found all 532 on track.
+layout and the abstract against these tracks, and found all 532 on track in
+each of the three files of both levels.
 
 Drop with the bump grid shifted
 -------------------------------
@@ -308,46 +442,58 @@ Drop with the bump grid shifted
 The drop figures hold only for the block's position under the SoC's bumps.
 ``make ir-drop-shifted`` runs the flow's early check (placed design, default
 activity, slow corner, 0.63 V) with both rails' bumps moved by half a pitch
-(25 um) in x, in y and in both. Pads that fall partly off the die, or cover no
-M9 strap of their own rail, are left out. The figures below come from that
-target on the grid of interleaved M9 straps (``runs/ir_drop.rst``):
+(25 um) in x, in y and in both. Pads that fall partly off the die, or cover
+no M9 strap of their own rail, are left out. Worst drop per rail, from that
+target on the placed layouts of commits COMMIT_LKA and COMMIT_LKA4:
 
-============ ================== ================== =============================
-bump shift   VDD worst          VSS worst          worst point
-============ ================== ================== =============================
-none         7.21 mV (1.14%)    11.95 mV (1.90%)   VSS, west end of the bank row
-25 um in x   8.73 mV (1.39%)    10.04 mV (1.59%)   VSS, bank 1
-25 um in y   10.43 mV (1.65%)   8.11 mV (1.29%)    VDD, west end of the bank row
-both         12.97 mV (2.06%)   5.67 mV (0.90%)    VDD, west end of the bank row
-============ ================== ================== =============================
+============ ================= ================= ================= =================
+bump shift   lka VDD           lka VSS           lka4 VDD          lka4 VSS
+============ ================= ================= ================= =================
+none         6.92 mV (1.10%)   11.92 mV (1.89%)  10.23 mV (1.62%)  10.02 mV (1.59%)
+25 um in x   8.71 mV (1.38%)   10.02 mV (1.59%)  9.46 mV (1.50%)   9.47 mV (1.50%)
+25 um in y   10.41 mV (1.65%)  8.08 mV (1.28%)   10.31 mV (1.64%)  8.54 mV (1.36%)
+both         12.94 mV (2.05%)  5.90 mV (0.94%)   11.16 mV (1.77%)  9.04 mV (1.43%)
+============ ================= ================= ================= =================
 
-Every position stays under the 3% limit, with 2.06% as the worst. A shift
-in y moves the pad row that falls off the north edge from VSS to VDD. The
-sign-off check, with the workload's activity and the SRAM power added to
-their Liberty power, read 2.31% on VSS at the unshifted position. A top
-adds its own drop to the block's, so the block's share of the limit is
-for the SoC to set.
+Every position stays under the 3% limit, with 2.05% in ``lka`` and 1.77% in
+``lka4`` as the worst. A shift in y moves the pad row that falls off the
+north edge from VSS to VDD. A top adds its own drop to the block's, so the
+block's share of the limit is for the SoC to set.
 
 Spare cells and metal-only changes
 ----------------------------------
 
-The block holds 111 groups of spare cells, fixed in the rows on a 21.6 um
-grid, with two groups in each tile that holds the registers of the bus and
-core registers, the cost unit, the Viterbi search or the search control.
-Every group has the same 22 RVT cells: two NAND2, a NAND3, a NAND4, two NOR2,
-a NOR3, a NOR4, three inverters, an AOI22, an OAI22, an AO22, an XOR2, an
-XNOR2, a BUFx4, a scan flip-flop (SDFHx1), a TIEHI and a TIELO, and two TIELO
-cells that tie the group's inputs. Their outputs are open. The instances are
-named ``spare_gNNN_CELL_K``, and ``make check-spares`` lists them. A spare of
-each type lies within 20 um of every point of the standard-cell area.
+Each block holds groups of spare cells, fixed in the rows on a 21.6 um grid,
+with two groups in each tile that holds the registers of the bus and core
+registers, the cost unit, the Viterbi search or the search control.
+``make check-spares`` found every group in place on the final layouts:
+
+================================= ============= =============
+figure                            lka           lka4
+================================= ============= =============
+groups                            109           87
+cells                             2,398         1,914
+area                              214.5 um2     171.2 um2
+farthest point from each type     17.5 um       17.4 um
+================================= ============= =============
+
+Every group has the same 22 RVT cells: two NAND2, a NAND3, a NAND4, two
+NOR2, a NOR3, a NOR4, three inverters, an AOI22, an OAI22, an AO22, an XOR2,
+an XNOR2, a BUFx4, a scan flip-flop (SDFHx1), a TIEHI and a TIELO, and two
+TIELO cells that tie the group's inputs. Their outputs are open. The
+instances are named ``spare_gNNN_CELL_K``, and a spare of each type lies
+within 20 um of every point of the standard-cell area.
 
 A late change uses them without touching the base layers: disconnect a
 spare's inputs from its tie net, connect them to the nets of the change, and
-route only the changed nets. The spare flip-flop's clock, scan enable and scan
-input are tied low. To use it, take its ``CLK`` pin onto the nearest leaf net
-of its clock's tree (the ``clknet_leaf_*`` nets), whose buffer then drives one
-pin more, and time the leaf's skew again. Its ``SE`` pin stays on the tie net,
-so it stays out of the scan chains.
+route only the changed nets. ``make metal-eco`` makes such a change from a
+change file in ``eco/`` on the routed layout, and ``make metal-eco-check``
+holds the result to the base on every cell and every unchanged net. The
+spare flip-flop's clock, scan enable and scan input are tied low. To use it,
+take its ``CLK`` pin onto the nearest leaf net of its clock's tree (the
+``clknet_leaf_*`` nets), whose buffer then drives one pin more, and time the
+leaf's skew again. Its ``SE`` pin stays on the tie net, so it stays out of
+the scan chains.
 
 Software
 --------
