@@ -56,6 +56,8 @@ own derates, or its variation is counted twice:
    set_timing_derate -cell_delay -cell_check -early 1.0 [get_lib_cells */lka]
    set_timing_derate -cell_delay -cell_check -late 1.0 [get_lib_cells */lka]
 
+For ``lka4``, name its cell (``*/lka4``) instead.
+
 The abstract blocks M1 to M9 over the die, except M1 to M4 over the 25 by
 25 um corner at the northeast, which is left to the SoC's process and thermal
 monitor. The block has no cells there and no wires below M5. A placer will
