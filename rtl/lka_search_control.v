@@ -551,6 +551,16 @@ module lka_search_control #(
   // the next step, so that stage A reads them at once. The loop has no cycle to spare.
   wire select_now = (phase == 3'd7) & compare_slot[2];
 
+  // Enable the checks after the first reset
+  // What they read is unknown until then. Nothing else reads the flag.
+  reg reset_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Per lane pair: vector terms, compare stage and step winner
   wire [PAIRS*16-1:0] winner_cost;
   wire [PAIRS*12-1:0] winner_vector;
@@ -637,6 +647,15 @@ module lka_search_control #(
 
       assign lane_term[32*lane_pair +: 16] = even_term;
       assign lane_term[32*lane_pair + 16 +: 16] = odd_term;
+
+      // Check that the terms of a job hold while the lanes take them
+      // The lanes add them to the upper half at the end of phase 1 and read that sum at the end of phase 4.
+      always @(posedge clk) begin
+        if (rst_n && reset_seen && ((phase == 3'd1) || (phase == 3'd2)) && (term_record[1:0] != JOB_IDLE)) begin
+          assert (even_term === {4'd0, even_low} + {even_high, 4'd0});
+          assert (odd_term === {4'd0, odd_low} + {odd_high, 4'd0});
+        end
+      end
 
       // Compare stage: lane costs against the step and search bests
       wire [21:0]       record = history3[RECORD*lane_pair +: RECORD];
@@ -870,5 +889,14 @@ module lka_search_control #(
   assign store_write = blk_valid;
   assign store_write_column = parity_bx[final_parity];
   assign store_write_data = blk_vectors;
+
+  // Check that the neighbours of the following block hold until the select stage reads them
+  // They are loaded in slot 0 and read after the last slot, and the store's output moves only on a read.
+  always @(posedge clk) begin
+    if (rst_n && reset_seen && running && (slot != 6'd0) && (phase == 3'd5) && !follow_zero[parity] && !follow_row_start[parity]) begin
+      assert (above[parity] === store_data_above);
+      assert (far[parity] === (far_inside ? store_data_far : 60'd0));
+    end
+  end
 
 endmodule
