@@ -290,13 +290,19 @@ global_connect
 # Delay the hclk tree to the arrival of the clk tree
 # In scan shift both clocks come from one tester waveform, so the functional crossings from hclk
 # into clk are checked for hold there. Buffers at the root of the small hclk tree bring its mean
-# register arrival at the slow corner up to that of clk.
+# register arrival at the slow corner up to that of clk. They stand at the hclk pin, because a
+# wire from the pin to the first buffer is timed from an ideal edge when the block is timed alone,
+# and in a top, whose leaf drives it, the steps from hclk to clk in shift then lost 14 ps, not 7.
 set root [[$block findBTerm hclk] getNet]
+set pin_box [[lindex [[$block findBTerm hclk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
 set delay_stages 0
 while {[mean_clock_arrival hclk func_slow] < $register_arrival - $clock_balance_tolerance} {
   set loads [lmap iterm [$root getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
   set buffer [odb::dbInst_create $block [$db findMaster $clock_delay_buffer] hclk_delay_buffer_$delay_stages]
-  $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block hclk_delay_$delay_stages]
   $net setSigType CLOCK
