@@ -670,8 +670,10 @@ signoff:
 	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) signoff-level &&) true
 signoff-level: clean
 	$(MAKE) layout
-	$(MAKE) route-check vt-mix hold-census check-spares check-pins ir-drop-shifted xcheck scan-shift equiv views-read macro-slew
+	$(MAKE) route-check vt-mix hold-census check-spares check-pins ir-drop-shifted xcheck scan-shift equiv views-read macro-slew \
+	  flat-top
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) integration-figures
 
 clean:
 	rm -rf $(LEVEL_DIR) build/signoff/$(LEVEL)

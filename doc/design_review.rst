@@ -370,3 +370,81 @@ fixed in the sources yet, or not yet covered.
      - ``make macro-slew`` and ``make macro-slew-catches`` (a weak driver on
        an SRAM clock is named), in ``make ci`` for both levels;
        ``runs/clock_tree_3.rst``; the whole ``signoff run`` of each level
+
+Review of release 1.4's first part
+----------------------------------
+
+Both levels' whole sign-off runs on the layouts that commit ``9121351``
+builds (``runs/signoff_8.rst``, ``runs/signoff_lka4_2.rst``) and the
+documents of that commit were read before release 1.4 was made. Rows marked
+open are not fixed in the sources yet, or not yet covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1.4-a
+     - ``lka`` has no early window-ingest branch, so 264 of its 522 hold
+       buffers sit behind ``win_tdata``, whose minimum input delay of 0 meets
+       the skid registers' full insertion delay. ``lka4`` has the branch.
+     - moderate
+     - ``lka`` hangs its skid registers on the early branch by ``lka4``'s
+       tap rule, and both levels build by one rule. On ``lka`` the branch
+       took hold buffers from 522 to 253 (264 behind ``win_tdata`` to 2)
+       and placed cells by 372, for 0.2 mW more workload power. Setup from
+       the window pins at SS rose from +93.0 to +117.6 ps, because the
+       pins' hold buffers left those paths, and every target stayed met.
+       ``signoff/lka.toml`` has the offset entry of ``lka4``.
+     - ``runs/early_clock_lka.rst``; the release run of each level
+   * - R-1.4-b
+     - ``lka4``'s mutant survivors 2 and 24 were described as relying on
+       inputs that stay stable between load and use, read from the RTL and
+       not proved.
+     - moderate
+     - No stimulus at the ports can tell either mutant from the design, so
+       the property that makes each equivalent is an assertion in
+       ``rtl/lka_search_control.v`` that runs in every bench run: the lane
+       terms hold in phases 1 and 2 of a job (survivor 2), and the next
+       block's neighbours equal the vector store's output in every slot
+       after slot 0 (survivor 24). Each was seen to fail on a changed
+       schedule under both simulators. The synthesized netlists of both
+       levels are byte-identical. Survivors 2 and 24 are listed as
+       equivalent by those assertions, and 26 (a pair sum's bit 0, always
+       even) as before. Mutants: ``lka`` 28 of 30 and 20 of 20, ``lka4`` 27
+       of 30 and 20 of 20.
+     - ``runs/mutants_lka4.rst``; the bench of every sign-off run
+   * - R-1.4-c
+     - The flow's routed extraction reads about 15% more capacitance on
+       signal nets than sign-off's, so repair adds cells that sign-off does
+       not need.
+     - minor
+     - The layout tool's own extractor counts the cells' M1 obstructions as
+       ground metal and models capacitance differently from sign-off's
+       extractor, with the same rules and settings. Its context depth and
+       coupling reach, set in the tool's hooks, bring capacitance to 1.05
+       times sign-off's (median) on both record layouts and 1.01 times in
+       sum, with resistance unchanged. This is a fit, not the same model.
+     - ``runs/extraction_1.rst``
+   * - R-1.4-d
+     - The reason of ``lka4``'s ``[[timing.offset]]`` entry quoted the
+       offset on one layout, which the next rebuild changes.
+     - minor
+     - The reason gives the tap rule and the offset's bounds. ``make
+       clock-skew`` sums the branch's registers apart from the skew and
+       prints the offset on each layout, and the run records give it.
+     - ``make clock-skew`` on both levels; the release run records
+   * - R-1.4-e
+     - The README had grown to 280 lines with four releases' history, and
+       ``doc/integration.rst`` gave release 1.1's figures.
+     - minor
+     - The README is short, with one picture and one table of targets
+       against both levels' figures; the history of releases 1.0 to 1.3 is
+       in the release note. The integration notes give both levels'
+       figures at release 1.4, each from ``make integration-figures``
+       (``scripts/integration_figures.py``) on the release layouts.
+     - ``README.md``, ``doc/release.rst``, ``doc/integration.rst``
