@@ -231,3 +231,48 @@ block's 5%. The block was timed with the flow's extraction, not sign-off's,
 which reads the worst ``func`` end 1.9 ps lower and the worst ``shift`` end
 between the clocks 2.8 ps higher. The typical corner was not run. At SS the
 ends between the clocks lie beyond the 40 ps window and were not listed.
+
+Release 1.4: the hclk delay chain at its pin
+--------------------------------------------
+
+``make flat-top``, run again for the hand-off of release 1.4, failed on
+both levels. After it had been taught to leave out the spare flip-flops,
+whose clocks are tied until a metal-only change uses them, it read in
+``shift`` at FF:
+
+.. code-block:: text
+
+   flat_top: flat_top_shift_fast: alone 8.27 ps, flat -4.16 ps at u_lka.u_core_regs.hold_width_m1[9]$_DFFE_PP_/D   (lka4)
+   Clock at the block's first cells, ps      early     late   slew
+   alone  hclk  hclk_delay_buffer_11/A                9.8     11.0   23.1
+   flat   hclk  u_lka4/hclk_delay_buffer_11/A        73.6     82.4   18.2
+
+and -0.97 ps on ``lka``. The ``hclk`` to ``clk`` ends lost 14.2 ps, against
+7.4 ps in release 1.1. The delay chain that brings ``hclk`` up to the
+arrival of ``clk`` (added with the SRAM clock chains) stood at the root of
+the ``hclk`` tree, 40 um from the pin, so alone the block timed that wire
+from an ideal edge at the pin (9.8 ps to the first buffer). In the top,
+whose leaf drives the wire, ``hclk`` reached its first cell only 3 ps after
+``clk`` in place of 7.8 ps, and the difference came off every step from
+``hclk`` to ``clk``.
+
+``flow/clock_tree.tcl`` now puts the chain's buffers at the ``hclk`` pin.
+On the layouts of commit ``2e7ef61``, ``make flat-top`` passes on both
+levels:
+
+============================= ============ ============
+figure, shift at FF           lka          lka4
+============================= ============ ============
+first ``hclk`` cell, alone    1.3 ps       1.4 ps
+``hclk`` to ``clk`` move      -6.5 ps      -7.5 ps
+``clk`` to ``hclk`` move      -9.5 ps      -8.5 ps
+worst internal hold alone     +8.13 ps     +8.36 ps
+worst internal hold flat      +2.49 ps     +4.63 ps
+============================= ============ ============
+
+Ends within one clock still move by 0.01 ps or less, and the other three
+runs (``func`` at FF and SS, ``shift`` at SS) read the same flat as alone,
+except ``shift`` at SS on ``lka`` (+24.92 alone, +18.88 flat, the same
+kind of end). The steps between the clocks still lose about a tenth of the
+top's insertion, so the bound in the integration notes stands. ``make
+flat-top`` now runs in every level's sign-off build (``make signoff``).
