@@ -273,6 +273,8 @@ worst internal hold flat      +2.49 ps     +4.63 ps
 Ends within one clock still move by 0.01 ps or less, and the other three
 runs (``func`` at FF and SS, ``shift`` at SS) read the same flat as alone,
 except ``shift`` at SS on ``lka`` (+24.92 alone, +18.88 flat, the same
-kind of end). The steps between the clocks still lose about a tenth of the
-top's insertion, so the bound in the integration notes stands. ``make
-flat-top`` now runs in every level's sign-off build (``make signoff``).
+kind of end). The steps between the clocks lose 0.09 to 0.13 ps per ps of
+the top's insertion, and on ``lka`` the worst of them, +2.49 ps flat at
+76 ps, would reach 0 at about 95 ps. The integration notes bound the
+unshared insertion from these figures. ``make flat-top`` now runs in every
+level's sign-off build (``make signoff``).
