@@ -961,24 +961,30 @@ level at a time until hold at its inputs at FF reaches the tree stage's hold
 margin, or until setup at its inputs at SS would fall under the setup
 margin. This early clock is kept on purpose: it also gives the read
 path setup margin, and the read data keep their hold through the SRAM's
-clock-to-output delay. ``hclk`` is delayed at its root to the mean arrival
-of ``clk``, because in scan shift both come from one waveform.
+clock-to-output delay. ``hclk`` is delayed to the mean arrival of ``clk``
+by a chain of buffers at its pin, because in scan shift both come from one
+waveform. The chain stands at the pin and not at the tree's root, so that
+the block timed alone and the block in a top see the same wire from the pin.
 
-In ``lka4`` the 516 skid registers of the window ingest (``skid_head`` and
-``skid_spare``) hang on a branch of their own. They take ``win_tdata``
+In both levels the 516 skid registers of the window ingest (``skid_head``
+and ``skid_spare``) hang on a branch of their own. They take ``win_tdata``
 through one mux from the west pins, whose minimum input delay is 0, so on
 the main tree most of them needed a hold buffer behind the pin. The branch is
-built after the main tree and its root buffer climbs the main tree one level
-at a time, like an SRAM clock, until hold from the pins at FF reaches the
-tree stage's margin, or until setup from the pins at SS would fall under
-the setup margin. On the routed layout it arrives about 33 ps before the
-mean register arrival at SS and 14 ps before it at FF.
+built after the main tree, and its root buffer is tried at each level of the
+main tree above the nearest ungated leaf. The level taken gives the largest
+of the smaller of two hold slacks at FF, from the pins and from the
+registers to their loads. It climbs no higher once hold from the pins meets
+the tree stage's margin, and never to a level that leaves setup from the
+pins at SS under the setup margin. The branch's offset from the mean
+register arrival therefore follows the layout, and ``make clock-skew``
+reports it for each level.
 
-Hold repair keeps 6 ps at the clock tree stage and 4 ps at global routing,
-both timed with estimates that follow the extraction rules. It pads only
+Hold repair keeps 10 ps at the clock tree stage and 8 ps at global routing,
+both timed with estimates that follow the extraction rules, and 7 ps in the
+ECO stage on the routed extraction. It pads only
 the ends that miss, and may use the kit's RVT delay cells as well as
 buffers. ``make clock-skew`` reports the arrival at every register and
-SRAM clock pin, by clock, gated and free apart. ``make macro-slew`` holds the
+SRAM clock pin, by clock, gated, free and early branch apart. ``make macro-slew`` holds the
 transition at every macro pin of the routed layout, at SS and FF, to its
 Liberty limit (the pin's ``max_transition``, else the library's
 ``default_max_transition``, 227 ps for every SRAM view).
