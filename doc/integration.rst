@@ -9,12 +9,15 @@ from its routed, filled layout in ``build/LEVEL/flow/views/``, and
 ``make views-read`` reads each view as a top would and stops on the first one
 that does not hold.
 
-The figures of ``lka`` come from the runs named at each table on the layout
-of commit COMMIT_LKA, and those of ``lka4`` on the layout of commit
-COMMIT_LKA4. ``make integration-figures LEVEL=...`` prints every table below
-from the reports of those runs, and stops on a missing report or a line that
-it cannot read. The SRAM views are abstract models, so every figure that
-includes an SRAM's timing or power is an estimate.
+Both levels' layouts are built from commit ``2e7ef61``, and every figure
+below comes from ``make layout views-read check-pins vt-mix ir-drop-shifted
+check-spares hold-census flat-top integration-figures`` run on that commit
+with ``LEVEL=lka`` and with ``LEVEL=lka4``. The last target collects the
+figures from the reports of the others into
+``build/LEVEL/flow/integration_figures.rst``, and stops on a missing report
+or a line that it cannot read. The outlines and pin positions are those of
+the abstract (``LEVEL.lef``). The SRAM views are abstract models, so every
+figure that includes an SRAM's timing or power is an estimate.
 
 Views
 -----
@@ -78,19 +81,19 @@ timed with both clocks in phase.
 Your clock tree must balance its own sinks against the block's insertion
 delay. The boundary reports give the arrival in ps from the block's clock
 pin, with extracted parasitics and the 5% derates, without a driver on the
-pin (``make views`` on the layouts of commits COMMIT_LKA and COMMIT_LKA4):
+pin:
 
 ======== ====================== ======= ============= =============== ============= ===============
 clock    sinks                  level   SS early mean SS late         FF early mean FF late
 ======== ====================== ======= ============= =============== ============= ===============
-``clk``  every register         lka     286.9         289.2 to 345.0  177.7         182.6 to 214.2
-``clk``  every register         lka4    246.7         252.9 to 299.9  154.8         161.2 to 195.9
-``clk``  port registers         lka     261.7         289.2 to 340.9  166.0         182.6 to 212.1
-``clk``  port registers         lka4    228.8         252.9 to 296.7  146.8         161.2 to 190.3
-``clk``  13 SRAM clock pins     lka     229.4         220.6 to 320.9  143.8         136.6 to 202.5
-``clk``  13 SRAM clock pins     lka4    206.7         188.1 to 271.4  130.6         117.9 to 170.9
-``hclk`` 157 registers          lka     276.7         316.2 to 317.5  170.7         193.2 to 194.3
-``hclk`` 157 registers          lka4    219.7         251.5 to 252.7  136.7         154.6 to 155.8
+``clk``  every register         lka     278.9         281.2 to 335.5  173.2         178.0 to 209.3
+``clk``  every register         lka4    240.3         245.0 to 293.2  151.1         156.3 to 191.5
+``clk``  port registers         lka     254.1         281.2 to 332.4  161.6         178.0 to 207.2
+``clk``  port registers         lka4    221.6         245.0 to 288.7  142.4         156.3 to 184.2
+``clk``  13 SRAM clock pins     lka     223.7         212.5 to 311.7  140.5         131.8 to 197.1
+``clk``  13 SRAM clock pins     lka4    202.0         183.5 to 265.7  127.9         115.4 to 167.9
+``hclk`` 157 registers          lka     289.1         329.9 to 331.1  175.8         198.3 to 199.7
+``hclk`` 157 registers          lka4    247.2         282.4 to 283.5  151.3         171.1 to 172.2
 ======== ====================== ======= ============= =============== ============= ===============
 
 ``lka`` has 24,104 ``clk`` registers, 709 of them at ports, and ``lka4`` has
@@ -99,8 +102,8 @@ described below. The models' clock tree delays give only the earliest and
 the latest sink, so balance against this table rather than against the
 models.
 
-The spread of each clock, from ``make clock-skew`` on the same layouts, is
-below. That report times the clock pin with the specified
+The spread of each clock, from ``make clock-skew`` (part of ``make layout``),
+is below. That report times the clock pin with the specified
 ``BUFx2_ASAP7_75t_R`` on it, so its arrivals are 8 to 12 ps later at SS
 than the boundary reports'. The register rows leave out the early branch,
 which has a row of its own.
@@ -108,12 +111,12 @@ which has a row of its own.
 ======== ====================== ================= ================= ================= =================
 clock    pins                   lka SS            lka FF            lka4 SS           lka4 FF
 ======== ====================== ================= ================= ================= =================
-``clk``  registers, spread      28.5              26.3              32.3              33.4
-``clk``  registers, mean        343.5             209.0             294.0             181.5
-``clk``  early branch, mean     302.2             189.2             262.3             166.5
-``clk``  SRAMs, earliest        232.4             141.8             196.4             121.7
-``clk``  SRAMs, mean            269.9             166.5             240.7             150.3
-``hclk`` registers, spread      1.3               1.1               1.1               1.2
+``clk``  registers, spread      25.8              24.9              32.5              32.9
+``clk``  registers, mean        334.7             204.0             287.1             177.6
+``clk``  early branch, mean     294.2             184.5             254.2             161.3
+``clk``  SRAMs, earliest        224.2             136.8             191.8             119.2
+``clk``  SRAMs, mean            263.5             162.9             235.4             147.4
+``hclk`` registers, spread      1.2               1.4               1.1               1.1
 ======== ====================== ================= ================= ================= =================
 
 SRAM clocks
@@ -122,29 +125,30 @@ SRAM clocks
 Each SRAM clock pin hangs on a chain of buffers of its own. The first buffer
 stands at the driver of the tree branch that the chain taps, the last beside
 the SRAM clock pin, and the clock tree stage adds buffers along the way
-until every pin of the chain reads 42 ps of slew or less at SS. The tap
-climbs the tree one level at a time until hold at the SRAM inputs at FF
-meets the tree stage's margin, so the SRAMs are clocked early on purpose,
-by about 74 ps on average in ``lka`` and 53 ps in ``lka4`` at SS. The early
-clock also gives the read paths setup margin. Late arrival in ps from the
-boundary reports:
+until every pin of the chain reads 42 ps of slew or less at SS
+(``macro_clock_slew`` in ``flow/settings.tcl``). The tap climbs the tree one
+level at a time until hold at the SRAM inputs at FF meets the tree stage's
+margin, so the SRAMs are clocked early on purpose, by about 71 ps on average
+in ``lka`` and 52 ps in ``lka4`` at SS (the register mean less the SRAM mean
+in the table above). The early clock also gives the read paths setup margin.
+Late arrival in ps from the boundary reports:
 
 ================================== ======== ======== ========= =========
 SRAM                               lka SS   lka FF   lka4 SS   lka4 FF
 ================================== ======== ======== ========= =========
-``u_cost_unit.u_matrix``           320.9    202.5    271.4     170.9
-``u_front.u_vector_store.u_bank0`` 262.1    164.4    238.1     150.7
-``u_front.u_vector_store.u_bank1`` 233.6    145.6    265.0     166.4
-``u_front.u_vector_store.u_bank2`` 264.7    166.0    240.3     152.1
-``u_front.u_vector_store.u_bank3`` 253.1    157.9    234.2     148.0
-``u_front.u_window_banks.u_bank0`` 263.0    164.2    219.0     138.1
-``u_front.u_window_banks.u_bank1`` 234.2    145.6    221.1     139.6
-``u_front.u_window_banks.u_bank2`` 224.8    139.2    190.6     119.7
-``u_front.u_window_banks.u_bank3`` 220.6    136.6    188.1     117.9
-``u_front.u_window_banks.u_bank4`` 262.7    164.6    232.1     146.3
-``u_front.u_window_banks.u_bank5`` 259.1    162.0    229.2     144.3
-``u_result_output.u_buffer0``      267.1    167.3    263.5     165.7
-``u_result_output.u_buffer1``      289.0    181.7    228.4     145.0
+``u_cost_unit.u_matrix``           311.7    197.1    265.7     167.9
+``u_front.u_vector_store.u_bank0`` 255.3    160.5    232.2     147.4
+``u_front.u_vector_store.u_bank1`` 227.3    142.0    260.0     163.6
+``u_front.u_vector_store.u_bank2`` 257.4    161.8    234.4     148.7
+``u_front.u_vector_store.u_bank3`` 247.0    154.4    229.1     145.0
+``u_front.u_window_banks.u_bank0`` 257.0    160.7    213.4     134.8
+``u_front.u_window_banks.u_bank1`` 229.8    143.1    214.0     135.3
+``u_front.u_window_banks.u_bank2`` 222.8    138.4    186.0     117.2
+``u_front.u_window_banks.u_bank3`` 212.5    131.8    183.5     115.4
+``u_front.u_window_banks.u_bank4`` 255.9    160.9    228.2     144.3
+``u_front.u_window_banks.u_bank5`` 253.0    158.5    225.3     142.2
+``u_result_output.u_buffer0``      262.6    164.8    258.0     162.8
+``u_result_output.u_buffer1``      281.2    177.1    223.4     142.2
 ================================== ======== ======== ========= =========
 
 The SRAM clocks are internal to the block. Their chains and their early
@@ -155,33 +159,36 @@ Early window-ingest branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 516 skid registers of the window ingest (``skid_head`` and
-``skid_spare``) take ``win_tdata`` through one mux from the west pins. They
-hang on a branch of ``clk`` of their own, whose root buffer taps the main
-tree where hold from the pins at FF and hold from the registers to their
-loads are best balanced. ``make clock-skew`` reads the branch's offset
-before the mean arrival of the other ``clk`` registers:
+``skid_spare``) take ``win_tdata`` through one mux from the west pins. In
+both levels they hang on a branch of ``clk`` of their own, which ``lka`` has
+from this release on. The branch's root buffer taps the main tree where hold
+from the pins at FF and hold from the registers to their loads are best
+balanced. ``make clock-skew`` reads the branch's offset before the mean
+arrival of the other ``clk`` registers, and ``make hold-census`` counts the
+hold buffers that remain behind the pins:
 
-======= ======= ======= ================================== ============================
-level   SS      FF      hold buffers behind ``win_tdata``  run
-======= ======= ======= ================================== ============================
-lka     41.3 ps 19.8 ps 2                                  layout of commit COMMIT_LKA
-lka4    31.7 ps 15.1 ps 0                                  layout of commit COMMIT_LKA4
-======= ======= ======= ================================== ============================
+======= ======= ======= ==================================
+level   SS      FF      hold buffers behind ``win_tdata``
+======= ======= ======= ==================================
+lka     40.5 ps 19.6 ps 3
+lka4    32.9 ps 16.2 ps 0
+======= ======= ======= ==================================
 
-The hold buffers are counted by ``make hold-census``. The branch is internal,
-but it sets what the block asks of the top on ``win_tdata``:
+The branch is internal, but it sets what the block asks of the top on
+``win_tdata``:
 
 - Hold at the pins is met inside the block for the minimum input delay of 0
   at the specified driver, against the branch's early clock. Your top needs
   no hold buffer in front of the pins, and must not remove any delay that
   the specified driver and minimum input delay assume.
-- The maximum input delay is the 270 ps budget, counted from the reference
-  register named below, like every other budget. The branch does not move
-  that reference.
+- The maximum input delay stays the 270 ps budget, counted from the
+  reference register named below like every other budget. The branch does
+  not move that reference.
 - Take the hold margin at the pins from the views alone (the window input
-  row of the next table). The block promises no margin beyond it, so a
-  stronger driver, a shorter wire or a launch earlier than the reference
-  register's early arrival needs a hold check in your top.
+  row of the port slack table under Port budgets). The block promises no
+  margin beyond it, so a stronger driver, a shorter wire or a launch earlier
+  than the reference register's early arrival needs a hold check in your
+  top.
 
 Port budgets
 ------------
@@ -198,8 +205,8 @@ scan             south  3.0 ns in shift          24 chains, ``scan_en`` high
 ================ ====== ======================== ==============================
 
 A budget counts from the clock arrival at a reference register near the
-block's mean arrival, as the block's constraints count it. To time the block
-from its model:
+block's mean arrival, as the block's constraints (``LEVEL_MODE.sdc``) count
+it. To time the block from its model:
 
 1. Put the budgets on a virtual clock whose latency is your arrival at the
    block's clock pin plus the reference register's early and late arrival
@@ -212,15 +219,15 @@ from its model:
    mode, as the block does, and leave ``scan_out`` from ``hclk`` out there.
    That is ``scan_out[23]`` in ``lka`` and ``scan_out[21]`` in ``lka4``.
 
-Reference arrivals in ps from ``make views``:
+Reference arrivals in ps from the boundary reports:
 
 ======== ====== ============= ============= ============= =============
 clock    corner lka early     lka late      lka4 early    lka4 late
 ======== ====== ============= ============= ============= =============
-``clk``  SS     291.0         335.3         250.5         287.4
-``clk``  FF     179.4         205.0         155.9         178.9
-``hclk`` SS     283.7         324.7         227.2         260.6
-``hclk`` FF     173.0         196.0         139.3         158.2
+``clk``  SS     281.6         327.9         243.9         280.7
+``clk``  FF     174.7         200.4         152.3         174.8
+``hclk`` SS     291.9         333.7         249.9         286.2
+``hclk`` FF     176.8         200.3         152.4         172.9
 ======== ====== ============= ============= ============= =============
 
 The worst port slack of each group in ps, read that way from the models with
@@ -230,28 +237,29 @@ The worst port slack of each group in ps, read that way from the models with
 ======== ========= ============ ============ ============= =============
 group    direction lka SS setup lka FF hold  lka4 SS setup lka4 FF hold
 ======== ========= ============ ============ ============= =============
-window   input     31.2         9.2          28.9          10.2
-window   output    59.0         49.5         33.7          91.0
-result   input     24.8         17.2         33.2          16.3
-result   output    12.7         28.9         30.3          39.3
-bus      input     286.7        12.0         334.1         10.8
-bus      output    941.4        49.7         1013.4        49.7
-scan     input     28.7         8.6          88.1          12.5
-scan     output    18.1         48.7         14.4          55.8
+window   input     29.5         8.7          33.1          9.4
+window   output    61.5         46.4         25.3          93.9
+result   input     24.7         19.7         38.8          17.4
+result   output    6.0          28.0         37.1          39.1
+bus      input     301.7        7.7          340.8         7.7
+bus      output    947.1        47.7         1039.2        45.9
+scan     input     29.1         7.1          98.6          8.6
+scan     output    12.3         47.7         12.5          54.3
 ======== ========= ============ ============ ============= =============
 
 Read that way, every model agrees with its netlist and SPEF timed alone
-without the common path credit to within 0.9 ps, in both modes and at both
-corners, and no group reads more than 0.1 ps better than the block.
+without the common path credit to within 0.6 ps, in both modes and at both
+corners, and no group reads more than 0.2 ps better than the block
+(``views/read/ports_model_MODE_CORNER.rpt``).
 ``make views-read`` makes this comparison for every model and stops if a
 port group reads more than 0.5 ps better than the block, or lies more than
 2 ps from it. ``make views-read-catches`` shows the reader rejecting a model
 written without the derates.
 
 The models cannot earn the common path credit, so a top reads the outputs
-some tens of picoseconds worse than the block's sign-off, which takes that
-credit (``runs/views.rst`` measured up to 56 ps on an earlier layout). Every
-such difference is on the safe side.
+some tens of picoseconds worse than the block timed with that credit, at
+most 38.5 ps in ``lka`` and 32.3 ps in ``lka4`` (bus output setup at SS, in
+the same reports). Every such difference is on the safe side.
 
 Drivers and loads
 -----------------
@@ -263,9 +271,8 @@ clocks included, and 5 fF on every output, in both modes, as the
 0 on every port. A weaker driver or a heavier load costs setup, and a
 stronger driver or a shorter wire makes hold paths shorter. If your drivers
 or loads differ, time the models with your own cells and loads. The least
-margins are hold at FF on the inputs (table above): ``scan_in`` and
-``win_*`` in ``lka`` (8.6 and 9.2 ps), and ``win_*`` and the bus inputs in
-``lka4`` (10.2 and 10.8 ps). The models give each input's capacitance and
+margins are hold at FF on the inputs (table above), on ``scan_in`` and
+the bus inputs in both levels. The models give each input's capacitance and
 each output's delay against its load, up to the 92 fF of their tables and
 the 320 ps slew limit.
 
@@ -296,32 +303,32 @@ boundary reports:
 =============== ===== ========== ======================== =========== ========================
 output          level late at SS late start point         early at FF early start point
 =============== ===== ========== ======================== =========== ========================
-``win_tready``  lka   606.0      ``u_core_reset`` stage 2 261.6       ``win_tready`` register
-``win_tready``  lka4  591.5      ``win_tready`` register  277.2       ``win_tready`` register
-``res_tvalid``  lka   586.4      ``u_core_reset`` stage 2 263.1       ``res_tvalid`` register
-``res_tvalid``  lka4  491.1      ``res_tvalid`` register  240.8       ``res_tvalid`` register
-``hreadyout``   lka   632.0      ``u_bus_reset`` stage 2  261.3       ``bus_reset_wait``
-``hreadyout``   lka4  527.4      ``bus_ready``            225.7       ``bus_reset_wait``
-``hresp``       lka   634.4      ``u_bus_reset`` stage 2  254.4       ``hresp`` register
-``hresp``       lka4  502.5      ``u_bus_reset`` stage 2  216.6       ``hresp`` register
-``irq``         lka   656.2      ``u_bus_reset`` stage 2  271.0       ``irq`` register
-``irq``         lka4  502.8      ``u_bus_reset`` stage 2  220.5       ``irq`` register
+``win_tready``  lka   594.1      ``u_core_reset`` stage 2 254.0       ``win_tready`` register
+``win_tready``  lka4  593.3      ``win_tready`` register  276.1       ``win_tready`` register
+``res_tvalid``  lka   579.2      ``u_core_reset`` stage 2 255.2       ``res_tvalid`` register
+``res_tvalid``  lka4  494.9      ``u_core_reset`` stage 2 235.5       ``res_tvalid`` register
+``hreadyout``   lka   635.6      ``u_bus_reset`` stage 2  263.3       ``bus_reset_wait``
+``hreadyout``   lka4  531.2      ``bus_ready``            232.9       ``bus_reset_wait``
+``hresp``       lka   665.2      ``u_bus_reset`` stage 2  266.9       ``hresp`` register
+``hresp``       lka4  529.3      ``u_bus_reset`` stage 2  230.1       ``hresp`` register
+``irq``         lka   658.9      ``u_bus_reset`` stage 2  270.3       ``irq`` register
+``irq``         lka4  524.2      ``u_bus_reset`` stage 2  231.1       ``irq`` register
 =============== ===== ========== ======================== =========== ========================
 
 The path from the
 reset pin through the synchroniser's clear pin is timed neither in the
 block's sign-off nor in the models, because the timer leaves set and clear
 arcs out by default. With those arcs on, the late delay from the block's pin
-in ps is:
+in ps is (boundary reports):
 
 ============================ ====== ====== ======= =======
 path                         lka SS lka FF lka4 SS lka4 FF
 ============================ ====== ====== ======= =======
-``rst_n`` to ``win_tready``  429.8  224.0  428.1   230.9
-``rst_n`` to ``res_tvalid``  410.2  209.3  322.7   166.6
-``hresetn`` to ``hreadyout`` 509.3  236.2  498.1   228.7
-``hresetn`` to ``hresp``     511.7  238.5  479.2   221.8
-``hresetn`` to ``irq``       533.5  249.3  479.5   222.2
+``rst_n`` to ``win_tready``  419.0  218.9  429.2   226.6
+``rst_n`` to ``res_tvalid``  404.0  203.9  346.3   174.3
+``hresetn`` to ``hreadyout`` 495.6  230.1  472.1   218.3
+``hresetn`` to ``hresp``     525.3  245.4  471.6   218.4
+``hresetn`` to ``irq``       518.9  242.1  467.3   216.5
 ============================ ====== ====== ======= =======
 
 These outputs change at an arbitrary time after the reset is asserted, so the
@@ -329,8 +336,8 @@ logic that reads them must be in reset as well, or must tolerate one
 unsynchronised change. The block's constraints bound only the reset's wire to
 the clear pins (one core period for ``rst_n``, the bus input budget for
 ``hresetn``), not these paths. Note that ``hresetn`` to ``hreadyout`` takes
-more than the 300 ps left between the two bus budgets in both levels, so a
-top must not sample ``hreadyout`` on the first ``hclk`` edge after it
+more than the 300 ps left between the two bus budgets at SS in both levels,
+so a top must not sample ``hreadyout`` on the first ``hclk`` edge after it
 asserts ``hresetn``.
 
 Scan shift
@@ -346,47 +353,54 @@ check stands whatever ``scan_en`` is, but a top that reads them times those
 ports against the functional clocks and budgets. Neither model has an arc on
 ``scan_en`` itself, which both modes hold by case analysis, so the tester
 must hold ``scan_en`` steady for several cycles around each change. In the
-shift models every group has more than 5.8 ns of setup slack, and hold at FF
-is the check to watch: 8.6 ps on the core inputs and 12.0 ps on the bus
-inputs in ``lka``, 10.2 and 10.8 ps in ``lka4`` (``make views-read``).
+shift models every group has more than 5.9 ns of setup slack, and hold at FF
+is the check to watch, with 7.1 ps on the core inputs and 7.7 ps on the bus
+inputs in ``lka``, and 8.6 and 7.7 ps in ``lka4`` (``make views-read``).
 
 The chains cross between ``hclk`` and ``clk`` inside the block, and those
 steps are timed in shift with 10 ps more hold uncertainty than the rest.
 In a top the two clocks reach the block through trees that share no path,
 and the derates then take hold from those steps in proportion to the
 unshared insertion. ``make flat-top`` times each block flat in a test top
-whose separate trees bring both clocks to the block's pins 71 to 83 ps after
-their ports at FF:
+whose separate trees bring both clocks to the block's pins about 76 ps after
+their ports at FF (70 to 79 ps, early and late, at the block's first cells).
+The delay chain that brings ``hclk`` up to the arrival of ``clk`` starts at
+the ``hclk`` pin. The target passes on both levels, and its
+``flat_top_shift_fast.rpt`` reads:
 
 ====================================== ============ ============
 figure, shift at FF                    lka          lka4
 ====================================== ============ ============
-worst internal hold, block alone       +8.55 ps     +8.27 ps
-worst internal hold, flat in the top   -0.97 ps     -4.16 ps
-hold lost, ``hclk`` to ``clk`` steps   12.66 ps     14.19 ps
+worst internal hold, block alone       +8.13 ps     +8.36 ps
+worst internal hold, flat in the top   +2.49 ps     +4.63 ps
+hold lost, ``hclk`` to ``clk`` steps   6.5 ps       7.5 ps
+hold lost, ``clk`` to ``hclk`` steps   9.5 ps       8.5 ps
 ====================================== ============ ============
 
 Every end within one clock reads the same flat as alone, to 0.01 ps, and
-the functional mode loses nothing. Keep the unshared insertion of the two
-clocks at the block's pins to 55 ps or less at FF in shift, for example by
-driving both from one tester clock through a common tree. The bound comes
-from the worst of those steps, which reads 11.55 ps alone in ``lka4`` and
-loses 14.19 ps to the test top's 76 ps of ``clk`` insertion, so it would
-reach 0 at about 62 ps. At 55 ps it keeps about 1 ps.
+the functional mode loses nothing. At SS the worst shift end reads flat
++18.88 ps in ``lka`` and +19.63 ps in ``lka4``.
+
+The steps between the clocks lose 0.09 to 0.13 ps per ps of unshared
+insertion. The worst of them, from ``clk`` to ``hclk`` at
+``u_ahb_regs.u_core_idle_sync.stage1`` in ``lka``, reads +2.49 ps at 76 ps
+and would reach 0 at about 95 ps. Keep the unshared insertion of ``clk`` and
+``hclk`` at the block's pins to 85 ps or less at FF in shift, for example by
+driving both from one tester clock through a common tree. At 85 ps that step
+keeps about 1 ps.
 
 Power and floor space
 ---------------------
 
-================================= ==================== ====================
-figure                            lka                  lka4
-================================= ==================== ====================
-outline                           243.648 x 203.040 um 225.504 x 187.92 um
-power, placed, default activity,  103.0 mW             88.5 mW
-SS (estimate)
-of which SRAMs                    54.0 mW              54.0 mW
-leakage                           2.57 mW              2.25 mW
-SLVT / RVT instances, final       7.96% / 78.80%       5.70% / 83.74%
-================================= ==================== ====================
+=============================================== ======================== ========================
+figure                                          lka                      lka4
+=============================================== ======================== ========================
+outline                                         243.648 x 203.040 um     225.504 x 187.92 um
+power, placed, default activity, SS (estimate)  103.0 mW                 88.5 mW
+of which SRAMs                                  54.0 mW                  54.0 mW
+leakage                                         2.57 mW                  2.25 mW
+SLVT / LVT / RVT instances, final               7.79% / 12.78% / 79.43%  7.56% / 7.45% / 85.00%
+=============================================== ======================== ========================
 
 The power figures are the flow's own estimate on the placed layout (the
 power report of ``make ir-drop``), with the timer's default activity and the
@@ -446,7 +460,7 @@ The drop figures hold only for the block's position under the SoC's bumps.
 activity, slow corner, 0.63 V) with both rails' bumps moved by half a pitch
 (25 um) in x, in y and in both. Pads that fall partly off the die, or cover
 no M9 strap of their own rail, are left out. Worst drop per rail, from that
-target on the placed layouts of commits COMMIT_LKA and COMMIT_LKA4:
+target on the placed layouts:
 
 ============ ================= ================= ================= =================
 bump shift   lka VDD           lka VSS           lka4 VDD          lka4 VSS
@@ -465,9 +479,10 @@ block's share of the limit is for the SoC to set.
 Spare cells and metal-only changes
 ----------------------------------
 
-Each block holds groups of spare cells, fixed in the rows on a 21.6 um grid,
-with two groups in each tile that holds the registers of the bus and core
-registers, the cost unit, the Viterbi search or the search control.
+Each block holds groups of spare cells, fixed in the rows on a 21.6 um grid
+(``spare_pitch`` in ``flow/settings.tcl``), with two groups in each tile
+that holds the registers of the bus and core registers, the cost unit, the
+Viterbi search or the search control.
 ``make check-spares`` found every group in place on the final layouts:
 
 ================================= ============= =============
