@@ -448,3 +448,18 @@ open are not fixed in the sources yet, or not yet covered.
        figures at release 1.4, each from ``make integration-figures``
        (``scripts/integration_figures.py``) on the release layouts.
      - ``README.md``, ``doc/release.rst``, ``doc/integration.rst``
+   * - R-1.4-f
+     - Found while the hand-off views were made: ``make flat-top`` had not
+       run since the spare cells of release 1.2, and failed on both levels.
+       It first stopped on the spare flip-flops' tied clocks, and then read
+       hold in ``shift`` at FF of -4.16 ps on ``lka4`` and -0.97 ps on
+       ``lka``, because the ``hclk`` delay chain stood 40 um from its pin
+       and the steps from ``hclk`` to ``clk`` lost 14.2 ps in the test top
+       in place of 7.4 ps.
+     - moderate
+     - The flat timing leaves the spare flip-flops out of its clock check.
+       The ``hclk`` delay chain stands at its pin. ``make flat-top`` passes
+       on both levels (+2.49 ps flat on ``lka``, +4.63 ps on ``lka4``), runs
+       in every level's sign-off build, and the integration notes bound the
+       unshared shift insertion at 85 ps from it.
+     - ``make flat-top`` in ``make signoff``; ``runs/flat_top.rst``
