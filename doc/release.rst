@@ -73,12 +73,22 @@ What changed:
   goal ``die_area_um2`` of 42,376 to 42,377 um2 in
   ``signoff/lka4.limits.toml``. It synthesizes to 68,277 cells, against an
   estimate of about 70,000.
-- ``lka4`` clocks its window-ingest skid registers from an early branch,
-  tapped where hold at FF from the pins and from the registers to their
-  loads is best balanced. That leaves 200 hold buffers (307 without the
-  branch), none of them behind ``win_tdata``, and input setup of +27.6 ps
-  at SS (``runs/early_clock_lka4.rst``). ``lka`` does not use the branch
-  yet.
+- Both levels clock their window-ingest skid registers from an early
+  branch, tapped where hold at FF from the pins and from the registers to
+  their loads is best balanced. On ``lka4`` it first took hold buffers from
+  307 to 200 (``runs/early_clock_lka4.rst``), and on ``lka`` from 522 to 253
+  (``runs/early_clock_lka.rst``, R-1.4-a). ``make clock-skew`` reports the
+  branch apart, with its offset on each layout (R-1.4-d).
+- ``lka4``'s mutant survivors 2 and 24 are equivalent under two assertions
+  that run in every bench run (``runs/mutants_lka4.rst``, R-1.4-b).
+- The layout tool's routed extraction reads capacitance within 5% of
+  sign-off's (median), where it read 17% more (``runs/extraction_1.rst``,
+  R-1.4-c).
+- The ``hclk`` delay chain stands at the ``hclk`` pin, and ``make flat-top``
+  passes on both levels and runs in each level's sign-off build
+  (``runs/flat_top.rst``, R-1.4-f).
+- The hand-off views, ``make integration-figures`` and the integration notes
+  cover both levels (R-1.4-e).
 
 ``signoff run signoff/lka.toml --record`` on the layout that commit
 ``888a6d1`` builds ended in SIGNOFF PASS (``runs/signoff_8.rst``), and so did
