@@ -63,24 +63,23 @@ those slacks, power and drop are estimates.
 | hold buffers | none | 522 | 200 |
 | own checks of `make signoff` on the same layout | pass | passed | passed |
 
-Closed for release 1.4: the review rows R-1.3-a to R-1.3-f, a whole
-sign-off of each level ending in SIGNOFF PASS, and the lock of the `lka4`
-outline goal. The release note gives the changes and compares the figures
+Closed for release 1.4: the review rows R-1.3-a to R-1.3-f and R-1.4-a
+to R-1.4-f, a whole sign-off of each level ending in SIGNOFF PASS, the lock
+of the `lka4` outline goal, and the hand-off views and integration notes of
+both levels. The release note gives the changes and compares the figures
 with release 1.3. Open for release 1.4:
 
 - The release run itself, as [doc/release.rst](doc/release.rst) describes.
-  The `lka4` record run came before its outline goal was locked. Its die area
-  lies inside the goal, but no sign-off has read the goal yet.
-- The hand-off views and integration notes of both levels, since
-  `doc/integration.rst` still gives release 1.1's figures.
-- `lka` does not clock its window-ingest registers early as `lka4` does, and
-  264 of its 522 hold buffers sit behind `win_tdata`.
 - The surviving mutants. On `lka`, the simulator evaluates 8 as the original
-  design and 11 changes no output. On `lka4`, 26 changes no output, and 2 and
-  24 rely on inputs held stable between load and use, which was read from the
-  RTL and not proved.
+  design and 11 changes no output. On `lka4`, 2 and 24 are equivalent under
+  assertions that run in every bench run (`runs/mutants_lka4.rst`) and 26
+  changes no output. The assertions hold over the bench runs, and are not
+  proved.
 - The reset assertion reaches five outputs through a synchroniser's clear
   pin, which no timing view covers. The integration notes give the delay.
+- The layout tool's extraction is fitted to sign-off's by two settings, not
+  made equal: short nets on M2 and M3 still read about 7% more capacitance
+  (`runs/extraction_1.rst`).
 - `lka` has more cells than the estimate of about 80,000. Six lanes would
   take 232 cycles a block and miss the 8K60 frame time
   (`runs/trial_synthesis.rst`).
