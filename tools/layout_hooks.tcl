@@ -8,12 +8,6 @@ proc estimate_as_extracted {} {
   set_extraction_rules_file $rcx_rules
 }
 
-# Extraction looks one layer up and down (-context_depth 1) and two tracks aside (-cc_model 2).
-# laypnr's own engine reads more capacitance than sign-off's OpenROAD extraction at any equal
-# setting (1.17 times the median net at the defaults of 5 layers and 10 tracks), and this pair
-# brings it to 1.05 times. OpenROAD itself reads low with it, so the pair stays out of flow/.
-set extraction_options {-context_depth 1 -cc_model 2}
-
 # The tree is built for skew alone (-no_timing). Left to itself, the tree builder spends skew on
 # data paths, which the block's skew figure then shows.
 set clock_tree_options {-no_timing}
