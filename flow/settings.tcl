@@ -180,9 +180,8 @@ set image_width 1000
 # the ECO pads every end under it. A block timed flat in a top read internal hold as alone, so
 # the margin serves the block's own aim of 6 ps at FF. Before the routed extraction took the via
 # resistance (libraries.tcl), sign-off read one SRAM input 2.5 ps below the flow; with it, the two
-# agree within 2% on resistance (runs/clock_tree_3.rst). The layout tool's extraction options bring
-# capacitance within 5% of sign-off's, and the flow then reads worst hold at FF within 0.5 ps of
-# sign-off's parasitics (runs/extraction_1.rst).
+# agree within 2% on resistance (runs/clock_tree_3.rst). The flow still reads more capacitance
+# than sign-off on short nets, which errs on the safe side for setup (runs/extraction_1.rst).
 set eco_setup_margin 10
 set eco_hold_floor 7
 set eco_hold_margin 7
