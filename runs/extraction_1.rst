@@ -5,10 +5,10 @@ The flow extracts the routed layout in ``extract_routed`` (``flow/libraries.tcl`
 timing, the ECO, the power run and the hand-off SPEF. Sign-off extracts the same DEF with the same
 rules file and via resistance in OpenROAD. On the record layouts of both levels the flow read
 about 17% more capacitance than sign-off (median over nets with a load) and the same resistance
-within 2%. This record covers the cause, the fix in the layout tool's settings and the effect on
-timing.
+within 2%. This record covers the cause, a fitted setting of the layout tool, its effect on
+timing, and why the fit was taken back.
 
-Every figure comes from the record layouts, unchanged: ``lka`` built from commit ``888a6d1``
+Every figure up to the section on layouts built with the fit comes from the record layouts, unchanged: ``lka`` built from commit ``888a6d1``
 (``runs/signoff_8.rst``) and ``lka4`` from ``672a73e`` (``runs/signoff_lka4_2.rst``), and the
 SPEF that those sign-off runs extracted (``parasitics/SS.spef``, which serves every corner). No
 layout was rebuilt.
@@ -47,11 +47,11 @@ and none of ``-coupling_threshold``, ``-max_res`` or the layout tool's own extra
 (listed in ``tools/README.rst``) changed the total. You can reproduce OpenROAD's reading by
 running the same commands in ``openroad``, which reproduces sign-off's SPEF.
 
-Fix
----
+Fitted setting
+--------------
 
-``extract_routed`` now adds ``extraction_options`` to ``extract_parasitics``. It is empty in
-``flow/settings.tcl``, and the layout tool's hooks (``tools/layout_hooks.tcl``) set it:
+``extract_routed`` adds ``extraction_options`` to ``extract_parasitics``. It is empty in
+``flow/settings.tcl``, and the trial set it in the layout tool's hooks (``tools/layout_hooks.tcl``):
 
 .. code-block:: tcl
 
@@ -147,17 +147,56 @@ timing run under 15 seconds.
 
 The before columns ran the same commands with the hooks of commit ``1f44946``.
 
+Layouts built with the fit
+--------------------------
+
+Both levels were then built with the fit at commit ``2e7ef61`` (``make
+signoff SIGNOFF_FLAGS=--record`` in fresh clones). The flow's routed timing
+read setup +10.0 ps at SS on both, the ECO's margin. Sign-off disagreed on
+``lka4``:
+
+.. code-block:: text
+
+   FAIL  slack        47 of 48 items passed, 980 s
+           fail setup/func/SS: -0.002739 ns (at least 0), u_lka.u_front.u_window_banks.g_bank[0].entry_read[0]$_SDFFE_PP0P_/QN to u_lka.u_front.u_window_banks.g_bank[0].port_data[32]$_DFF_P_/D; 2 of 39764 endpoints miss, by 0.003588 ns in all
+   SIGNOFF FAIL lka4 (not signed off): 27 passed; failed: slack
+
+The same path in the flow's timer, with the flow's parasitics and with
+sign-off's, read in ps:
+
+================================= =============== ===============
+part of the path                  flow's SPEF     sign-off's SPEF
+================================= =============== ===============
+launch clock at the register      293.1           301.0
+data arrival at the D pin         841.7           866.6
+capture clock (with the credit)   910.7           916.8
+slack                             +17.4           -2.9
+================================= =============== ===============
+
+The path runs through a chain of repair buffers on long nets
+(``rebuffer2989`` drives 24.4 fF on sign-off's parasitics and 22.7 fF on the
+flow's), and its launch clock comes down a deeper branch of the tree than
+its capture clock. Those are the nets that the fit reads under sign-off
+(long nets on M4 and up at 0.98 times, and the clock nets that carry most
+wire), so the fit is optimistic exactly where setup is decided, while its
+median is near 1.0 because it still over-reads the many short nets. On
+``lka`` the sign-off run with the fit passed the slack check before it was
+stopped.
+
+The fit was therefore taken back: ``extraction_options`` stays empty, and
+the flow extracts with the layout tool's defaults, whose excess capacitance
+errs on the safe side for setup (+10.0 ps in the flow against +11.3 and
++13.2 ps at sign-off on the record layouts). No setting of the layout tool
+brings its capacitance within 5% of sign-off's on every class of net, so
+the flow does not correlate within 5%. The cause is the extractor's own
+model, as above.
+
 Not checked
 -----------
 
-- No layout was built with the fix. Repair after routing and the ECO now see about 9% less
-  capacitance in sum, and their margins (``eco_hold_margin`` and the rest) were set on the old
-  extraction.
-- The estimates at the tree stage and at global routing take the rules file but not these
-  options, so they may now read more than the routed extraction. That drift was not measured.
 - Shift mode and the typical corner were not timed.
 - The fit was judged on these two layouts alone. Both come from the same flow and kit.
 - The part of the gap that is not the cells' M1 metal was not traced further inside the
   extractor.
-- The hand-off SPEF (``make views``) now follows the new setting. A top that reads it gets
-  about 5% more capacitance than sign-off's extraction (median).
+- The hand-off SPEF (``make views``) comes from the flow's extraction, so a top that reads it
+  gets about 17% more capacitance than sign-off's extraction (median over nets).
