@@ -423,12 +423,14 @@ open are not fixed in the sources yet, or not yet covered.
        signal nets than sign-off's, so repair adds cells that sign-off does
        not need.
      - minor
-     - The layout tool's own extractor counts the cells' M1 obstructions as
-       ground metal and models capacitance differently from sign-off's
-       extractor, with the same rules and settings. Its context depth and
-       coupling reach, set in the tool's hooks, bring capacitance to 1.05
-       times sign-off's (median) on both record layouts and 1.01 times in
-       sum, with resistance unchanged. This is a fit, not the same model.
+     - Not fixed, for a reason. The layout tool's own extractor counts the
+       cells' M1 obstructions as ground metal and models capacitance
+       differently from sign-off's extractor, with the same rules and
+       settings. A narrower context and coupling reach brought the median
+       net to 1.05 times sign-off's, but read long nets and the clock tree
+       under it: ``lka4`` built with it met setup by 10 ps in the flow and
+       missed it by 2.7 ps at sign-off. The flow keeps the tool's defaults,
+       whose excess errs on the safe side for setup.
      - ``runs/extraction_1.rst``
    * - R-1.4-d
      - The reason of ``lka4``'s ``[[timing.offset]]`` entry quoted the

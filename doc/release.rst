@@ -81,9 +81,11 @@ What changed:
   branch apart, with its offset on each layout (R-1.4-d).
 - ``lka4``'s mutant survivors 2 and 24 are equivalent under two assertions
   that run in every bench run (``runs/mutants_lka4.rst``, R-1.4-b).
-- The layout tool's routed extraction reads capacitance within 5% of
-  sign-off's (median), where it read 17% more (``runs/extraction_1.rst``,
-  R-1.4-c).
+- The layout tool's routed extraction still reads 17% more capacitance
+  than sign-off's (median). A fitted setting that brought the median within
+  5% read long nets and the clock tree under sign-off, and a layout built
+  with it missed setup at sign-off, so it was taken back
+  (``runs/extraction_1.rst``, R-1.4-c).
 - The ``hclk`` delay chain stands at the ``hclk`` pin, and ``make flat-top``
   passes on both levels and runs in each level's sign-off build
   (``runs/flat_top.rst``, R-1.4-f).

@@ -77,9 +77,9 @@ with release 1.3. Open for release 1.4:
   proved.
 - The reset assertion reaches five outputs through a synchroniser's clear
   pin, which no timing view covers. The integration notes give the delay.
-- The layout tool's extraction is fitted to sign-off's by two settings, not
-  made equal: short nets on M2 and M3 still read about 7% more capacitance
-  (`runs/extraction_1.rst`).
+- The layout tool's extraction reads about 17% more capacitance than
+  sign-off's (median over nets), and no setting of it correlates within 5%
+  on every class of net (`runs/extraction_1.rst`).
 - `lka` has more cells than the estimate of about 80,000. Six lanes would
   take 232 cycles a block and miss the 8K60 frame time
   (`runs/trial_synthesis.rst`).
