@@ -300,6 +300,24 @@ Area is in um2, and each figure names its kind:
      - 0
      - 27,686 placed
      - `signoff_lka4_2.rst <signoff_lka4_2.rst>`_
+   * - ``lka`` with the early ingest branch (``1f44946`` and the branch), sign-off slack, electrical, clocks and power
+     - GDS (clocks failed on port skew before the offset entry)
+     - +8.3
+     - 0
+     - +6.7
+     - 0 short of tracks
+     - 0
+     - 32,229 placed
+     - `early_clock_lka.rst <early_clock_lka.rst>`_
+   * - ``lka4`` with the fitted extraction (``2e7ef61``), whole sign-off with ``--record``
+     - SIGNOFF FAIL (slack only)
+     - -2.7
+     - -3.6
+     - +6.6
+     - 0 short of tracks
+     - 0
+     - 27,727 placed
+     - `extraction_1.rst <extraction_1.rst>`_
 
 The second route, the two whole sign-off rows and the clean ``make signoff``
 of the freeze share one layout; the clean ``make signoff`` of the closed
