@@ -305,8 +305,8 @@ Area is in um2, and each figure names its kind:
      - +8.3
      - 0
      - +6.7
-     - 0 short of tracks
-     - 0
+     - not read
+     - not read
      - 32,229 placed
      - `early_clock_lka.rst <early_clock_lka.rst>`_
    * - ``lka4`` with the fitted extraction (``2e7ef61``), whole sign-off with ``--record``
