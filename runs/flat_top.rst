@@ -257,24 +257,25 @@ whose leaf drives the wire, ``hclk`` reached its first cell only 3 ps after
 ``hclk`` to ``clk``.
 
 ``flow/clock_tree.tcl`` now puts the chain's buffers at the ``hclk`` pin.
-On the layouts of commit ``2e7ef61``, ``make flat-top`` passes on both
-levels:
+On the layouts of commit ``34e62ce`` (each level's ``make signoff
+SIGNOFF_FLAGS=--record`` build), ``make flat-top`` passes on both levels:
 
 ============================= ============ ============
 figure, shift at FF           lka          lka4
 ============================= ============ ============
-first ``hclk`` cell, alone    1.3 ps       1.4 ps
-``hclk`` to ``clk`` move      -6.5 ps      -7.5 ps
+first ``hclk`` cell, alone    1.4 ps       1.4 ps
+``hclk`` to ``clk`` move      -6.6 ps      -7.5 ps
 ``clk`` to ``hclk`` move      -9.5 ps      -8.5 ps
-worst internal hold alone     +8.13 ps     +8.36 ps
-worst internal hold flat      +2.49 ps     +4.63 ps
+worst internal hold alone     +8.70 ps     +8.17 ps
+worst internal hold flat      +5.38 ps     +2.10 ps
 ============================= ============ ============
 
 Ends within one clock still move by 0.01 ps or less, and the other three
-runs (``func`` at FF and SS, ``shift`` at SS) read the same flat as alone,
-except ``shift`` at SS on ``lka`` (+24.92 alone, +18.88 flat, the same
-kind of end). The steps between the clocks lose 0.09 to 0.13 ps per ps of
-the top's insertion, and on ``lka`` the worst of them, +2.49 ps flat at
-76 ps, would reach 0 at about 95 ps. The integration notes bound the
-unshared insertion from these figures. ``make flat-top`` now runs in every
-level's sign-off build (``make signoff``).
+runs (``func`` at FF and SS, ``shift`` at SS) read the same flat as alone.
+The steps between the clocks lose 0.09 to 0.13 ps per ps of the top's
+insertion, and on ``lka4`` the worst of them, +2.10 ps flat at about 76 ps,
+would reach 0 at about 97 ps. The integration notes bound the unshared
+insertion from these figures. The layouts of commit ``2e7ef61``, built with
+a fitted extraction that was later taken back (``runs/extraction_1.rst``),
+read +2.49 ps (``lka``) and +4.63 ps (``lka4``) flat. ``make flat-top`` now
+runs in every level's sign-off build (``make signoff``).
