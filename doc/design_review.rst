@@ -461,7 +461,7 @@ open are not fixed in the sources yet, or not yet covered.
      - moderate
      - The flat timing leaves the spare flip-flops out of its clock check.
        The ``hclk`` delay chain stands at its pin. ``make flat-top`` passes
-       on both levels (+2.49 ps flat on ``lka``, +4.63 ps on ``lka4``), runs
+       on both levels (+5.38 ps flat on ``lka``, +2.10 ps on ``lka4``), runs
        in every level's sign-off build, and the integration notes bound the
        unshared shift insertion at 85 ps from it.
      - ``make flat-top`` in ``make signoff``; ``runs/flat_top.rst``
