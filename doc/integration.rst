@@ -9,15 +9,17 @@ from its routed, filled layout in ``build/LEVEL/flow/views/``, and
 ``make views-read`` reads each view as a top would and stops on the first one
 that does not hold.
 
-Both levels' layouts are built from commit ``2e7ef61``, and every figure
-below comes from ``make layout views-read check-pins vt-mix ir-drop-shifted
-check-spares hold-census flat-top integration-figures`` run on that commit
-with ``LEVEL=lka`` and with ``LEVEL=lka4``. The last target collects the
-figures from the reports of the others into
-``build/LEVEL/flow/integration_figures.rst``, and stops on a missing report
-or a line that it cannot read. The outlines and pin positions are those of
-the abstract (``LEVEL.lef``). The SRAM views are abstract models, so every
-figure that includes an SRAM's timing or power is an estimate.
+Both levels' layouts are built from commit ``34e62ce``, and every figure
+below comes from ``make signoff SIGNOFF_FLAGS=--record`` run for each level
+in a fresh clone of that commit. Besides the layout, that build runs the
+level's own checks (among them ``views-read``, ``check-pins``, ``vt-mix``,
+``ir-drop-shifted``, ``check-spares``, ``hold-census`` and ``flat-top``) and
+ends with ``make integration-figures``, which collects the figures from their
+reports into ``build/LEVEL/flow/integration_figures.rst`` and stops on a
+missing report or a line that it cannot read. The outlines and pin positions
+are those of the abstract (``LEVEL.lef``). The SRAM views are abstract
+models, so every figure that includes an SRAM's timing or power is an
+estimate.
 
 Views
 -----
@@ -86,14 +88,14 @@ pin:
 ======== ====================== ======= ============= =============== ============= ===============
 clock    sinks                  level   SS early mean SS late         FF early mean FF late
 ======== ====================== ======= ============= =============== ============= ===============
-``clk``  every register         lka     278.9         281.2 to 335.5  173.2         178.0 to 209.3
-``clk``  every register         lka4    240.3         245.0 to 293.2  151.1         156.3 to 191.5
-``clk``  port registers         lka     254.1         281.2 to 332.4  161.6         178.0 to 207.2
-``clk``  port registers         lka4    221.6         245.0 to 288.7  142.4         156.3 to 184.2
-``clk``  13 SRAM clock pins     lka     223.7         212.5 to 311.7  140.5         131.8 to 197.1
-``clk``  13 SRAM clock pins     lka4    202.0         183.5 to 265.7  127.9         115.4 to 167.9
-``hclk`` 157 registers          lka     289.1         329.9 to 331.1  175.8         198.3 to 199.7
-``hclk`` 157 registers          lka4    247.2         282.4 to 283.5  151.3         171.1 to 172.2
+``clk``  every register         lka     286.8         289.1 to 345.0  177.6         182.5 to 214.1
+``clk``  every register         lka4    246.4         251.1 to 299.9  154.6         159.9 to 196.3
+``clk``  port registers         lka     261.6         289.1 to 340.6  165.9         182.5 to 211.9
+``clk``  port registers         lka4    227.6         251.1 to 295.3  145.9         159.9 to 189.0
+``clk``  13 SRAM clock pins     lka     229.7         218.5 to 320.2  143.9         135.2 to 202.2
+``clk``  13 SRAM clock pins     lka4    206.5         186.7 to 272.2  130.6         117.1 to 171.7
+``hclk`` 157 registers          lka     292.4         333.4 to 334.6  177.4         200.0 to 201.5
+``hclk`` 157 registers          lka4    249.5         284.9 to 286.0  152.5         172.3 to 173.5
 ======== ====================== ======= ============= =============== ============= ===============
 
 ``lka`` has 24,104 ``clk`` registers, 709 of them at ports, and ``lka4`` has
@@ -105,18 +107,18 @@ models.
 The spread of each clock, from ``make clock-skew`` (part of ``make layout``),
 is below. That report times the clock pin with the specified
 ``BUFx2_ASAP7_75t_R`` on it, so its arrivals are 8 to 12 ps later at SS
-than the boundary reports'. The register rows leave out the early branch,
-which has a row of its own.
+than the boundary reports' (``final/clock_skew_CORNER.rpt``). The register
+rows leave out the early branch, which has a row of its own.
 
 ======== ====================== ================= ================= ================= =================
 clock    pins                   lka SS            lka FF            lka4 SS           lka4 FF
 ======== ====================== ================= ================= ================= =================
-``clk``  registers, spread      25.8              24.9              32.5              32.9
-``clk``  registers, mean        334.7             204.0             287.1             177.6
-``clk``  early branch, mean     294.2             184.5             254.2             161.3
-``clk``  SRAMs, earliest        224.2             136.8             191.8             119.2
-``clk``  SRAMs, mean            263.5             162.9             235.4             147.4
-``hclk`` registers, spread      1.2               1.4               1.1               1.1
+``clk``  registers, spread      28.3              26.0              32.8              34.2
+``clk``  registers, mean        343.4             208.8             293.9             181.4
+``clk``  early branch, mean     302.1             189.1             260.5             165.1
+``clk``  SRAMs, earliest        230.3             140.3             195.1             120.9
+``clk``  SRAMs, mean            270.2             166.6             240.6             150.4
+``hclk`` registers, spread      1.2               1.5               1.1               1.1
 ======== ====================== ================= ================= ================= =================
 
 SRAM clocks
@@ -128,27 +130,27 @@ the SRAM clock pin, and the clock tree stage adds buffers along the way
 until every pin of the chain reads 42 ps of slew or less at SS
 (``macro_clock_slew`` in ``flow/settings.tcl``). The tap climbs the tree one
 level at a time until hold at the SRAM inputs at FF meets the tree stage's
-margin, so the SRAMs are clocked early on purpose, by about 71 ps on average
-in ``lka`` and 52 ps in ``lka4`` at SS (the register mean less the SRAM mean
+margin, so the SRAMs are clocked early on purpose, by about 73 ps on average
+in ``lka`` and 53 ps in ``lka4`` at SS (the register mean less the SRAM mean
 in the table above). The early clock also gives the read paths setup margin.
 Late arrival in ps from the boundary reports:
 
 ================================== ======== ======== ========= =========
 SRAM                               lka SS   lka FF   lka4 SS   lka4 FF
 ================================== ======== ======== ========= =========
-``u_cost_unit.u_matrix``           311.7    197.1    265.7     167.9
-``u_front.u_vector_store.u_bank0`` 255.3    160.5    232.2     147.4
-``u_front.u_vector_store.u_bank1`` 227.3    142.0    260.0     163.6
-``u_front.u_vector_store.u_bank2`` 257.4    161.8    234.4     148.7
-``u_front.u_vector_store.u_bank3`` 247.0    154.4    229.1     145.0
-``u_front.u_window_banks.u_bank0`` 257.0    160.7    213.4     134.8
-``u_front.u_window_banks.u_bank1`` 229.8    143.1    214.0     135.3
-``u_front.u_window_banks.u_bank2`` 222.8    138.4    186.0     117.2
-``u_front.u_window_banks.u_bank3`` 212.5    131.8    183.5     115.4
-``u_front.u_window_banks.u_bank4`` 255.9    160.9    228.2     144.3
-``u_front.u_window_banks.u_bank5`` 253.0    158.5    225.3     142.2
-``u_result_output.u_buffer0``      262.6    164.8    258.0     162.8
-``u_result_output.u_buffer1``      281.2    177.1    223.4     142.2
+``u_cost_unit.u_matrix``           320.2    202.2    272.2     171.7
+``u_front.u_vector_store.u_bank0`` 261.9    164.1    237.5     150.6
+``u_front.u_vector_store.u_bank1`` 233.6    145.5    265.5     166.8
+``u_front.u_vector_store.u_bank2`` 264.4    165.7    239.9     152.1
+``u_front.u_vector_store.u_bank3`` 253.3    157.9    234.2     148.1
+``u_front.u_window_banks.u_bank0`` 263.5    164.5    218.0     137.5
+``u_front.u_window_banks.u_bank1`` 235.8    146.5    218.2     137.7
+``u_front.u_window_banks.u_bank2`` 227.9    141.3    189.4     119.0
+``u_front.u_window_banks.u_bank3`` 218.5    135.2    186.7     117.1
+``u_front.u_window_banks.u_bank4`` 263.2    165.0    233.3     147.3
+``u_front.u_window_banks.u_bank5`` 258.7    161.7    230.8     145.4
+``u_result_output.u_buffer0``      269.2    168.4    264.0     166.2
+``u_result_output.u_buffer1``      289.0    181.6    228.8     145.5
 ================================== ======== ======== ========= =========
 
 The SRAM clocks are internal to the block. Their chains and their early
@@ -170,8 +172,8 @@ hold buffers that remain behind the pins:
 ======= ======= ======= ==================================
 level   SS      FF      hold buffers behind ``win_tdata``
 ======= ======= ======= ==================================
-lka     40.5 ps 19.6 ps 3
-lka4    32.9 ps 16.2 ps 0
+lka     41.3 ps 19.8 ps 3
+lka4    33.4 ps 16.3 ps 0
 ======= ======= ======= ==================================
 
 The branch is internal, but it sets what the block asks of the top on
@@ -224,10 +226,10 @@ Reference arrivals in ps from the boundary reports:
 ======== ====== ============= ============= ============= =============
 clock    corner lka early     lka late      lka4 early    lka4 late
 ======== ====== ============= ============= ============= =============
-``clk``  SS     281.6         327.9         243.9         280.7
-``clk``  FF     174.7         200.4         152.3         174.8
-``hclk`` SS     291.9         333.7         249.9         286.2
-``hclk`` FF     176.8         200.3         152.4         172.9
+``clk``  SS     290.5         335.5         250.0         287.5
+``clk``  FF     178.8         205.5         155.6         178.8
+``hclk`` SS     295.2         337.2         252.3         288.7
+``hclk`` FF     178.5         202.1         153.5         174.2
 ======== ====== ============= ============= ============= =============
 
 The worst port slack of each group in ps, read that way from the models with
@@ -237,19 +239,19 @@ The worst port slack of each group in ps, read that way from the models with
 ======== ========= ============ ============ ============= =============
 group    direction lka SS setup lka FF hold  lka4 SS setup lka4 FF hold
 ======== ========= ============ ============ ============= =============
-window   input     29.5         8.7          33.1          9.4
-window   output    61.5         46.4         25.3          93.9
-result   input     24.7         19.7         38.8          17.4
-result   output    6.0          28.0         37.1          39.1
-bus      input     301.7        7.7          340.8         7.7
-bus      output    947.1        47.7         1039.2        45.9
-scan     input     29.1         7.1          98.6          8.6
-scan     output    12.3         47.7         12.5          54.3
+window   input     41.4         8.7          28.8          9.6
+window   output    54.2         47.8         36.5          81.7
+result   input     22.3         19.2         32.0          18.3
+result   output    3.7          28.4         29.3          39.5
+bus      input     293.7        9.3          330.2         9.4
+bus      output    940.7        49.9         1028.4        47.2
+scan     input     24.7         7.8          85.0          10.1
+scan     output    16.3         48.3         7.9           56.5
 ======== ========= ============ ============ ============= =============
 
 Read that way, every model agrees with its netlist and SPEF timed alone
 without the common path credit to within 0.6 ps, in both modes and at both
-corners, and no group reads more than 0.2 ps better than the block
+corners, and no group reads more than 0.1 ps better than the block
 (``views/read/ports_model_MODE_CORNER.rpt``).
 ``make views-read`` makes this comparison for every model and stops if a
 port group reads more than 0.5 ps better than the block, or lies more than
@@ -258,7 +260,7 @@ written without the derates.
 
 The models cannot earn the common path credit, so a top reads the outputs
 some tens of picoseconds worse than the block timed with that credit, at
-most 38.5 ps in ``lka`` and 32.3 ps in ``lka4`` (bus output setup at SS, in
+most 43.3 ps in ``lka`` and 32.5 ps in ``lka4`` (bus output setup at SS, in
 the same reports). Every such difference is on the safe side.
 
 Drivers and loads
@@ -271,8 +273,8 @@ clocks included, and 5 fF on every output, in both modes, as the
 0 on every port. A weaker driver or a heavier load costs setup, and a
 stronger driver or a shorter wire makes hold paths shorter. If your drivers
 or loads differ, time the models with your own cells and loads. The least
-margins are hold at FF on the inputs (table above), on ``scan_in`` and
-the bus inputs in both levels. The models give each input's capacitance and
+margins are hold at FF on the inputs (table above), on ``scan_in`` in
+``lka`` and on the bus inputs in ``lka4``. The models give each input's capacitance and
 each output's delay against its load, up to the 92 fF of their tables and
 the 320 ps slew limit.
 
@@ -303,16 +305,16 @@ boundary reports:
 =============== ===== ========== ======================== =========== ========================
 output          level late at SS late start point         early at FF early start point
 =============== ===== ========== ======================== =========== ========================
-``win_tready``  lka   594.1      ``u_core_reset`` stage 2 254.0       ``win_tready`` register
-``win_tready``  lka4  593.3      ``win_tready`` register  276.1       ``win_tready`` register
-``res_tvalid``  lka   579.2      ``u_core_reset`` stage 2 255.2       ``res_tvalid`` register
-``res_tvalid``  lka4  494.9      ``u_core_reset`` stage 2 235.5       ``res_tvalid`` register
-``hreadyout``   lka   635.6      ``u_bus_reset`` stage 2  263.3       ``bus_reset_wait``
-``hreadyout``   lka4  531.2      ``bus_ready``            232.9       ``bus_reset_wait``
-``hresp``       lka   665.2      ``u_bus_reset`` stage 2  266.9       ``hresp`` register
-``hresp``       lka4  529.3      ``u_bus_reset`` stage 2  230.1       ``hresp`` register
-``irq``         lka   658.9      ``u_bus_reset`` stage 2  270.3       ``irq`` register
-``irq``         lka4  524.2      ``u_bus_reset`` stage 2  231.1       ``irq`` register
+``win_tready``  lka   610.3      ``u_core_reset`` stage 2 260.3       ``win_tready`` register
+``win_tready``  lka4  588.5      ``u_core_reset`` stage 2 267.8       ``win_tready`` register
+``res_tvalid``  lka   595.8      ``u_core_reset`` stage 2 262.1       ``res_tvalid`` register
+``res_tvalid``  lka4  516.2      ``u_core_reset`` stage 2 240.5       ``res_tvalid`` register
+``hreadyout``   lka   649.0      ``u_bus_reset`` stage 2  268.0       ``bus_reset_wait``
+``hreadyout``   lka4  544.3      ``bus_ready``            236.6       ``bus_reset_wait``
+``hresp``       lka   674.8      ``u_bus_reset`` stage 2  269.9       ``hresp`` register
+``hresp``       lka4  537.9      ``u_bus_reset`` stage 2  233.1       ``hresp`` register
+``irq``         lka   669.7      ``u_bus_reset`` stage 2  274.6       ``irq`` register
+``irq``         lka4  535.0      ``u_bus_reset`` stage 2  235.5       ``irq`` register
 =============== ===== ========== ======================== =========== ========================
 
 The path from the
@@ -324,11 +326,11 @@ in ps is (boundary reports):
 ============================ ====== ====== ======= =======
 path                         lka SS lka FF lka4 SS lka4 FF
 ============================ ====== ====== ======= =======
-``rst_n`` to ``win_tready``  419.0  218.9  429.2   226.6
-``rst_n`` to ``res_tvalid``  404.0  203.9  346.3   174.3
-``hresetn`` to ``hreadyout`` 495.6  230.1  472.1   218.3
-``hresetn`` to ``hresp``     525.3  245.4  471.6   218.4
-``hresetn`` to ``irq``       518.9  242.1  467.3   216.5
+``rst_n`` to ``win_tready``  431.5  225.4  437.1   232.0
+``rst_n`` to ``res_tvalid``  417.0  210.2  364.8   182.6
+``hresetn`` to ``hreadyout`` 509.0  235.7  481.2   222.1
+``hresetn`` to ``hresp``     534.8  249.7  479.6   222.0
+``hresetn`` to ``irq``       529.7  247.1  477.0   221.0
 ============================ ====== ====== ======= =======
 
 These outputs change at an arbitrary time after the reset is asserted, so the
@@ -353,17 +355,18 @@ check stands whatever ``scan_en`` is, but a top that reads them times those
 ports against the functional clocks and budgets. Neither model has an arc on
 ``scan_en`` itself, which both modes hold by case analysis, so the tester
 must hold ``scan_en`` steady for several cycles around each change. In the
-shift models every group has more than 5.9 ns of setup slack, and hold at FF
-is the check to watch, with 7.1 ps on the core inputs and 7.7 ps on the bus
-inputs in ``lka``, and 8.6 and 7.7 ps in ``lka4`` (``make views-read``).
+shift models every group has more than 5.8 ns of setup slack, and hold at FF
+is the check to watch, with 7.8 ps on the core inputs and 9.3 ps on the bus
+inputs in ``lka``, and 9.6 and 9.4 ps in ``lka4`` (``make views-read``).
 
 The chains cross between ``hclk`` and ``clk`` inside the block, and those
 steps are timed in shift with 10 ps more hold uncertainty than the rest.
 In a top the two clocks reach the block through trees that share no path,
 and the derates then take hold from those steps in proportion to the
 unshared insertion. ``make flat-top`` times each block flat in a test top
-whose separate trees bring both clocks to the block's pins about 76 ps after
-their ports at FF (70 to 79 ps, early and late, at the block's first cells).
+whose separate trees bring both clocks to the block's pins about 75 ps after
+their ports at FF (70 to 79 ps, early and late, at the block's first cells,
+in the same report).
 The delay chain that brings ``hclk`` up to the arrival of ``clk`` starts at
 the ``hclk`` pin. The target passes on both levels, and its
 ``flat_top_shift_fast.rpt`` reads:
@@ -371,23 +374,24 @@ the ``hclk`` pin. The target passes on both levels, and its
 ====================================== ============ ============
 figure, shift at FF                    lka          lka4
 ====================================== ============ ============
-worst internal hold, block alone       +8.13 ps     +8.36 ps
-worst internal hold, flat in the top   +2.49 ps     +4.63 ps
-hold lost, ``hclk`` to ``clk`` steps   6.5 ps       7.5 ps
+worst internal hold, block alone       +8.70 ps     +8.17 ps
+worst internal hold, flat in the top   +5.38 ps     +2.10 ps
+hold lost, ``hclk`` to ``clk`` steps   6.6 ps       7.5 ps
 hold lost, ``clk`` to ``hclk`` steps   9.5 ps       8.5 ps
 ====================================== ============ ============
 
 Every end within one clock reads the same flat as alone, to 0.01 ps, and
 the functional mode loses nothing. At SS the worst shift end reads flat
-+18.88 ps in ``lka`` and +19.63 ps in ``lka4``.
++23.95 ps in ``lka`` and +19.45 ps in ``lka4``.
 
-The steps between the clocks lose 0.09 to 0.13 ps per ps of unshared
-insertion. The worst of them, from ``clk`` to ``hclk`` at
-``u_ahb_regs.u_core_idle_sync.stage1`` in ``lka``, reads +2.49 ps at 76 ps
-and would reach 0 at about 95 ps. Keep the unshared insertion of ``clk`` and
-``hclk`` at the block's pins to 85 ps or less at FF in shift, for example by
-driving both from one tester clock through a common tree. At 85 ps that step
-keeps about 1 ps.
+The steps between the clocks lose about 0.09 to 0.13 ps per ps of unshared
+insertion. The worst of them, from ``hclk`` to ``clk`` at
+``u_core_regs.u_ctx_request_sync.stage1`` in ``lka4``, reads +9.62 ps alone
+and +2.10 ps flat. It loses 7.5 ps at about 75 ps and would reach 0 at about
+96 ps. Keep the unshared insertion of ``clk`` and ``hclk`` at the block's
+pins to 85 ps or less at FF in shift, for example by driving both from one
+tester clock through a common tree. At 85 ps that step keeps about 1 ps, and
+every other step keeps more.
 
 Power and floor space
 ---------------------
@@ -399,7 +403,7 @@ outline                                         243.648 x 203.040 um     225.504
 power, placed, default activity, SS (estimate)  103.0 mW                 88.5 mW
 of which SRAMs                                  54.0 mW                  54.0 mW
 leakage                                         2.57 mW                  2.25 mW
-SLVT / LVT / RVT instances, final               7.79% / 12.78% / 79.43%  7.56% / 7.45% / 85.00%
+SLVT / LVT / RVT instances, final               8.02% / 13.24% / 78.74%  7.83% / 7.41% / 84.76%
 =============================================== ======================== ========================
 
 The power figures are the flow's own estimate on the placed layout (the
