@@ -273,8 +273,8 @@ worst internal hold flat      +5.38 ps     +2.10 ps
 Ends within one clock still move by 0.01 ps or less, and the other three
 runs (``func`` at FF and SS, ``shift`` at SS) read the same flat as alone.
 The steps between the clocks lose 0.09 to 0.13 ps per ps of the top's
-insertion, and on ``lka4`` the worst of them, +2.10 ps flat at about 76 ps,
-would reach 0 at about 97 ps. The integration notes bound the unshared
+insertion, and on ``lka4`` the worst of them, +2.10 ps flat at about 75 ps,
+would reach 0 at about 96 ps. The integration notes bound the unshared
 insertion from these figures. The layouts of commit ``2e7ef61``, built with
 a fitted extraction that was later taken back (``runs/extraction_1.rst``),
 read +2.49 ps (``lka``) and +4.63 ps (``lka4``) flat. ``make flat-top`` now
