@@ -104,6 +104,11 @@ levels are equal by SHA-256 to the signed-off ones. The record run of
 ``lka4`` came before its outline goal was locked. Its die area of
 42,376.7 um2 lies inside the goal, but no sign-off has read the goal yet.
 
+The release layouts are those that commit ``34e62ce`` builds. Their record
+runs (``runs/signoff_9.rst``) had passed every check that had ended but had
+not ended when this note was written, so the ``lka 1.4`` and ``lka4 1.4``
+columns below still give the earlier whole sign-off runs named here.
+
 The ``lka 1.3`` column comes from the record run of release 1.3
 (``runs/signoff_6.rst``), except three rows and the CI time. The clock
 power is the one that ``runs/signoff_8.rst`` gives for release 1.3, the SRAM
@@ -188,7 +193,7 @@ typical-only SRAM views and estimated SRAM power, so they are estimates.
    * - CI time (``.ci/run``, empty ``HOME``, fresh clone)
      - 34 minutes at ``9eece1d`` (the release commit fails at
        ``make clock-skew-catches``)
-     - 32 minutes at ``9121351``, both levels side by side
+     - 32 minutes at ``9121351``, both levels side by side; 34.5 minutes at ``2e7ef61`` beside a record run
      - the same run as ``lka``
 
 Hold at FF is above the review's aim of +6 ps on both levels, where release

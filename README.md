@@ -31,11 +31,16 @@ with the fixes of the review rows R-1.3-a to R-1.3-f, and adds `lka4`. It
 changes no function and is not released yet. The last signed-off release is
 1.3 (release commit `e341460`).
 
-The table holds the targets against the last whole sign-off of each level.
-The `lka` figures come from `runs/signoff_8.rst`, on the layout built from
-commit `888a6d1`, and the `lka4` figures from `runs/signoff_lka4_2.rst`, on
-the layout built from commit `672a73e`. Commit `9121351` builds both levels
-again to the same final DEFs. Timing through the SRAMs rests on the kit's
+The table holds the targets against the last whole sign-off of each level
+that ended. The `lka` figures come from `runs/signoff_8.rst`, on the layout
+built from commit `888a6d1`, and the `lka4` figures from
+`runs/signoff_lka4_2.rst`, on the layout built from commit `672a73e`. The
+release layouts are those that commit `34e62ce` builds, with the early ingest
+branch on both levels and the `hclk` delay chain at its pin. Their record runs
+(`runs/signoff_9.rst`) had passed every check that had ended (24 of `lka`'s,
+26 of `lka4`'s) but had not ended at this commit, so their figures are not
+in the table yet. On the flow's extraction those layouts read setup +10.0 and
++10.1 ps at SS, hold +7.8 and +8.2 ps at FF, and 270 and 174 hold buffers. Timing through the SRAMs rests on the kit's
 typical-only SRAM views and SRAM power on the specification's estimates, so
 those slacks, power and drop are estimates.
 
@@ -64,12 +69,14 @@ those slacks, power and drop are estimates.
 | own checks of `make signoff` on the same layout | pass | passed | passed |
 
 Closed for release 1.4: the review rows R-1.3-a to R-1.3-f and R-1.4-a
-to R-1.4-f, a whole sign-off of each level ending in SIGNOFF PASS, the lock
+to R-1.4-f (R-1.4-c with a reason and no fix), a whole sign-off of each
+level ending in SIGNOFF PASS on the layouts before that review, the lock
 of the `lka4` outline goal, and the hand-off views and integration notes of
 both levels. The release note gives the changes and compares the figures
 with release 1.3. Open for release 1.4:
 
-- The release run itself, as [doc/release.rst](doc/release.rst) describes.
+- The record runs of the release layouts, and then the release run itself,
+  as [doc/release.rst](doc/release.rst) describes.
 - The surviving mutants. On `lka`, the simulator evaluates 8 as the original
   design and 11 changes no output. On `lka4`, 2 and 24 are equivalent under
   assertions that run in every bench run (`runs/mutants_lka4.rst`) and 26
