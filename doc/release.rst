@@ -104,9 +104,11 @@ levels are equal by SHA-256 to the signed-off ones. The record run of
 ``lka4`` came before its outline goal was locked. Its die area of
 42,376.7 um2 lies inside the goal, but no sign-off has read the goal yet.
 
-The release layouts are those that commit ``34e62ce`` builds. Their record
-runs (``runs/signoff_9.rst``) had passed every check that had ended but had
-not ended when this note was written, so the ``lka 1.4`` and ``lka4 1.4``
+The release layouts are those that commit ``34e62ce`` builds. ``lka4``'s
+record run on its layout ended in SIGNOFF PASS with hold +6.6 ps at FF and
+setup +13.7 ps at SS (``runs/signoff_9.rst``), and its rows are in
+``runs/signoff.csv``. ``lka``'s had passed every check that had ended but
+had not ended when this note was written. The ``lka 1.4`` and ``lka4 1.4``
 columns below still give the earlier whole sign-off runs named here.
 
 The ``lka 1.3`` column comes from the record run of release 1.3

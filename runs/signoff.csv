@@ -36,18 +36,18 @@ lka-eco,wire_length_um,791648
 lka4,bench_cycles_per_block,312
 lka4,bench_frame_fill_cycles,2055
 lka4,bench_row_change_cycles,136
-lka4,cell_area_um2,12986.7
+lka4,cell_area_um2,13028.4
 lka4,core_area_um2,40609.4
 lka4,die_area_um2,42376.7
 lka4,excepted_endpoints,434
 lka4,exceptions,11
 lka4,frame_cycles_4k120,1.01291e+07
 lka4,frame_cycles_8k30,4.04738e+07
-lka4,hold_slack_ns,0.008344
+lka4,hold_slack_ns,0.006641
 lka4,max_delays_ns,0.67
 lka4,period_ns,0.67
-lka4,power_mw,177.793
-lka4,setup_slack_ns,0.013245
+lka4,power_mw,178.066
+lka4,setup_slack_ns,0.013736
 lka4,synth_cells,68277
 lka4,timed_endpoints,79918
-lka4,wire_length_um,619772
+lka4,wire_length_um,619692

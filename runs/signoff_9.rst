@@ -50,18 +50,42 @@ check does by its offset entry.
 Sign-off
 --------
 
-Both whole sign-off runs were still running when this record was written,
-so no record rows from them are in ``runs/signoff.csv`` yet. The checks that
-had ended had all passed:
+``lka4``'s run took 104 minutes beside ``lka``'s and ended:
 
-- ``lka``: lock, size, structure, placement, design, crossings, equiv, lvs,
-  grid, parasitics, electrical, slack, corners, coverage, rtl, power,
-  macros, ir, bench, exceptions, constrained, clocks, sdc and routing (24).
-  Gatesim, drc, mutants, goals and record had not ended.
-- ``lka4``: the same 24 and gatesim and drc (26). Mutants, goals and record
-  had not ended.
+.. code-block:: text
 
-The ``clocks`` check passed on ``lka`` with the early branch 41 ps before the
-mean register arrival at SS, so the offset entry serves ``lka`` too. The
-runs must be made again, with their record rows committed, before the
-release run.
+   PASS  clocks       16 of 16 items passed, 3299 s
+   SIGNOFF PASS lka4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its record rows are in ``runs/signoff.csv``. Its figures, from
+``build/signoff/lka4/report.json``:
+
+================================ ==========================================
+figure                           ``lka4``, record run of ``34e62ce``
+================================ ==========================================
+setup slack, SS                  +13.7 ps (func), +556.5 ps (shift)
+hold slack, FF                   +6.7 ps (func), +6.6 ps (shift)
+clock skew, port skew, slew      45.3 ps (early branch counted), 11.4 ps,
+                                 39.2 ps
+cells                            68,277 synthesized, 76,293 placed
+standard-cell area               13,028 um2
+wire length                      619,692 um
+workload power, clock, leakage   178.1, 8.3, 1.769 mW
+static drop                      2.37%
+coverage, mutants                99.6%, 99.1%; 27 of 30 and 20 of 20
+bench                            312 cycles a block, 136 a row change,
+                                 2,055 of fill; frame cycles 40,473,839
+                                 (8K30) and 10,129,079 (4K120)
+================================ ==========================================
+
+Hold at FF, +6.6 ps in shift, is above the review's aim of +6 ps.
+
+``lka``'s run was still running when this record was written, so it has no
+record rows yet. The checks that had ended had all passed: lock, size,
+structure, placement, design, crossings, equiv, lvs, grid, parasitics,
+electrical, slack, corners, coverage, rtl, power, macros, ir, bench,
+exceptions, constrained, clocks, sdc and routing (24). Gatesim, drc,
+mutants, goals and record had not ended. The ``clocks`` check passed with
+the early branch 41 ps before the mean register arrival at SS, so the
+offset entry serves ``lka`` too. ``lka``'s run must be made again, with its
+record rows committed, before the release run.
