@@ -104,12 +104,12 @@ levels are equal by SHA-256 to the signed-off ones. The record run of
 ``lka4`` came before its outline goal was locked. Its die area of
 42,376.7 um2 lies inside the goal, but no sign-off has read the goal yet.
 
-The release layouts are those that commit ``34e62ce`` builds. ``lka4``'s
-record run on its layout ended in SIGNOFF PASS with hold +6.6 ps at FF and
-setup +13.7 ps at SS (``runs/signoff_9.rst``), and its rows are in
-``runs/signoff.csv``. ``lka``'s had passed every check that had ended but
-had not ended when this note was written. The ``lka 1.4`` and ``lka4 1.4``
-columns below still give the earlier whole sign-off runs named here.
+The release layouts are those that commit ``34e62ce`` builds. The record
+run of each level on its release layout ended in SIGNOFF PASS: ``lka`` with
+setup +12.2 ps at SS and hold +6.2 ps at FF, ``lka4`` with +13.7 ps and
++6.6 ps (``runs/signoff_9.rst``). Both levels' rows are in
+``runs/signoff.csv``. The ``lka 1.4`` and ``lka4 1.4`` columns below give
+those record runs.
 
 The ``lka 1.3`` column comes from the record run of release 1.3
 (``runs/signoff_6.rst``), except three rows and the CI time. The clock
@@ -117,8 +117,9 @@ power is the one that ``runs/signoff_8.rst`` gives for release 1.3, the SRAM
 clock slew and the hold buffers come from release 1.3's layout rebuilt from
 ``e341460`` as ``runs/signoff_8.rst`` gives them, and the CI time comes from
 ``runs/release.rst``. The
-``lka 1.4`` column comes from ``runs/signoff_8.rst`` and the ``lka4 1.4``
-column from ``runs/signoff_lka4_2.rst``. Frame cycles are the bench figures
+``lka 1.4`` and ``lka4 1.4`` columns come from ``runs/signoff_9.rst``: the
+record runs' reports, ``make hold-census`` and ``make vt-mix`` of the same
+builds, and the SRAM clock pins read with the record runs' parasitics. Frame cycles are the bench figures
 of each run (cycles per block, per row change and of the fill) put into the
 formula of the limits. Timing through the SRAMs, power and drop rest on
 typical-only SRAM views and estimated SRAM power, so they are estimates.
@@ -133,48 +134,48 @@ typical-only SRAM views and estimated SRAM power, so they are estimates.
      - lka4 1.4
    * - setup slack at SS, func / shift
      - +11.7 / +542.9 ps
-     - +11.3 / +543.3 ps
-     - +13.2 / +554.4 ps
+     - +12.2 / +518.7 ps
+     - +13.7 / +556.5 ps
    * - hold slack at FF, func / shift
      - +4.8 / +4.8 ps
-     - +8.6 / +8.6 ps
-     - +8.3 / +8.3 ps
+     - +6.2 / +6.2 ps
+     - +6.7 / +6.6 ps
    * - clock skew, port skew
      - 31.8 ps, 9.1 ps
-     - 27.3 ps, 11.0 ps
-     - 43.4 ps, 13.1 ps
+     - 52.1 ps (early branch counted), 9.8 ps
+     - 45.3 ps (early branch counted), 11.4 ps
    * - SRAM clock pin slew, SS / FF
      - 137 to 342 ps (window banks) and 34 to 56 ps (others) / 124 to 324 ps
        (window banks)
-     - 31.6 to 39.0 ps / 17.8 to 25.2 ps
-     - 31.6 to 33.0 ps / 17.8 to 19.3 ps
+     - 31.6 to 39.0 ps / 17.9 to 24.9 ps
+     - 31.6 to 33.1 ps / 17.8 to 19.4 ps
    * - hold buffers (``make hold-census``)
      - 510
-     - 522
-     - 200
+     - 270
+     - 174
    * - cells synthesized / placed
      - 95,083 / 104,911
-     - 95,083 / 104,969
-     - 68,277 / 76,343
+     - 95,083 / 104,638
+     - 68,277 / 76,293
    * - standard-cell area, utilisation
      - 17,571 um2, 68.2%
-     - 17,557 um2, 68.2%
-     - 12,987 um2, 68.6%
+     - 17,532 um2, 68.1%
+     - 13,028 um2, 68.7%
    * - power on the workload, clock, leakage
      - 194.9, 10.7, 1.808 mW
-     - 194.6, 10.5, 1.803 mW
-     - 177.8, 8.3, 1.755 mW
+     - 194.8, 10.7, 1.808 mW
+     - 178.1, 8.3, 1.769 mW
    * - static drop
      - 2.31% (VSS)
      - 2.31%
      - 2.37%
    * - Vt mix, SLVT / LVT / RVT (``make vt-mix``)
      - 8.1 / 13.1 / 78.8%
-     - 7.7 / 13.3 / 79.0%
-     - 5.7 / 10.6 / 83.7%
+     - 8.0 / 13.2 / 78.7%
+     - 7.8 / 7.4 / 84.8%
    * - coverage, lines / branches
      - 99.6 / 99.0%
-     - 99.6 / 99.0%
+     - 99.6 / 99.1%
      - 99.6 / 99.1%
    * - mutants caught, all / control
      - 28 of 30 / 20 of 20
@@ -198,11 +199,14 @@ typical-only SRAM views and estimated SRAM power, so they are estimates.
      - 32 minutes at ``9121351``, both levels side by side; 34.5 minutes at ``2e7ef61`` beside a record run
      - the same run as ``lka``
 
-Hold at FF is above the review's aim of +6 ps on both levels, where release
-1.3 had +4.8 ps at window bank 0's ``wd_in[69]``. Of the 522 hold buffers of
-``lka``, 264 sit behind ``win_tdata``, because ``lka`` does not clock its
-window-ingest registers early. Both levels are flat, so no timing across a
-hierarchy needs adding up.
+Hold at FF is above the review's aim of +6 ps on both levels (+6.2 ps on
+``lka``, +6.6 ps on ``lka4``), where release 1.3 had +4.8 ps at window bank
+0's ``wd_in[69]``. With the early ingest branch, ``lka`` needs 270 hold
+buffers, 3 of them behind ``win_tdata``, where its layout before the branch
+(``888a6d1``) had 522, 264 of them behind ``win_tdata``. The clock skew
+figures count the early-clocked registers, which the sign-off clock check
+holds apart by its offset entry (41 ps on ``lka``, 33 ps on ``lka4`` at SS).
+Both levels are flat, so no timing across a hierarchy needs adding up.
 
 Release 1.3
 -----------

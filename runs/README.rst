@@ -318,6 +318,24 @@ Area is in um2, and each figure names its kind:
      - 0
      - 27,727 placed
      - `extraction_1.rst <extraction_1.rst>`_
+   * - ``lka4`` release layout (``34e62ce``), whole sign-off with ``--record``
+     - SIGNOFF PASS
+     - +13.7
+     - 0
+     - +6.6
+     - 0 short of tracks
+     - 0
+     - 27,727 placed
+     - `signoff_9.rst <signoff_9.rst>`_
+   * - ``lka`` release layout (``34e62ce``), whole sign-off with ``--record`` (run at ``507835b`` on that build)
+     - SIGNOFF PASS
+     - +12.2
+     - 0
+     - +6.2
+     - 0 short of tracks
+     - 0
+     - 32,231 placed
+     - `signoff_9.rst <signoff_9.rst>`_
 
 The second route, the two whole sign-off rows and the clean ``make signoff``
 of the freeze share one layout; the clean ``make signoff`` of the closed

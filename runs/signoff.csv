@@ -2,20 +2,20 @@ name,figure,value
 lka,bench_cycles_per_block,184
 lka,bench_frame_fill_cycles,1927
 lka,bench_row_change_cycles,224
-lka,cell_area_um2,17557.5
+lka,cell_area_um2,17532.2
 lka,core_area_um2,47559.3
 lka,die_area_um2,49470.3
 lka,excepted_endpoints,434
 lka,exceptions,11
 lka,frame_cycles_8k,2.39086e+07
-lka,hold_slack_ns,0.008563
+lka,hold_slack_ns,0.006213
 lka,max_delays_ns,0.67
 lka,period_ns,0.67
-lka,power_mw,194.576
-lka,setup_slack_ns,0.011305
+lka,power_mw,194.83
+lka,setup_slack_ns,0.012154
 lka,synth_cells,95083
 lka,timed_endpoints,100888
-lka,wire_length_um,757215
+lka,wire_length_um,766017
 lka-eco,bench_cycles_per_block,184
 lka-eco,bench_frame_fill_cycles,1927
 lka-eco,bench_row_change_cycles,224

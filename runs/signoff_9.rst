@@ -80,12 +80,62 @@ bench                            312 cycles a block, 136 a row change,
 
 Hold at FF, +6.6 ps in shift, is above the review's aim of +6 ps.
 
-``lka``'s run was still running when this record was written, so it has no
-record rows yet. The checks that had ended had all passed: lock, size,
-structure, placement, design, crossings, equiv, lvs, grid, parasitics,
-electrical, slack, corners, coverage, rtl, power, macros, ir, bench,
-exceptions, constrained, clocks, sdc and routing (24). Gatesim, drc,
-mutants, goals and record had not ended. The ``clocks`` check passed with
-the early branch 41 ps before the mean register arrival at SS, so the
-offset entry serves ``lka`` too. ``lka``'s run must be made again, with its
-record rows committed, before the release run.
+``lka``'s first run was stopped by hand during its own sign-off, after 24
+checks had passed and before gatesim, drc, mutants, goals and record had
+ended. Its build, with the own checks all passed, was kept, and the sign-off
+alone was run again on it at commit ``507835b``, whose changes since
+``34e62ce`` are documents and ``lka4``'s record rows:
+
+.. code-block:: sh
+
+   signoff run signoff/lka.toml -j 8 --record
+
+It ran alone in 46 minutes and ended:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 2602 s
+   PASS  mutants      2 of 2 items passed, 2768 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS lka: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its record rows are in ``runs/signoff.csv``. The run read the final DEF
+``2d05661a…``. Its figures, from ``build/signoff/lka/report.json``:
+
+================================ ==========================================
+figure                           ``lka``, record run of ``34e62ce``'s layout
+================================ ==========================================
+setup slack, SS                  +12.2 ps (func), +518.7 ps (shift)
+hold slack, FF                   +6.2 ps (func), +6.2 ps (shift)
+clock skew, port skew, slew      52.1 ps (early branch counted), 9.8 ps,
+                                 37.3 ps
+cells                            95,083 synthesized, 104,638 placed
+standard-cell area               17,532 um2 (68.1%)
+wire length                      766,017 um
+workload power, clock, leakage   194.8, 10.7, 1.808 mW
+static drop                      2.31%
+coverage, mutants                99.6%, 99.1%; 28 of 30 and 20 of 20
+bench                            184 cycles a block, 224 a row change,
+                                 1,927 of fill; frame cycles 23,908,583
+                                 (8K60)
+================================ ==========================================
+
+Hold at FF, +6.2 ps, is above the review's aim of +6 ps. The ``clocks``
+check passed with the early branch 41 ps before the mean register arrival at
+SS, under the offset entry of ``signoff/lka.toml``.
+
+SRAM clock pins on sign-off's parasitics
+----------------------------------------
+
+``scripts/check_macro_slew.tcl`` was run on each final DEF with the SPEF
+that each record run wrote (``build/signoff/LEVEL/parasitics/SS.spef`` at
+slow, ``FF.spef`` at fast), in place of the flow's extraction:
+
+============ ==================== ====================
+level        SRAM clock pins, SS  SRAM clock pins, FF
+============ ==================== ====================
+``lka``      31.6 to 39.0 ps      17.9 to 24.9 ps
+``lka4``     31.6 to 33.1 ps      17.8 to 19.4 ps
+============ ==================== ====================
+
+Every macro pin passed its Liberty limit of 227 ps in those runs.

@@ -31,51 +31,46 @@ with the fixes of the review rows R-1.3-a to R-1.3-f, and adds `lka4`. It
 changes no function and is not released yet. The last signed-off release is
 1.3 (release commit `e341460`).
 
-The table holds the targets against the last whole sign-off of each level
-that ended. The release layouts are those that commit `34e62ce` builds, with
-the early ingest branch on both levels and the `hclk` delay chain at its pin.
-The `lka4` figures come from its record run on that layout
-(`runs/signoff_9.rst`). The `lka` figures still come from `runs/signoff_8.rst`,
-on the layout built from commit `888a6d1`, because `lka`'s record run of
-`34e62ce` had passed every check that had ended (24) but had not ended at
-this commit. On the flow's extraction that layout reads setup +10.0 ps at
-SS, hold +7.8 ps at FF and 270 hold buffers. Timing through the SRAMs rests on the kit's
-typical-only SRAM views and SRAM power on the specification's estimates, so
-those slacks, power and drop are estimates.
+The table holds the targets against the record runs of the release
+layouts, those that commit `34e62ce` builds, with the early ingest branch on
+both levels and the `hclk` delay chain at its pin (`runs/signoff_9.rst`).
+Timing through the SRAMs rests on the kit's typical-only SRAM views and SRAM
+power on the specification's estimates, so those slacks, power and drop are
+estimates.
 
 | figure | target | lka 1.4 | lka4 1.4 |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 checks, 29 with the record compared) | SIGNOFF PASS (28 checks, 29 with the record compared) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) |
 | clock period, `clk` | 670 ps (`hclk` 2.5 ns, both 10 ns in scan shift) | 670 ps | 670 ps |
-| setup slack at SS, func / shift | >= 0 with 5% OCV and the port budgets (`win_*` 270 ps, `res_*` 335 ps, AHB 1.1 ns) | +11.3 / +543.3 ps | +13.7 / +556.5 ps |
-| hold slack at FF, func / shift | >= 0 | +8.6 / +8.6 ps | +6.7 / +6.6 ps |
-| port skew | 5% of the period or 30 ps | 11.0 ps | 11.4 ps |
-| clock slew at registers | 60 ps | 36.8 ps | 39.2 ps |
-| clock skew | none | 27.3 ps | 45.3 ps (early branch counted) |
-| SRAM clock pin slew at SS | SRAM Liberty limit, 227 ps | 31.6 to 39.0 ps | not read on this layout |
+| setup slack at SS, func / shift | >= 0 with 5% OCV and the port budgets (`win_*` 270 ps, `res_*` 335 ps, AHB 1.1 ns) | +12.2 / +518.7 ps | +13.7 / +556.5 ps |
+| hold slack at FF, func / shift | >= 0 | +6.2 / +6.2 ps | +6.7 / +6.6 ps |
+| port skew | 5% of the period or 30 ps | 9.8 ps | 11.4 ps |
+| clock slew at registers | 60 ps | 37.3 ps | 39.2 ps |
+| clock skew | none | 52.1 ps (early branch counted) | 45.3 ps (early branch counted) |
+| SRAM clock pin slew at SS | SRAM Liberty limit, 227 ps | 31.6 to 39.0 ps | 31.6 to 33.1 ps |
 | die area | 1.2:1 from 63% starting utilisation; 49,470 to 49,471 um2 (`lka`), 42,376 to 42,377 um2 (`lka4`) | 49,470.3 um2 | 42,376.7 um2 |
-| standard-cell area | none | 17,557 um2 | 13,028 um2 |
-| cells synthesized / placed | about 80,000 at eight lanes (estimate) | 95,083 / 104,969 | 68,277 / 76,293 |
-| workload power, clock, leakage | none | 194.6, 10.5, 1.803 mW | 178.1, 8.3, 1.769 mW |
+| standard-cell area | none | 17,532 um2 | 13,028 um2 |
+| cells synthesized / placed | about 80,000 at eight lanes (estimate) | 95,083 / 104,638 | 68,277 / 76,293 |
+| workload power, clock, leakage | none | 194.8, 10.7, 1.808 mW | 178.1, 8.3, 1.769 mW |
 | static drop | 3% per rail | 2.31% | 2.37% |
-| Vt mix, SLVT / LVT / RVT | SLVT <= 32%, RVT >= 30% | 7.7 / 13.3 / 79.0% | 7.8 / 7.4 / 84.8% |
+| Vt mix, SLVT / LVT / RVT | SLVT <= 32%, RVT >= 30% | 8.0 / 13.2 / 78.7% | 7.8 / 7.4 / 84.8% |
 | cycles per block | 192 (`lka`), 384 (`lka4`) | 184 | 312 |
 | cycles of an 8K frame | 24,875,622 for 8K60 (`lka`), 49,751,243 for 8K30 (`lka4`) | 23,908,583 | 40,473,839 |
 | cycles of a 4K frame | 12,437,810 for 4K120 (`lka4`) | not measured | 10,129,079 |
-| coverage, lines / branches | 90% / 90% | 99.6 / 99.0% | 99.6 / 99.1% |
+| coverage, lines / branches | 90% / 90% | 99.6 / 99.1% | 99.6 / 99.1% |
 | mutants caught, all / control | 85% of 30 / 70% of 20 | 28 of 30 / 20 of 20 | 27 of 30 / 20 of 20 |
-| hold buffers | none | 522 | 174 |
+| hold buffers | none | 270 | 174 |
 | own checks of `make signoff` on the same layout | pass | passed | passed |
 
 Closed for release 1.4: the review rows R-1.3-a to R-1.3-f and R-1.4-a
 to R-1.4-f (R-1.4-c with a reason and no fix), a whole sign-off of each
-level ending in SIGNOFF PASS on the layouts before that review, the lock
+level ending in SIGNOFF PASS on the release layouts, the lock
 of the `lka4` outline goal, and the hand-off views and integration notes of
 both levels. The release note gives the changes and compares the figures
 with release 1.3. Open for release 1.4:
 
-- `lka`'s record run on the release layout, and then the release run
-  itself, as [doc/release.rst](doc/release.rst) describes.
+- The release run itself, as [doc/release.rst](doc/release.rst)
+  describes.
 - The surviving mutants. On `lka`, the simulator evaluates 8 as the original
   design and 11 changes no output. On `lka4`, 2 and 24 are equivalent under
   assertions that run in every bench run (`runs/mutants_lka4.rst`) and 26
