@@ -376,8 +376,10 @@ Review of release 1.4's first part
 
 Both levels' whole sign-off runs on the layouts that commit ``9121351``
 builds (``runs/signoff_8.rst``, ``runs/signoff_lka4_2.rst``) and the
-documents of that commit were read before release 1.4 was made. Rows marked
-open are not fixed in the sources yet, or not yet covered.
+documents of that commit were read before release 1.4 was made. No row is
+open: R-1.4-c stands with a reason and no fix, the others are fixed. The
+release run of release 1.4 (``runs/release.rst``, commit ``989adba``) ended
+in SIGNOFF PASS on both levels with every own check passing.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +401,9 @@ open are not fixed in the sources yet, or not yet covered.
        and placed cells by 372, for 0.2 mW more workload power. Setup from
        the window pins at SS rose from +93.0 to +117.6 ps, because the
        pins' hold buffers left those paths, and every target stayed met.
-       ``signoff/lka.toml`` has the offset entry of ``lka4``.
+       ``signoff/lka.toml`` has the offset entry of ``lka4``. The release
+       layout has 270 hold buffers, 3 of them behind ``win_tdata``, and
+       the release run reads hold +6.2 ps at FF and setup +12.2 ps at SS.
      - ``runs/early_clock_lka.rst``; the release run of each level
    * - R-1.4-b
      - ``lka4``'s mutant survivors 2 and 24 were described as relying on

@@ -37,9 +37,13 @@ and adds ``lka4``, a level of four lanes (``rtl/lka4.v``) for 8K at 30 or 4K
 at 120 frames per second. It changes no function, so the ID register keeps
 version 2 and reads ``0x4C4B0208`` in ``lka`` and ``0x4C4B0204`` in
 ``lka4``. The layouts take the fixes of the review of releases 1.2 and 1.3
-(rows R-1.3-a to R-1.3-f in ``doc/design_review.rst``). The release run has
-not been made yet, so the figures below come from the last whole sign-off of
-each level.
+(rows R-1.3-a to R-1.3-f in ``doc/design_review.rst``). The release commit
+is ``989adba``. In a fresh clone of it, ``.ci/run`` passed with an empty
+``HOME`` in 30.6 minutes, and ``make signoff SIGNOFF_FLAGS=--release`` from
+an empty build folder ended in SIGNOFF PASS on both levels, 29 checks each,
+with the recorded figures matched (19 of 19 on ``lka``, 20 of 20 on
+``lka4``), ``lka4``'s outline goal in force and every own check passing
+(``runs/release.rst``).
 
 What changed:
 
@@ -196,7 +200,8 @@ typical-only SRAM views and estimated SRAM power, so they are estimates.
    * - CI time (``.ci/run``, empty ``HOME``, fresh clone)
      - 34 minutes at ``9eece1d`` (the release commit fails at
        ``make clock-skew-catches``)
-     - 32 minutes at ``9121351``, both levels side by side; 34.5 minutes at ``2e7ef61`` beside a record run
+     - 30.6 minutes at the release commit ``989adba``, alone on the
+       machine, both levels side by side
      - the same run as ``lka``
 
 Hold at FF is above the review's aim of +6 ps on both levels (+6.2 ps on

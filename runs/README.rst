@@ -336,6 +336,24 @@ Area is in um2, and each figure names its kind:
      - 0
      - 32,231 placed
      - `signoff_9.rst <signoff_9.rst>`_
+   * - release ``make signoff --release``, release 1.4, ``lka`` (commit 989adba)
+     - SIGNOFF PASS
+     - +12.2
+     - 0
+     - +6.2
+     - 0 short of tracks
+     - 0
+     - 32,231 placed
+     - `release.rst <release.rst>`_
+   * - release ``make signoff --release``, release 1.4, ``lka4`` (commit 989adba)
+     - SIGNOFF PASS
+     - +13.7
+     - 0
+     - +6.6
+     - 0 short of tracks
+     - 0
+     - 27,727 placed
+     - `release.rst <release.rst>`_
 
 The second route, the two whole sign-off rows and the clean ``make signoff``
 of the freeze share one layout; the clean ``make signoff`` of the closed

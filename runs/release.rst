@@ -1,3 +1,102 @@
+Release 1.4 verdict
+===================
+
+Release 1.4 was made from commit ``989adba`` in the order of the release
+procedure (``doc/release.rst``).
+
+1. Record runs. Each level was built from an empty build folder in a fresh
+   clone of ``34e62ce`` with ``make signoff LEVELS=LEVEL SIGNOFF_FLAGS=--record
+   SIGNOFF_THREADS=3``. ``lka4``'s ended in SIGNOFF PASS. ``lka``'s was
+   stopped by hand during its sign-off, after its own checks had passed;
+   its sign-off alone was run again on the same build, ``signoff run
+   signoff/lka.toml -j 8 --record``, and ended in SIGNOFF PASS
+   (``signoff_9.rst``). Commit ``989adba`` holds both levels' rows in
+   ``runs/signoff.csv``; between ``34e62ce`` and it only documents and those
+   rows changed.
+2. CI. ``env -i PATH=$PATH HOME= FLOW_HOME=/opt/orfs/flow PDK_ROOT=/opt/pdk
+   bash .ci/run`` in a fresh clone of ``989adba`` with an empty build folder,
+   alone on the machine, passed in 1,838 s (30.6 minutes), ending
+   "ci: every step passed on lka lka4". Its final DEFs have the SHA-256 of
+   the record runs' layouts.
+3. Release run. ``make signoff LEVELS=lka SIGNOFF_FLAGS=--release
+   SIGNOFF_THREADS=4`` and ``make signoff LEVELS=lka4 SIGNOFF_FLAGS=--release
+   SIGNOFF_THREADS=3`` ran side by side, each in a fresh clone of ``989adba``
+   with build/ a link to an empty folder. Each rebuilt its level from the
+   committed files, ran the own checks, which all passed, and then the
+   whole sign-off. ``lka`` took 97 minutes and ``lka4`` 108; the machine's
+   memory in use peaked at 36 GB of 47.
+
+The own checks of each release build (``make route-check vt-mix
+hold-census check-spares check-pins ir-drop-shifted xcheck scan-shift equiv
+views-read macro-slew flat-top``) printed, for ``lka`` and then ``lka4``:
+
+.. code-block:: text
+
+   check_route: PASS
+   vt_mix: PASS
+   check_spares: PASS, 109 groups present, fixed and in place, every spare tied but the 0 that the change list takes
+   pin tracks: PASS: 3 files, 1596 signal pins, 0 misses
+   xcheck: PASS
+   scan_shift: PASS, 24 chains
+   equiv: PASS: .../lka/flow/final/lka.v equals the RTL (28 s)
+   views-read: every reader passed
+   macro slew: PASS: 3275 pins of 13 macros at slow, worst u_front.u_window_banks.u_bank5.u_macro/wd_in[69] 197.1 ps against 227.0 ps
+   macro slew: PASS: 3275 pins of 13 macros at fast, worst u_front.u_window_banks.u_bank5.u_macro/wd_in[69] 154.1 ps against 227.0 ps
+   flat_top: PASS: internal hold met flat in the top in 4 runs
+
+   check_route: PASS
+   vt_mix: PASS
+   check_spares: PASS, 87 groups present, fixed and in place, every spare tied but the 0 that the change list takes
+   pin tracks: PASS: 3 files, 1596 signal pins, 0 misses
+   xcheck: PASS
+   scan_shift: PASS, 24 chains
+   equiv: PASS: .../lka4/flow/final/lka4.v equals the RTL (22 s)
+   views-read: every reader passed
+   macro slew: PASS: 3275 pins of 13 macros at slow, worst u_lka.u_cost_unit.u_matrix.u_macro/wd_in[22] 174.1 ps against 227.0 ps
+   macro slew: PASS: 3275 pins of 13 macros at fast, worst u_lka.u_front.u_window_banks.u_bank5.u_macro/wd_in[102] 117.8 ps against 227.0 ps
+   flat_top: PASS: internal hold met flat in the top in 4 runs
+
+The sign-off ended, for ``lka``:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 4516 s
+   PASS  drc          3 of 3 items passed, 4562 s
+   PASS  mutants      2 of 2 items passed, 4692 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: bench_cycles_per_block=184 bench_row_change_cycles=224 bench_frame_fill_cycles=1927 synth_cells=95083
+            die_area_um2=49470 core_area_um2=47559 cell_area_um2=17532 wire_length_um=7.6602e+05 power_mw=194.83
+            period_ns=0.67 setup_slack_ns=0.012154 hold_slack_ns=0.006213 timed_endpoints=1.0089e+05 exceptions=11
+            excepted_endpoints=434 max_delays_ns=0.67 frame_cycles_8k=2.3909e+07
+   SIGNOFF PASS lka: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and for ``lka4``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5210 s
+   PASS  gatesim      24 of 24 items passed, 5435 s
+   PASS  mutants      2 of 2 items passed, 5664 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: bench_cycles_per_block=312 bench_row_change_cycles=136 bench_frame_fill_cycles=2055 synth_cells=68277
+            die_area_um2=42377 core_area_um2=40609 cell_area_um2=13028 wire_length_um=6.1969e+05 power_mw=178.07
+            period_ns=0.67 setup_slack_ns=0.013736 hold_slack_ns=0.006641 timed_endpoints=79918 exceptions=11
+            excepted_endpoints=434 max_delays_ns=0.67 frame_cycles_8k30=4.0474e+07 frame_cycles_4k120=1.0129e+07
+   SIGNOFF PASS lka4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The check ``record`` compared each run's figures with its level's rows of
+``runs/signoff.csv`` and passed (19 of 19 on ``lka``, 20 of 20 on ``lka4``),
+and the ``goals`` check held ``lka4``'s outline goal (42,376 to 42,377 um2).
+The release builds' final DEFs have the SHA-256 ``2d05661a5cb60dda…``
+(``lka``) and ``a2e2fe053446f856…`` (``lka4``), the same as the record runs'
+and the CI run's, and ``make integration-figures`` wrote the same tables as
+on the record builds (compared with diff). The figures of the release runs'
+reports equal the record runs' (98 on ``lka``, 99 on ``lka4``, compared one
+by one), all but the bench's simulation time, so every figure of the release
+note's 1.4 table is that of the release run as well as of the record runs.
+
 Release 1.3 verdict
 ===================
 

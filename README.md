@@ -28,19 +28,23 @@ every release with its figures and says how a release is made.
 
 Release 1.4 rebuilds `lka` on all layers from the function of release 1.3,
 with the fixes of the review rows R-1.3-a to R-1.3-f, and adds `lka4`. It
-changes no function and is not released yet. The last signed-off release is
-1.3 (release commit `e341460`).
+changes no function. Its release commit is `989adba`: the release run,
+`make signoff SIGNOFF_FLAGS=--release` from a fresh clone of it with an
+empty build folder, ended in SIGNOFF PASS on both levels with the recorded
+figures matched and every own check passing (`runs/release.rst`), and
+`.ci/run` passed on it in 30.6 minutes.
 
-The table holds the targets against the record runs of the release
-layouts, those that commit `34e62ce` builds, with the early ingest branch on
-both levels and the `hclk` delay chain at its pin (`runs/signoff_9.rst`).
+The table holds the targets against the figures of the release run, which
+equal those of the record runs (`runs/signoff_9.rst`). The release layouts
+are those that commit `34e62ce` first built, with the early ingest branch on
+both levels and the `hclk` delay chain at its pin.
 Timing through the SRAMs rests on the kit's typical-only SRAM views and SRAM
 power on the specification's estimates, so those slacks, power and drop are
 estimates.
 
 | figure | target | lka 1.4 | lka4 1.4 |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks, record 19 of 19) | SIGNOFF PASS (29 checks, record 20 of 20) |
 | clock period, `clk` | 670 ps (`hclk` 2.5 ns, both 10 ns in scan shift) | 670 ps | 670 ps |
 | setup slack at SS, func / shift | >= 0 with 5% OCV and the port budgets (`win_*` 270 ps, `res_*` 335 ps, AHB 1.1 ns) | +12.2 / +518.7 ps | +13.7 / +556.5 ps |
 | hold slack at FF, func / shift | >= 0 | +6.2 / +6.2 ps | +6.7 / +6.6 ps |
@@ -63,14 +67,12 @@ estimates.
 | own checks of `make signoff` on the same layout | pass | passed | passed |
 
 Closed for release 1.4: the review rows R-1.3-a to R-1.3-f and R-1.4-a
-to R-1.4-f (R-1.4-c with a reason and no fix), a whole sign-off of each
-level ending in SIGNOFF PASS on the release layouts, the lock
+to R-1.4-f (R-1.4-c with a reason and no fix), the record and
+release runs of both levels ending in SIGNOFF PASS, CI within 32 minutes, the lock
 of the `lka4` outline goal, and the hand-off views and integration notes of
 both levels. The release note gives the changes and compares the figures
-with release 1.3. Open for release 1.4:
+with release 1.3. Open in release 1.4:
 
-- The release run itself, as [doc/release.rst](doc/release.rst)
-  describes.
 - The surviving mutants. On `lka`, the simulator evaluates 8 as the original
   design and 11 changes no output. On `lka4`, 2 and 24 are equivalent under
   assertions that run in every bench run (`runs/mutants_lka4.rst`) and 26
@@ -81,6 +83,8 @@ with release 1.3. Open for release 1.4:
 - The layout tool's extraction reads about 17% more capacitance than
   sign-off's (median over nets), and no setting of it correlates within 5%
   on every class of net (`runs/extraction_1.rst`).
+- CI takes 30.6 minutes on the release commit, within the 32 that the
+  release allows and above the requirements' aim of 30.
 - `lka` has more cells than the estimate of about 80,000. Six lanes would
   take 232 cycles a block and miss the 8K60 frame time
   (`runs/trial_synthesis.rst`).
