@@ -412,6 +412,24 @@ SRAM views' own power. The threshold mix is from ``make vt-mix`` on the
 final layout. The workload power of ``make power`` was not run on these
 layouts.
 
+Sign-off's power check of the release run (``runs/release.rst``) reads the
+workload (bench run ``test=workload``, mode ``func``, TT) on the routed
+layouts:
+
+=============================================== ======================== ========================
+figure                                          lka                      lka4
+=============================================== ======================== ========================
+workload power, sign-off, TT                    194.8 mW                 178.1 mW
+of which macros (sign-off's macro share)        137.1 mW                 137.0 mW
+clock network                                   10.7 mW                  8.3 mW
+leakage                                         1.808 mW                 1.769 mW
+workload length, energy                         105.2 us, 20.5 uJ        158.9 us, 28.3 uJ
+=============================================== ======================== ========================
+
+These come from each run's ``report.json``. The SRAMs' share rests on the
+kit's SRAM views, which model no real SRAM's power, so these figures are
+estimates too.
+
 The block's supply pins are the M9 straps of VDD and VSS, 1.5 um wide and
 alternating every 2.5 um across the core. The static drop in the block was
 computed with the SoC's bumps on a 50 um grid for each rail (VDD pads centred
