@@ -113,7 +113,7 @@ run of each level on its release layout ended in SIGNOFF PASS: ``lka`` with
 setup +12.2 ps at SS and hold +6.2 ps at FF, ``lka4`` with +13.7 ps and
 +6.6 ps (``runs/signoff_9.rst``). Both levels' rows are in
 ``runs/signoff.csv``. The ``lka 1.4`` and ``lka4 1.4`` columns below give
-those record runs.
+those record runs, whose figures the release run repeated exactly.
 
 The ``lka 1.3`` column comes from the record run of release 1.3
 (``runs/signoff_6.rst``), except three rows and the CI time. The clock
