@@ -15,6 +15,9 @@ and registers, and only the lane field of the ID register differs.
 
 <img src="doc/lka_routed.png" width="360" alt="routed layout of lka">
 
+The routed release layout of `lka`, as `make layout` draws it (`flow/images.tcl`)
+in the release run of commit `989adba`; `doc/lka4_routed.png` is `lka4`'s.
+
 The macros and units follow the data flow from the window stream at the west
 edge to the result stream at the east edge. The specification with the floorplan and clocking of both levels is
 [doc/spec.rst](doc/spec.rst), the ports and registers are in
