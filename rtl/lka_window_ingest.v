@@ -73,9 +73,11 @@ module lka_window_ingest (
   // Port record tracker
   // After the last beat of a BLOCK record the port stays closed until that block
   // starts, so that the next record cannot overwrite data the previous block reads.
+  // After a stream error no block starts, so the port stays open to drop beats.
   reg  [3:0] port_type;
   reg  [7:0] port_left;
   reg        port_hold;
+  reg        error_state;
   wire       port_accept = win_tvalid & win_tready;
   wire       port_block_end = port_accept & ~win_tuser & (port_type == TYPE_BLOCK) & (port_left == 8'd1);
 
@@ -100,7 +102,7 @@ module lka_window_ingest (
   wire         consume;
   wire         skid_push = port_accept;
   wire [1:0]   skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, consume};
-  wire         hold_next = (port_hold & ~block_start & ~stream_error) | port_block_end;
+  wire         hold_next = ((port_hold & ~block_start) | port_block_end) & ~error_state;
   wire [257:0] port_beat = {win_tuser, win_tlast, win_tdata};
 
   // Load a free register from the port whether or not a beat arrives, so that
@@ -156,7 +158,6 @@ module lka_window_ingest (
   reg  [1:0] words_done;
   reg  [1:0] block_beat;
   reg  [4:0] fill_mask;
-  reg        error_state;
 
   // Word counters of the record in progress
   reg  [7:0] fill_word;

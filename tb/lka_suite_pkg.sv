@@ -1236,6 +1236,83 @@ package lka_suite_pkg;
         wait_drained(200000);
       end
       flush_stream(s, set);
+      test_stream_error();
+    endtask
+
+    // Beats offered after a stream error must each be taken within this many cycles
+    localparam int DROP_WAIT_LIMIT = 16;
+
+    // After a stream error every beat is taken and dropped until a core reset
+    task test_stream_error();
+      lka_stream s;
+      config_set_t set;
+      lka_frame references[5];
+      beat_queue_t beats;
+      beat_queue_t after;
+      bit [31:0] status;
+      longint unsigned start;
+      int bad;
+      int longest;
+      set = make_set(4, 2, 4, 'h200);
+      s = motion_stream("E", 4, 2, 5, 32'(seed * 89), -1, 0);
+      active = s;
+      apply_set(set);
+      run_frame(s, 0, 1, null, 0);
+      wait_drained(200000);
+      note("stream error: frame 0 checked");
+
+      // Give the COLUMN record of block 2 an unknown type, then send the frame after it
+      // Its header follows FRAME, five FILLs, BLOCK 0, COLUMN 1 and BLOCK 1.
+      bad = 1 + 5 * 129 + 4 + 81 + 4;
+      for (int role = 0; role < 5; role++) references[role] = s.reference(1, role);
+      beats = source.records.frame(s.frames[1], references, set.width, set.height, 0, -1, null, 4, 0, 0);
+      if (beats[bad].user !== 1'b1 || beats[bad].data[3:0] !== 4'(RECORD_COLUMN)) report_error("beat of the COLUMN header of block 2 not found");
+      beats[bad].data[3:0] = 4'h7;
+      for (int role = 0; role < 5; role++) references[role] = s.reference(2, role);
+      after = source.records.frame(s.frames[2], references, set.width, set.height, 0, -1, null, 4, 0, 0);
+      foreach (after[i]) beats.push_back(after[i]);
+
+      // Expect the block records of blocks 0 and 1 alone
+      s.model.process_frame(s.frames[1], s.reference(1, 0), s.reference(1, 1), s.reference(1, 2), s.reference(1, 3), s.reference(1, 4), 0);
+      lka_expectation::take(sink.expected, s.model, s.name, 1, set.width, 2);
+      stream_error_expected = 1;
+      start = source.beats_moved;
+      longest = 0;
+      fork
+        send(beats);
+        begin
+          int waited;
+          waited = 0;
+          while (source.beats_moved <= start + bad && !source.abort) @(clk_edge);
+          while ((source.pending.size() > 0 || source.presenting) && !source.abort) begin
+            @(clk_edge);
+            waited = (seen_win_tvalid === 1'b1 && seen_win_tready !== 1'b1) ? waited + 1 : 0;
+            if (waited > longest) longest = waited;
+            if (waited > DROP_WAIT_LIMIT) begin
+              report_error($sformatf("win_tready low for %0d cycles after a stream error, with beat %0d of %0d offered",
+                                     waited, source.beats_moved - start, beats.size()));
+              source.abort = 1;
+            end
+          end
+        end
+      join
+      wait_flag(IRQ_STREAM_ERROR, 200, "STREAM_ERROR");
+      wait_drained(200000);
+      note($sformatf("stream error: %0d beats after the bad header taken, longest wait %0d cycles", source.beats_moved - start - bad - 1, longest));
+
+      // Run clean frames after the core reset
+      core_reset(10.0);
+      recover_core();
+      stream_error_expected = 0;
+      write_ok(REG_IRQ_STATUS, 32'hF);
+      run_frame(s, 3, 1, null, 0);
+      run_frame(s, 4, 0, null, 0);
+      wait_drained(200000);
+      read_ok(REG_IRQ_STATUS, status);
+      if ((status & IRQ_STREAM_ERROR) != 0) report_error("STREAM_ERROR raised again after the core reset");
+      if ((status & IRQ_FRAME_DONE) == 0) report_error("FRAME_DONE not raised by the frames after the core reset");
+      note("stream error: frames after the core reset checked");
+      flush_stream(s, set);
     endtask
 
     task test_bus_reset();
@@ -2049,6 +2126,10 @@ package lka_suite_pkg;
         "config": test_config();
         "streams": test_streams();
         "viterbi": test_viterbi();
+        "stream_error": begin
+          start_bench(0);
+          test_stream_error();
+        end
         default: report_error($sformatf("unknown test %s", test_name));
       endcase
       finish_test();
