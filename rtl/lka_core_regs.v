@@ -126,7 +126,8 @@ module lka_core_regs (
   reg        flush_busy;
   reg  [1:0] ctx_state;
 
-  wire idle = !frame_busy & !frame_active & !flush_pending & !flush_busy;
+  // A frame counts from the cycle of frame_start, before frame_busy rises
+  wire idle = !frame_start & !frame_busy & !frame_active & !flush_pending & !flush_busy;
 
   assign frame_start_ok = !core_reset_flag & !frame_busy & !flush_pending & !flush_busy
                           & (ctx_state == CTX_IDLE) & !ctx_seen;
@@ -239,7 +240,7 @@ module lka_core_regs (
       end
       if (cfg_keep && hold_flush) begin
         flush_pending <= 1'b1;
-      end else if (flush_pending && !frame_busy && !frame_active && !flush_busy
+      end else if (flush_pending && !frame_start && !frame_busy && !frame_active && !flush_busy
                    && (ctx_state == CTX_IDLE) && !ctx_seen) begin
         flush_pending <= 1'b0;
         flush_busy <= 1'b1;

@@ -784,6 +784,7 @@ package lka_stimulus_pkg;
   event hclk_edge;
   event hclk_fall;
   longint unsigned clk_cycle = 0;
+  real clk_edge_ns = 0.0;
   real clk_period = 0.67;
   real hclk_period = 2.5;
   logic rst_level = 1;

@@ -272,6 +272,28 @@ package lka_suite_pkg;
       repeat (500) @(clk_edge);
     endtask
 
+    // Wait for an hclk fall one hclk period before a fall that lies 0.25 to 0.4 of a clk cycle after a clk edge
+    // Every trial of a sweep then meets the same phase of the two clocks, so that its step alone
+    // decides in which clk cycle the two requests meet.
+    task align_clocks();
+      real phase;
+      int falls;
+      falls = 0;
+      do begin
+        @(hclk_fall);
+        phase = ($realtime + hclk_period - clk_edge_ns) / clk_period;
+        phase = phase - $floor(phase);
+        falls++;
+      end while ((phase < 0.25 || phase >= 0.4) && falls < 400);
+    endtask
+
+    // Queue a frame's beats after a number of clk cycles from the next hclk fall
+    task offer_frame(beat_queue_t beats, int delay);
+      @(hclk_fall);
+      repeat (delay) @(clk_edge);
+      foreach (beats[i]) source.pending.push_back(beats[i]);
+    endtask
+
     // Flush a stream and wait until its decisions have left
     task flush_stream(lka_stream s, config_set_t set);
       s.model.flush();
@@ -329,6 +351,14 @@ package lka_suite_pkg;
       copy.head = model.head;
       copy.frame_number = model.frame_number;
       return copy;
+    endfunction
+
+    // Give a model the frame size, lambda and ratio of a set
+    function void use_set(lka_model model, config_set_t set);
+      model.width_blocks = set.width;
+      model.height_blocks = set.height;
+      model.lambda = set.lambda;
+      model.ratio = set.ratio;
     endfunction
 
     // Context access
@@ -394,6 +424,20 @@ package lka_suite_pkg;
       end
       for (int i = 0; i < 256; i++) begin
         if (valid[i / 16]) model.matrix[i] = matrix[i];
+      end
+      model.valid = valid;
+      model.head = head;
+      model.frame_number = number;
+    endtask
+
+    // Write the slot state and the frame number, and give the model the same
+    task load_slots(lka_model model, bit [15:0] valid, bit [3:0] head, bit [15:0] number);
+      ahb_transfer_t transfers[$];
+      transfers.push_back(transfer(1, REG_CTX_SLOTS, {12'h0, head, valid}));
+      transfers.push_back(transfer(1, REG_CTX_FRAME, {16'h0, number}));
+      access(transfers, 1);
+      foreach (transfers[i]) begin
+        if (transfers[i].error || transfers[i].lost) report_error($sformatf("context write to 0x%03h failed", transfers[i].address));
       end
       model.valid = valid;
       model.head = head;
@@ -1882,6 +1926,181 @@ package lka_suite_pkg;
       if ((data & IRQ_FLUSH_DONE) != 0) report_error("a FLUSH written during a core reset was carried out");
       flush_stream(s, core_pending);
       note("commit during a core reset applied without a flush");
+      test_frame_race();
+    endtask
+
+    // FRAME records against a context access or a FLUSH, in clk cycles from the hclk fall
+    // at which the access is queued
+    localparam int RACE_FIRST_OFFSET = 4;
+    localparam int RACE_OFFSETS = 9;
+    localparam int FLUSH_FIRST_OFFSET = 9;
+    localparam int FLUSH_OFFSETS = 9;
+
+    // A context access or a FLUSH that meets a FRAME record is served before the frame or after it, never with it
+    task test_frame_race();
+      lka_stream s;
+      config_set_t set;
+      lka_random random;
+      bit [31:0] matrix[256];
+      int index;
+      set = make_set(4, 2, 4, 'h200);
+      s = motion_stream("F", 4, 2, 2 + 2 * RACE_OFFSETS + FLUSH_OFFSETS, 32'(seed * 97), -1, 0);
+      active = s;
+      apply_set(set);
+      run_frame(s, 0, 1, null, 0);
+      wait_drained(200000);
+      index = 1;
+
+      // Write or read CTX_FRAME, with the FRAME record one clk cycle later each trial
+      // A write ends with ERROR and no effect, or is served and numbers the frame. A read ends
+      // with ERROR, or is served and gives the number before the frame.
+      for (int kind = 0; kind < 2; kind++) begin
+        string outcomes;
+        outcomes = "";
+        for (int k = 0; k < RACE_OFFSETS; k++) begin
+          ahb_transfer_t transfers[$];
+          lka_frame references[5];
+          beat_queue_t beats;
+          bit [15:0] number;
+          bit [15:0] value;
+          wait_core_idle();
+          number = s.model.frame_number;
+          value = number + 16'h1000;
+          if (kind == 0) transfers.push_back(transfer(1, REG_CTX_FRAME, 32'(value)));
+          else transfers.push_back(transfer(0, REG_CTX_FRAME));
+          for (int role = 0; role < 5; role++) references[role] = s.reference(index, role);
+          beats = source.records.frame(s.frames[index], references, set.width, set.height, 0, -1, null, 4, 0, 0);
+          align_clocks();
+          fork
+            access(transfers, 0);
+            offer_frame(beats, RACE_FIRST_OFFSET + k);
+          join
+
+          // Give the model the outcome before the frame's records leave
+          if (transfers[0].lost) begin
+            report_error($sformatf("context %s against a FRAME record was lost", choose(kind == 0, "write", "read")));
+          end else if (transfers[0].error) begin
+            outcomes = {outcomes, " E"};
+          end else begin
+            outcomes = {outcomes, " S"};
+            if (kind == 0) s.model.frame_number = value;
+            else if (transfers[0].read_data !== 32'(number)) begin
+              report_error($sformatf("context read against a FRAME record %0d clk cycles after the request got 0x%08h, expected ERROR or 0x%04h",
+                                     RACE_FIRST_OFFSET + k, transfers[0].read_data, number));
+            end
+          end
+          s.model.process_frame(s.frames[index], references[0], references[1], references[2], references[3], references[4], 0);
+          lka_expectation::take(sink.expected, s.model, s.name, index, set.width, -1);
+          while ((source.pending.size() > 0 || source.presenting) && !source.abort) @(clk_edge);
+          wait_drained(200000);
+          index++;
+        end
+        note($sformatf("context %s against FRAME %0d to %0d clk cycles later (E ERROR, S served):%s", choose(kind == 0, "write", "read"),
+                       RACE_FIRST_OFFSET, RACE_FIRST_OFFSET + RACE_OFFSETS - 1, outcomes));
+        if (outcomes.len() > 0 && (outcomes.substr(1, 1) != "E" || outcomes.substr(outcomes.len() - 1, outcomes.len() - 1) != "S")) begin
+          report_error("the context accesses did not reach both sides of the FRAME record");
+        end
+      end
+
+      // Fill every slot of the cost matrix once
+      random = new(32'(seed * 101));
+      foreach (matrix[i]) matrix[i] = 0;
+      for (int slot = 0; slot < 16; slot++) begin
+        int base;
+        base = random.range(1000, 3000);
+        matrix[16 * slot + 0] = 32'(random.range(20000, 40000));
+        for (int w = 1; w < 9; w++) matrix[16 * slot + w] = 32'(base * w / 2 + random.range(0, 2000));
+        matrix[16 * slot + 9] = 32'(16'h3000 + slot);
+      end
+      wait_core_idle();
+      load_context(s.model, matrix, 16'hFFFF, 4'd0, s.model.frame_number);
+
+      // Write FLUSH with fifteen frames waiting, with the FRAME record one clk cycle later each trial
+      // The flush's decisions leave before the frame, or the frame and its search go first and
+      // the flush then commits that frame too.
+      begin
+        string outcomes;
+        outcomes = "";
+        for (int k = 0; k < FLUSH_OFFSETS; k++) begin
+          lka_model models[2];
+          entry_t predictions[2][$];
+          lka_frame references[5];
+          beat_queue_t beats;
+          bit [3:0] head;
+          bit [15:0] valid;
+          int shortest;
+          int quiet;
+          int which;
+          head = 4'(k);
+          valid = 16'((32'h7FFF << head) | (32'h7FFF >> (16 - int'(head))));
+          wait_core_idle();
+          load_slots(s.model, valid, head, s.model.frame_number);
+          for (int role = 0; role < 5; role++) references[role] = s.reference(index, role);
+          for (int c = 0; c < 2; c++) begin
+            models[c] = clone_model(s.model);
+            use_set(models[c], set);
+            if (c == 0) models[c].flush();
+            models[c].process_frame(s.frames[index], references[0], references[1], references[2], references[3], references[4], 0);
+            if (c == 1) models[c].flush();
+            predictions[c] = models[c].expected;
+            models[c].expected.delete();
+          end
+          beats = source.records.frame(s.frames[index], references, set.width, set.height, 0, -1, null, 4, 0, 0);
+          shortest = predictions[0].size() < predictions[1].size() ? predictions[0].size() : predictions[1].size();
+          sink.captured.delete();
+          sink.mode = SINK_CAPTURE;
+          align_clocks();
+          fork
+            write_ok(REG_CONTROL, CONTROL_FLUSH);
+            offer_frame(beats, FLUSH_FIRST_OFFSET + k);
+          join
+          while ((source.pending.size() > 0 || source.presenting) && !source.abort) @(clk_edge);
+          quiet = 0;
+          while (quiet < 600 || sink.captured.size() < shortest) begin
+            longint unsigned beats_before;
+            beats_before = sink.beats_taken;
+            @(clk_edge);
+            quiet = sink.beats_taken == beats_before ? quiet + 1 : 0;
+            if (quiet > 100000) break;
+          end
+          sink.mode = SINK_CHECK;
+
+          // Find the order that the records match
+          which = -1;
+          for (int c = 0; c < 2; c++) begin
+            if (predictions[c].size() != sink.captured.size()) continue;
+            which = c;
+            foreach (predictions[c][i]) if (predictions[c][i] !== sink.captured[i]) which = -1;
+            if (which == c) break;
+          end
+          if (which < 0) begin
+            report_error($sformatf("FLUSH against a FRAME record %0d clk cycles later: %0d result entries match neither the flush first (%0d) nor the frame first (%0d)",
+                                   FLUSH_FIRST_OFFSET + k, sink.captured.size(), predictions[0].size(), predictions[1].size()));
+            foreach (sink.captured[i]) begin
+              if (i >= predictions[0].size() || i >= predictions[1].size()) break;
+              if (sink.captured[i] !== predictions[0][i] && sink.captured[i] !== predictions[1][i]) begin
+                report_error($sformatf("entry %0d is a %s, where the flush first gives a %s and the frame first a %s", i,
+                                       record_name(int'(sink.captured[i][3:0])), record_name(int'(predictions[0][i][3:0])),
+                                       record_name(int'(predictions[1][i][3:0]))));
+                break;
+              end
+            end
+            which = 1;
+          end
+          outcomes = {outcomes, choose(which == 0, " F", " R")};
+          s.model = models[which];
+          wait_flag(IRQ_FLUSH_DONE, 400, "FLUSH_DONE");
+          index++;
+        end
+        note($sformatf("FLUSH against FRAME %0d to %0d clk cycles later (F flush first, R frame first):%s", FLUSH_FIRST_OFFSET,
+                       FLUSH_FIRST_OFFSET + FLUSH_OFFSETS - 1, outcomes));
+        if (outcomes.substr(1, 1) != "R" || outcomes.substr(outcomes.len() - 1, outcomes.len() - 1) != "F") begin
+          report_error("the FLUSH writes did not reach both sides of the FRAME record");
+        end
+      end
+      run_frame(s, index, 0, null, 0);
+      wait_drained(200000);
+      flush_stream(s, set);
     endtask
 
     // Poll IRQ_STATUS until a cause is set, without clearing it
@@ -2129,6 +2348,10 @@ package lka_suite_pkg;
         "stream_error": begin
           start_bench(0);
           test_stream_error();
+        end
+        "frame_race": begin
+          start_bench(0);
+          test_frame_race();
         end
         default: report_error($sformatf("unknown test %s", test_name));
       endcase

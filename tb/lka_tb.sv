@@ -121,6 +121,7 @@ module lka_tb;
   // Sample the ports that the tests look at, then wake the tests
   always @(posedge clk) begin
     clk_cycle <= clk_cycle + 1;
+    clk_edge_ns = $realtime;
     seen_res_tvalid = res_tvalid;
     seen_win_tvalid = win_tvalid;
     seen_win_tready = win_tready;
