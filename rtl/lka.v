@@ -245,7 +245,7 @@ module lka #(
   wire [9:0]   ctx_request_addr;
   wire [31:0]  ctx_request_wdata;
   wire         ctx_ack;
-  wire         ctx_error;
+  wire         ctx_refused;
   wire [31:0]  ctx_answer;
 
   lka_core_regs u_core_regs (
@@ -269,7 +269,7 @@ module lka #(
     .ctx_request_addr  (ctx_request_addr),
     .ctx_request_wdata (ctx_request_wdata),
     .ctx_ack           (ctx_ack),
-    .ctx_error         (ctx_error),
+    .ctx_refused       (ctx_refused),
     .ctx_answer        (ctx_answer),
     .act_width_m1      (act_width_m1),
     .act_height_m1     (act_height_m1),
@@ -333,7 +333,7 @@ module lka #(
     .ctx_request_addr  (ctx_request_addr),
     .ctx_request_wdata (ctx_request_wdata),
     .ctx_ack           (ctx_ack),
-    .ctx_error         (ctx_error),
+    .ctx_refused       (ctx_refused),
     .ctx_answer        (ctx_answer)
   );
 

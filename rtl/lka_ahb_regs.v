@@ -46,7 +46,7 @@ module lka_ahb_regs #(
   output wire [9:0]  ctx_request_addr,
   output reg  [31:0] ctx_request_wdata,
   input  wire        ctx_ack,
-  input  wire        ctx_error,
+  input  wire        ctx_refused,
   input  wire [31:0] ctx_answer
 );
 
@@ -89,6 +89,7 @@ module lka_ahb_regs #(
   wire core_idle_seen;
   wire event_seen;
   wire ctx_ack_seen;
+  wire ctx_refused_seen;
 
   lka_sync2 u_cfg_ack_sync (
     .clk   (hclk),
@@ -123,6 +124,13 @@ module lka_ahb_regs #(
     .rst_n (bus_rst_n),
     .d     (ctx_ack),
     .q     (ctx_ack_seen)
+  );
+
+  lka_sync2 u_ctx_refused_sync (
+    .clk   (hclk),
+    .rst_n (bus_rst_n),
+    .d     (ctx_refused),
+    .q     (ctx_refused_seen)
   );
 
   // Flag the bus reset to the core side
@@ -346,16 +354,16 @@ module lka_ahb_regs #(
       PHASE_FREE: begin
         if (core_reset_seen) begin
           phase_next = PHASE_ERROR1;
-        end else if (!ctx_ack_seen) begin
+        end else if (!ctx_ack_seen && !ctx_refused_seen) begin
           phase_next = PHASE_CTX;
         end
       end
 
       PHASE_CTX: begin
-        if (ctx_ack_seen) begin
-          phase_next = ctx_error ? PHASE_ERROR1 : PHASE_ACCESS;
-        end else if (core_reset_seen) begin
+        if (core_reset_seen || ctx_refused_seen) begin
           phase_next = PHASE_ERROR1;
+        end else if (ctx_ack_seen) begin
+          phase_next = PHASE_ACCESS;
         end
       end
 

@@ -29,7 +29,7 @@ module lka_core_regs (
   input  wire [9:0]  ctx_request_addr,
   input  wire [31:0] ctx_request_wdata,
   output reg         ctx_ack,
-  output reg         ctx_error,
+  output reg         ctx_refused,
   output reg  [31:0] ctx_answer,
 
   // Active set
@@ -304,6 +304,9 @@ module lka_core_regs (
   end
 
   // Serve a context access only while idle
+  // A served and a refused access raise separate levels, so that the bus side
+  // takes the outcome through its synchronisers alone, even when a core reset
+  // clears them.
   wire ctx_refuse = !idle || bus_reset_seen;
 
   always @(posedge clk) begin
@@ -322,15 +325,14 @@ module lka_core_regs (
       ctx_state <= CTX_IDLE;
       ctx_valid <= 1'b0;
       ctx_ack <= 1'b0;
-      ctx_error <= 1'b0;
+      ctx_refused <= 1'b0;
     end else begin
       ctx_valid <= 1'b0;
       case (ctx_state)
         CTX_IDLE: begin
           if (ctx_seen) begin
             if (ctx_refuse) begin
-              ctx_error <= 1'b1;
-              ctx_ack <= 1'b1;
+              ctx_refused <= 1'b1;
               ctx_state <= CTX_ACK;
             end else begin
               ctx_valid <= 1'b1;
@@ -341,7 +343,6 @@ module lka_core_regs (
 
         CTX_WAIT: begin
           if (ctx_done) begin
-            ctx_error <= 1'b0;
             ctx_ack <= 1'b1;
             ctx_state <= CTX_ACK;
           end
@@ -350,6 +351,7 @@ module lka_core_regs (
         default: begin
           if (!ctx_seen) begin
             ctx_ack <= 1'b0;
+            ctx_refused <= 1'b0;
             ctx_state <= CTX_IDLE;
           end
         end

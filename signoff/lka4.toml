@@ -56,8 +56,8 @@ reason = "the bus register that ends the scan chain passing from clk to hclk, wh
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lka.u_ahb_regs.cfg_request", "u_lka.u_ahb_regs.ctx_request", "u_lka.u_ahb_regs.event_ack", "u_lka.u_ahb_regs.bus_reset_flag", "u_lka.u_core_regs.cfg_ack", "u_lka.u_core_regs.core_idle", "u_lka.u_core_regs.ctx_ack", "u_lka.u_core_regs.event_request"]
-reason = "levels of the four-phase configuration, context and event handshakes, the core's idle state and the bus side's reset state, each through a two-flop synchroniser"
+from = ["u_lka.u_ahb_regs.cfg_request", "u_lka.u_ahb_regs.ctx_request", "u_lka.u_ahb_regs.event_ack", "u_lka.u_ahb_regs.bus_reset_flag", "u_lka.u_core_regs.cfg_ack", "u_lka.u_core_regs.core_idle", "u_lka.u_core_regs.ctx_ack", "u_lka.u_core_regs.ctx_refused", "u_lka.u_core_regs.event_request"]
+reason = "levels of the four-phase configuration, context and event handshakes (the context acknowledge as two levels, served and refused), the core's idle state and the bus side's reset state, each through a two-flop synchroniser"
 
 [[crossing]]
 scheme = "reset"
@@ -66,7 +66,7 @@ reason = "the core's reset state, seen by the bus side through a two-flop synchr
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_lka.u_ahb_regs.cfg_width_m1", "u_lka.u_ahb_regs.cfg_height_m1", "u_lka.u_ahb_regs.cfg_lambda", "u_lka.u_ahb_regs.cfg_ratio", "u_lka.u_ahb_regs.cfg_flush", "u_lka.u_ahb_regs.data_write", "u_lka.u_ahb_regs.data_addr", "u_lka.u_ahb_regs.ctx_request_wdata", "u_lka.u_core_regs.event_causes", "u_lka.u_core_regs.ctx_answer", "u_lka.u_core_regs.ctx_error"]
+from = ["u_lka.u_ahb_regs.cfg_width_m1", "u_lka.u_ahb_regs.cfg_height_m1", "u_lka.u_ahb_regs.cfg_lambda", "u_lka.u_ahb_regs.cfg_ratio", "u_lka.u_ahb_regs.cfg_flush", "u_lka.u_ahb_regs.data_write", "u_lka.u_ahb_regs.data_addr", "u_lka.u_ahb_regs.ctx_request_wdata", "u_lka.u_core_regs.event_causes", "u_lka.u_core_regs.ctx_answer"]
 reason = "held by the four-phase handshakes: the shadow set and the context request stay stable while the request is high, the event causes and the context answer while acknowledge or request is high, and the far side takes them only under its synchronised request or acknowledge"
 
 [[crossing]]

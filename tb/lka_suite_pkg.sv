@@ -1621,6 +1621,68 @@ package lka_suite_pkg;
       end
       note("both resets during configuration transfers");
       flush_stream(s, set);
+      test_context_reset();
+    endtask
+
+    // Core resets after a refused context read, in steps after the read's address phase
+    localparam real REFUSED_RESET_FIRST_NS = 5.0;
+    localparam real REFUSED_RESET_STEP_NS = 0.25;
+    localparam int REFUSED_RESET_STEPS = 17;
+
+    // A context read that the core refuses ends with ERROR, even when a core reset follows at once
+    task test_context_reset();
+      lka_stream s;
+      config_set_t set;
+      beat_queue_t header;
+      bit [31:0] answer;
+      string waits;
+      set = make_set(4, 2, 4, 'h200);
+      s = motion_stream("K", 4, 2, 2, 32'(seed * 103), -1, 0);
+      active = s;
+      core_reset(10.0);
+      recover_core();
+      apply_set(set);
+      run_frame(s, 0, 1, null, 0);
+      wait_drained(200000);
+      header = frame_record(0, 0);
+      answer = s.model.matrix[0];
+
+      // Read CTX_FRAME as a FRAME record is taken, and reset the core a step later each trial
+      // The first trial has no reset, so the core alone refuses the read.
+      waits = "";
+      for (int k = -1; k < REFUSED_RESET_STEPS; k++) begin
+        ahb_transfer_t transfers[$];
+        real delay;
+        delay = REFUSED_RESET_FIRST_NS + REFUSED_RESET_STEP_NS * k;
+        wait_core_idle();
+        read_expect(REG_CTX_MATRIX, answer, "matrix word 0");
+        transfers.push_back(transfer(0, REG_CTX_FRAME));
+        align_clocks();
+        fork
+          access(transfers, 0);
+          begin
+            offer_frame(header, 0);
+            if (k >= 0) begin
+              repeat (2) @(hclk_edge);
+              #(delay);
+              core_reset(10.0);
+            end
+          end
+        join
+        if (k < 0) core_reset(10.0);
+        recover_core();
+        if (transfers[0].lost || !transfers[0].error) begin
+          report_error($sformatf("context read refused against a FRAME record%s ended %s with 0x%08h (matrix word 0 is 0x%08h)",
+                                 choose(k < 0, "", $sformatf(", core reset %0.2f ns after its address phase,", delay)),
+                                 choose(transfers[0].lost, "lost", "OKAY"), transfers[0].read_data, answer));
+        end
+        waits = {waits, $sformatf(" %0d", transfers[0].waits)};
+      end
+      note($sformatf("context reads refused against FRAME, no reset then a core reset %0.2f to %0.2f ns after the address phase: responses after%s wait states",
+                     REFUSED_RESET_FIRST_NS, REFUSED_RESET_FIRST_NS + REFUSED_RESET_STEP_NS * (REFUSED_RESET_STEPS - 1), waits));
+      run_frame(s, 1, 1, null, 0);
+      wait_drained(200000);
+      flush_stream(s, set);
     endtask
 
     task test_config();
@@ -2352,6 +2414,10 @@ package lka_suite_pkg;
         "frame_race": begin
           start_bench(0);
           test_frame_race();
+        end
+        "context_reset": begin
+          start_bench(0);
+          test_context_reset();
         end
         default: report_error($sformatf("unknown test %s", test_name));
       endcase
