@@ -152,7 +152,9 @@ module lka_ahb_regs #(
 
   // Data phase registers
   // These take hresetn itself, so a transfer in the first cycle after the
-  // release is captured and then held with wait states.
+  // release is captured and then held with wait states. The direction and
+  // address carry a context request to the core and take no reset, so that an
+  // hresetn edge cannot change them under a request that rises at that edge.
   reg  [2:0] phase;
   reg        data_write;
   reg  [9:0] data_addr;
@@ -384,8 +386,6 @@ module lka_ahb_regs #(
       bus_reset_wait <= 1'b0;
       hresp <= 1'b0;
       hrdata <= 32'd0;
-      data_write <= 1'b0;
-      data_addr <= 10'd0;
       data_size_ok <= 1'b0;
       ctx_request <= 1'b0;
     end else begin
@@ -394,8 +394,6 @@ module lka_ahb_regs #(
       bus_reset_wait <= (phase_next == PHASE_RESET);
       hresp <= (phase_next == PHASE_ERROR1) | (phase_next == PHASE_ERROR2);
       if (new_valid) begin
-        data_write <= a_write;
-        data_addr <= a_addr;
         data_size_ok <= a_size_ok;
       end
       if (new_valid && !a_write && phase_next == PHASE_ACCESS) begin
@@ -408,6 +406,14 @@ module lka_ahb_regs #(
       end else if (phase == PHASE_CTX && phase_next != PHASE_CTX) begin
         ctx_request <= 1'b0;
       end
+    end
+  end
+
+  // Hold the transfer's direction and address
+  always @(posedge hclk) begin
+    if (new_valid) begin
+      data_write <= a_write;
+      data_addr <= a_addr;
     end
   end
 

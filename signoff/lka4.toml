@@ -67,7 +67,7 @@ reason = "the core's reset state, seen by the bus side through a two-flop synchr
 [[crossing]]
 scheme = "qualified"
 from = ["u_lka.u_ahb_regs.cfg_width_m1", "u_lka.u_ahb_regs.cfg_height_m1", "u_lka.u_ahb_regs.cfg_lambda", "u_lka.u_ahb_regs.cfg_ratio", "u_lka.u_ahb_regs.cfg_flush", "u_lka.u_ahb_regs.data_write", "u_lka.u_ahb_regs.data_addr", "u_lka.u_ahb_regs.ctx_request_wdata", "u_lka.u_core_regs.event_causes", "u_lka.u_core_regs.ctx_answer"]
-reason = "held by the four-phase handshakes: the shadow set and the context request stay stable while the request is high, the event causes and the context answer while acknowledge or request is high, and the far side takes them only under its synchronised request or acknowledge"
+reason = "held by the four-phase handshakes. The shadow set and the context request stay stable while the request is high, and the event causes and the context answer while acknowledge or request is high. The far side takes them only under its synchronised request or acknowledge. The context request's direction, address and write data take no reset, so a bus reset cannot change them under the request, and the event causes and the context answer take none either, so a core reset cannot change them. A shadow that a bus reset changes during a copy is dropped by the core's four-cycle window"
 
 [[crossing]]
 scheme = "reset"
