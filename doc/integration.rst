@@ -288,8 +288,9 @@ must be released synchronously to ``hclk``, like any other AHB input with the
 must also stay low for at least 10 ns.
 
 While ``rst_n`` is low, ``win_tready`` and ``res_tvalid`` are low, so neither
-stream moves a beat. While ``hresetn`` is low, ``hreadyout`` is high and
-``irq`` low.
+stream moves a beat. ``hreadyout`` is high while ``hresetn`` is low, from the
+first ``hclk`` edge after its fall at the latest, and ``irq`` is low while
+``hresetn`` is low.
 
 Outputs gated by a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -539,7 +540,8 @@ Software
 
 Write the configuration (FRAME_SIZE, LAMBDA, SCENE_RATIO), then write COMMIT
 to CONTROL. The set takes effect at the next FRAME record. Start the DMA only
-then. At the end of a stream write FLUSH. To switch streams without losing the
+then. After a core reset, wait for CORE_RESET to read 0, write COMMIT and wait
+for CFG_BUSY low before you start the DMA. At the end of a stream write FLUSH. To switch streams without losing the
 lookahead, wait for STATUS.CORE_IDLE, save CTX_SLOTS, CTX_FRAME and the valid
 slots of CTX_MATRIX, load those of the other stream, and carry on. A context
 access while a frame runs ends with an AHB ERROR response, never a stall.

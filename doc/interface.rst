@@ -35,7 +35,8 @@ port             dir   width clock      use
 ``hsize``        in    3     ``hclk``   must be 2 (word)
 ``hwdata``       in    32    ``hclk``
 ``hready``       in    1     ``hclk``   bus ready (end of the previous data phase)
-``hreadyout``    out   1     ``hclk``   high while ``hresetn`` is low
+``hreadyout``    out   1     ``hclk``   high while ``hresetn`` is low, from the first
+                                        ``hclk`` edge after its fall at the latest
 ``hrdata``       out   32    ``hclk``
 ``hresp``        out   1     ``hclk``   OKAY (0) or ERROR (1)
 ``irq``          out   1     ``hclk``   level, high while an enabled cause is set
@@ -163,6 +164,8 @@ address name           kind fields
 0x400   CTX_MATRIX     ctx  256 words to 0x7FC: cost matrix word ``(address - 0x400) / 4``
 ======= ============== ==== =================================================
 
+Bits not listed read as 0 and ignore writes.
+
 The table gives release 1.4, whose registers are those of release 1.3.
 Releases 1.0 to 1.2 read version 1 in ID and compare a SCENE_RATIO of 0 as
 any other ratio.
@@ -187,13 +190,18 @@ carries the whole shadow, and the flush request if FLUSH is set. A write of
 
 CORE_IDLE is high while no frame is in progress and no flush is pending or
 running, as last seen through the synchroniser. CORE_RESET is high while the
-core domain is in reset; CORE_IDLE also reads 1 then. A write of 1 to an
+core domain is in reset; CORE_IDLE also reads 1 then. After a core reset,
+CFG_BUSY rises for the resend one ``hclk`` cycle after CORE_RESET falls. A
+write of 1 to an
 IRQ_STATUS bit in the same cycle as a new event of that cause leaves the bit
 set.
 
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. FRAME_DONE is
 set when a frame record is written, DECISION for each decision record,
-FLUSH_DONE when a flush ends, STREAM_ERROR on a stream error.
+FLUSH_DONE when a flush ends, STREAM_ERROR on a stream error. An event sets
+its IRQ_STATUS bit at most 15 ``hclk`` cycles after it, and ``irq`` follows
+in the same cycle. The bound holds at the 2.5 ns and 670 ps clocks with a
+previous event still in the handshake, which the new one waits out.
 
 A slot's cost matrix words are at ``0x400 + 64 * slot + 4 * word``.
 

@@ -208,7 +208,8 @@ valid bits. A completed frame goes into slot ``(head + count) mod 16`` and its
 valid bit is set. Normal operation keeps the valid slots contiguous from the
 head. A context load may leave gaps; the search then takes the valid slots in
 order from the head and skips the others, and a frame that lands on a slot
-that is already valid overwrites it.
+that is already valid overwrites it. A context load sets at most 15 valid
+bits.
 
 A frame number is a 16-bit count. The FRAME record that starts a stream sets
 it to 0; every later frame takes the next number.
@@ -317,7 +318,9 @@ next-frame FILL in one frame, ``win_tuser`` high on a data beat or low on a
 header beat, or ``win_tlast`` that does not mark the last beat of a record,
 is a stream error. A FILL that repeats a role overwrites the window. On a
 stream error the engine raises the STREAM_ERROR interrupt cause, then
-accepts and drops every beat and starts no block until a core reset.
+accepts and drops every beat and starts no block until a core reset. A frame
+that the error strikes stays in progress until the core reset. STREAM_ERROR
+is raised once until the core reset.
 
 Windows
 ~~~~~~~
@@ -366,8 +369,8 @@ Current block
 The three data beats of BLOCK hold rows 0 to 3 of the block (byte
 ``8r + c`` of the first beat is row ``r``, column ``c``), rows 4 to 7 in the
 second beat the same way, and in the third beat ``top[0..7]`` in bytes 0 to
-7 and ``left[0..7]`` in bytes 8 to 15. Neighbours outside the frame are sent
-as 128.
+7 and ``left[0..7]`` in bytes 8 to 15. Bytes 16 to 31 of the third beat are
+ignored. Neighbours outside the frame are sent as 128.
 
 Block schedule
 --------------
@@ -447,8 +450,30 @@ ROW replaces eight rows that the last block of the old row still reads, so
 it is written only after that block's last bi slot. Its 280 words take 140
 beats at two banks per cycle, since consecutive words go to different banks.
 The first block of the new row starts when they are written. A row change
-therefore adds about 150 to 160 cycles, and 224 when the next-frame FILL
-arrives in the same gap.
+adds 136 cycles on both levels.
+
+The next-frame FILL lengthens the interval in which it arrives. A row change
+is given as the interval across it less the block interval, and a block pair
+inside a row as the whole interval between the two block starts:
+
+========================================= =============== ======= ========
+place of the next-frame FILL              interval        ``lka`` ``lka4``
+========================================= =============== ======= ========
+none                                      row change      136     136
+after the last BLOCK record of a row      row change      224     136
+after a ROW record                        row change      392     392
+after a BLOCK record inside a row         block pair      344     368
+after a COLUMN record                     block pair      432     408
+none                                      block pair      184     312
+========================================= =============== ======= ========
+
+Every figure in the table is measured on the workload with its next-frame
+FILL moved to that place and the DMA at full rate
+(``runs/row_change.rst``). A block's start is taken at the first beat of its
+block record on the result stream, with ``res_tready`` high. Taken instead
+at the window port, where a block starts in the cycle in which the header of
+the record after its BLOCK record can first be accepted, every interval is
+the same.
 
 Frame fill
 ~~~~~~~~~~
@@ -457,48 +482,51 @@ FILL records are written only after the previous frame's last block has
 finished its reads. Each FILL puts 256 words into one single-ported bank, at
 one word a cycle, so four windows (one is preloaded) take at least 1,024
 cycles. The fill measures 1,287 cycles, and 1,927 once the lookahead is full
-and a mini-GOP search runs between the frames.
+and a mini-GOP search runs between the frames. Without a preloaded window
+the five FILLs take 256 cycles more, 2,183 at most on ``lka`` and 2,311 on
+``lka4``. The fill runs from the first FILL header beat of the frame to the
+header of the record that follows the first BLOCK record, at the window
+port.
 
 8K frame time
 ~~~~~~~~~~~~~
 
-At 670 ps a sixtieth of a second holds 24,875,622 cycles. An 8K frame takes
+At 670 ps a sixtieth of a second holds 24,875,622 cycles. An 8K frame has
+129,600 blocks and 269 row changes. The worst legal order sends the frame's
+next-frame FILL after a ROW record, into a frame that had no preloaded
+window of its own:
 
-``184 * 129,600 + 269 * (row change) + (frame fill)``
+``184 * 129,600 + 268 * 136 + 392 + 2,183 = 23,885,423``
 
-which is 23,846,400 cycles for the blocks, and with the longest row change
-(224 cycles) and the longest fill (1,927 cycles) measured on the workload,
-23,908,583 cycles: 967,039 cycles (3.9%) to spare.
-The workload measures the three figures on the design (``FIGURE
+cycles, which leaves 990,199 cycles (4.0%) to spare.
+
+The workload measures three figures on the design (``FIGURE
 cycles_per_block``, ``FIGURE row_change_cycles``, ``FIGURE
-frame_fill_cycles``); the limits hold the first to 192 and the 8K frame to
-24,875,622 cycles.
-
-The figures are measured at the ports. A block starts in the cycle in which
-the header of the record after its BLOCK record can first be accepted, so
-``frame_fill_cycles`` runs from the first FILL header beat of the frame to
-the header of the record that follows the first BLOCK record.
-``cycles_per_block`` is the interval between the first beats of two
-consecutive block records within a block row, with ``res_tready`` high, and
-``row_change_cycles`` is the interval across a row change less
-``cycles_per_block``.
+frame_fill_cycles``), each the longest of its kind. Its next-frame FILL
+comes after the last BLOCK record of a row, so it gives 184, 224 and 1,927
+cycles, and ``184 * 129,600 + 269 * 224 + 1,927 = 23,908,583``. This counts
+the longer row change at each of the 269 row changes and lies above the
+worst legal order. The limits hold the block interval to 192 cycles and the
+8K frame to 24,875,622.
 
 Four-lane frame time
 ~~~~~~~~~~~~~~~~~~~~
 
-``lka4`` measures 312 cycles a block on the workload, as its table gives, with
-136 cycles for the longest row change and 2,055 for the longest fill. At
-670 ps an 8K frame then takes
+``lka4`` takes 312 cycles a block, as its table gives. In the worst legal
+order an 8K frame takes
 
-``312 * 129,600 + 269 * 136 + 2,055 = 40,473,839``
+``312 * 129,600 + 268 * 136 + 392 + 2,311 = 40,474,351``
 
 cycles of the 49,751,243 in a thirtieth of a second, and a 4K frame (240x135
-blocks)
+blocks, 134 row changes)
 
-``312 * 32,400 + 134 * 136 + 2,055 = 10,129,079``
+``312 * 32,400 + 133 * 136 + 392 + 2,311 = 10,129,591``
 
-cycles of the 12,437,810 in a 120th of a second. The limits of ``lka4`` hold
-the block interval to 384 cycles and both frames to those times.
+cycles of the 12,437,810 in a 120th of a second. On ``lka4`` the workload's
+FILL adds nothing to its row change, so its figures (312, 136 and 2,055
+cycles) give 40,473,839 and 10,129,079 cycles, 512 fewer than the worst legal
+order. The limits of ``lka4`` hold the block interval to 384 cycles and both
+frames to their frame times.
 
 Refinement loop
 ~~~~~~~~~~~~~~~
@@ -592,7 +620,10 @@ enough for both synchronisers of the other domain to see it.
 Core reset alone:
 
 - every frame in progress, buffered record and uncommitted frame is
-  discarded (valid bits cleared), and the frame number restarts at 0;
+  discarded (valid bits cleared, head set to slot 0; the cost matrix words
+  are not reset), and the frame number restarts at 0;
+- a next-frame FILL is discarded too, so the first frame after the reset
+  needs all five FILLs;
 - ``win_tready`` and ``res_tvalid`` are low from the moment ``rst_n`` falls,
   because they are gated after their registers by the asynchronously
   asserted reset; the window stream restarts with a FRAME record;
@@ -604,7 +635,9 @@ Core reset alone:
 Bus reset alone:
 
 - the shadow, IRQ_STATUS and IRQ_ENABLE return to their reset values;
-  ``hreadyout`` is high and ``irq`` low while ``hresetn`` is low;
+  ``hreadyout`` is high while ``hresetn`` is low, from the first ``hclk``
+  edge after its fall at the latest, and ``irq`` is low while ``hresetn`` is
+  low;
 - the core keeps running with its active and pending sets; a transfer that
   the core is copying when the bus reset starts is dropped (step 2 above);
 - events raised while the bus side is in reset are lost.

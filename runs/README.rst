@@ -354,6 +354,15 @@ Area is in um2, and each figure names its kind:
      - 0
      - 27,727 placed
      - `release.rst <release.rst>`_
+   * - workload with the next-frame FILL at each legal place, both levels (RTL of ``d835d3d``)
+     - bench under the simulator
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `row_change.rst <row_change.rst>`_
 
 The second route, the two whole sign-off rows and the clean ``make signoff``
 of the freeze share one layout; the clean ``make signoff`` of the closed
