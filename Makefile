@@ -399,8 +399,8 @@ xcheck-catches:
 	  tail -20 $(XCHECK_DIR)/no_reset.log; echo "FAIL: the X-check stopped without reporting an unknown output"; exit 1; \
 	fi
 
-# Testbench runs under the simulator, in which the RTL's assertions are live
-# The sign-off's bench builds without them.
+# Testbench runs under the simulator, with the RTL's assertions live as in the sign-off's bench
+# The sign-off's mutants read the RTL without them.
 BENCH_TB_FILES := tb/lka_model_pkg.sv tb/lka_stimulus_pkg.sv tb/lka_suite_pkg.sv tb/lka_tb.sv \
   tb/lka_tb_ahb_master.sv tb/lka_tb_result_sink.sv tb/lka_tb_window_source.sv
 BENCH_SIM_FILES := $(sort $(wildcard models/*.v)) $(RTL_FILES) $(BENCH_TB_FILES)
