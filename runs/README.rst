@@ -363,6 +363,24 @@ Area is in um2, and each figure names its kind:
      - n/a
      - n/a
      - `row_change.rst <row_change.rst>`_
+   * - ``lka`` with the crossing mends (``d835d3d``), whole sign-off with ``--record``
+     - SIGNOFF PASS
+     - +11.5
+     - 0
+     - +4.8
+     - 0 short of tracks
+     - 0
+     - 32,387 placed
+     - `signoff_10.rst <signoff_10.rst>`_
+   * - ``lka4`` with the crossing mends (``d835d3d``), whole sign-off with ``--record``
+     - SIGNOFF PASS
+     - +12.3
+     - 0
+     - +7.0
+     - 0 short of tracks
+     - 0
+     - 27,615 placed
+     - `signoff_10.rst <signoff_10.rst>`_
 
 The second route, the two whole sign-off rows and the clean ``make signoff``
 of the freeze share one layout; the clean ``make signoff`` of the closed
