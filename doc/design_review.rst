@@ -469,3 +469,87 @@ in SIGNOFF PASS on both levels with every own check passing.
        in every level's sign-off build, and the integration notes bound the
        unshared shift insertion at 85 ps from it.
      - ``make flat-top`` in ``make signoff``; ``runs/flat_top.rst``
+
+Review of release 1.4's crossings
+---------------------------------
+
+Tests at the ports of both levels and of a ten-lane build, and a reading of
+the crossings between the core and the bus side, found four cases that break
+a rule of the specification or the interface. Each is mended in the RTL, and
+both levels were laid out again with the mends and signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1.4-g
+     - After a stream error, the first BLOCK record that reaches the window
+       port closes it for good: the port closed after the last beat of every
+       BLOCK record and reopened only at a block start, and none follows an
+       error. The DMA is left holding a beat in the middle of a record,
+       which after the core reset is taken as a header and raises a second
+       stream error.
+     - serious
+     - The port never closes while the ingest is in its error state, so
+       every beat is accepted and dropped until the core reset.
+     - ``test=core_reset``, which ends with the stream error case (every
+       beat taken within 16 cycles, clean frames after the reset)
+   * - R-1.4-h
+     - A context access or a FLUSH that reaches the core in the cycle after
+       a FRAME record was taken is served as if the core were idle, since
+       the idle test read ``frame_busy`` and ``frame_active``, which rise an
+       edge after ``frame_start``. A CTX_FRAME write ends OKAY while the
+       frame keeps the old number, and a flush runs beside the frame until
+       the cost unit's one-client assertion fires.
+     - serious
+     - The idle test, the start of a pending flush and CORE_IDLE count the
+       cycle of ``frame_start`` as a frame in progress. The access ends
+       with ERROR and no effect, and the flush runs after the frame.
+     - ``test=config``, which ends with sweeps of a CTX_FRAME write, a
+       CTX_FRAME read and a FLUSH against a FRAME record, one cycle a
+       trial, each judged against the model
+   * - R-1.4-i
+     - A refused context access followed within a few ns by a core reset
+       ends OKAY with the previous access's answer. The core cleared
+       ``ctx_ack`` and ``ctx_error`` at one edge, and the bus side, still
+       seeing the acknowledge through its synchroniser, read ``ctx_error``
+       straight from the core domain. Its asynchronous fall could also
+       split ``phase``, ``bus_ready`` and ``hresp`` at one edge.
+     - moderate
+     - A served access raises ``ctx_ack`` and a refused one
+       ``ctx_refused``, each through a synchroniser of its own, and the bus
+       side reads nothing else of the core's outcome. A refusal or a core
+       reset seen at any point of the access ends it with ERROR, ahead of
+       an acknowledge. A request still high when the core leaves reset is
+       not served again, because the bus side sees the reset within three
+       ``hclk`` edges of its start and lowers the request at the next one,
+       at most 10.7 ns after the fall of ``rst_n``. The core's synchroniser
+       takes the request no earlier than two ``clk`` edges after the 10 ns
+       reset ends (11.3 ns). This holds by the reset's minimum length and
+       is not shown by a test.
+     - ``test=both_resets,seed=3``, which ends with a refused CTX_FRAME
+       read and core resets 5.00 to 9.00 ns after its address phase in
+       0.25 ns steps; the crossings entry for ``ctx_refused``
+   * - R-1.4-j
+     - A bus reset asserted inside the setup and hold window of the edge
+       that raises a context request can split ``ctx_request``,
+       ``data_write`` and ``data_addr``, which took ``hresetn`` as a
+       synchronous reset. The request then carries another word or
+       direction, and the core serves it and can change the running
+       stream's slot state.
+     - moderate
+     - ``data_write`` and ``data_addr`` take no reset and load only when a
+       transfer is taken, which never happens while a context access is in
+       its data phase (``bus_ready`` is low), nor in a bus reset, in which
+       an AHB-Lite master drives IDLE. The write data took no reset
+       already. An ``hresetn`` edge therefore leaves the request's word and
+       direction as issued: the request does not rise and the access is
+       lost, or it rises and is served as issued. RTL simulation resolves
+       every flip-flop alike, so no bench run can show the case.
+     - reasoning in this row; the qualified crossing entry of both
+       sign-off configurations, whose reason states it

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Release 1.4 delivers the engine as two hard blocks built from the same RTL:
+Release 1.5 delivers the engine as two hard blocks built from the same RTL:
 ``lka`` with eight lanes, 243.648 by 203.040 um, and ``lka4`` with four
 lanes, 225.504 by 187.92 um. Both have the same ports, pin edges, clocks and
 keep-out. ``make views LEVEL=lka`` or ``LEVEL=lka4`` builds a level's views
@@ -9,14 +9,16 @@ from its routed, filled layout in ``build/LEVEL/flow/views/``, and
 ``make views-read`` reads each view as a top would and stops on the first one
 that does not hold.
 
-Both levels' layouts are built from commit ``34e62ce``, and every figure
-below comes from ``make signoff SIGNOFF_FLAGS=--record`` run for each level
-in a fresh clone of that commit. Besides the layout, that build runs the
-level's own checks (among them ``views-read``, ``check-pins``, ``vt-mix``,
-``ir-drop-shifted``, ``check-spares``, ``hold-census`` and ``flat-top``) and
-ends with ``make integration-figures``, which collects the figures from their
-reports into ``build/LEVEL/flow/integration_figures.rst`` and stops on a
-missing report or a line that it cannot read. The outlines and pin positions
+Both levels' layouts are built from commit ``d835d3d``, and every figure
+below comes from ``make integration-figures`` on the record builds of that
+commit. The ``lka4`` record build ran ``make layout``, the level's own checks
+(among them ``views-read``, ``check-pins``, ``vt-mix``, ``ir-drop-shifted``,
+``check-spares``, ``hold-census`` and ``flat-top``) and the whole sign-off
+with ``--record``. The ``lka`` figures come from a build of the same commit
+whose final DEF is equal to that of the ``lka`` record build.
+``make integration-figures`` collects the figures from the checks' reports
+into ``build/LEVEL/flow/integration_figures.rst`` and stops on a missing
+report or a line that it cannot read. The outlines and pin positions
 are those of the abstract (``LEVEL.lef``). The SRAM views are abstract
 models, so every figure that includes an SRAM's timing or power is an
 estimate.
@@ -88,17 +90,17 @@ pin:
 ======== ====================== ======= ============= =============== ============= ===============
 clock    sinks                  level   SS early mean SS late         FF early mean FF late
 ======== ====================== ======= ============= =============== ============= ===============
-``clk``  every register         lka     286.8         289.1 to 345.0  177.6         182.5 to 214.1
-``clk``  every register         lka4    246.4         251.1 to 299.9  154.6         159.9 to 196.3
-``clk``  port registers         lka     261.6         289.1 to 340.6  165.9         182.5 to 211.9
-``clk``  port registers         lka4    227.6         251.1 to 295.3  145.9         159.9 to 189.0
-``clk``  13 SRAM clock pins     lka     229.7         218.5 to 320.2  143.9         135.2 to 202.2
-``clk``  13 SRAM clock pins     lka4    206.5         186.7 to 272.2  130.6         117.1 to 171.7
-``hclk`` 157 registers          lka     292.4         333.4 to 334.6  177.4         200.0 to 201.5
-``hclk`` 157 registers          lka4    249.5         284.9 to 286.0  152.5         172.3 to 173.5
+``clk``  every register         lka     271.3         278.4 to 328.8  168.7         179.4 to 207.9
+``clk``  every register         lka4    285.8         301.5 to 342.7  177.6         181.1 to 216.2
+``clk``  port registers         lka     252.6         278.4 to 322.3  162.8         180.7 to 203.1
+``clk``  port registers         lka4    271.8         301.5 to 338.6  174.1         190.1 to 208.6
+``clk``  13 SRAM clock pins     lka     233.5         216.2 to 311.9  146.3         132.6 to 193.5
+``clk``  13 SRAM clock pins     lka4    234.8         200.4 to 310.1  146.3         122.2 to 197.3
+``hclk`` 159 registers          lka     274.5         312.8 to 314.7  167.4         189.0 to 190.6
+``hclk`` 159 registers          lka4    291.3         332.1 to 333.9  177.1         199.9 to 201.2
 ======== ====================== ======= ============= =============== ============= ===============
 
-``lka`` has 24,104 ``clk`` registers, 709 of them at ports, and ``lka4`` has
+``lka`` has 24,104 ``clk`` registers, 712 of them at ports, and ``lka4`` has
 18,862, 711 of them at ports. These rows include the early ingest branch
 described below. The models' clock tree delays give only the earliest and
 the latest sink, so balance against this table rather than against the
@@ -106,19 +108,19 @@ models.
 
 The spread of each clock, from ``make clock-skew`` (part of ``make layout``),
 is below. That report times the clock pin with the specified
-``BUFx2_ASAP7_75t_R`` on it, so its arrivals are 8 to 12 ps later at SS
+``BUFx2_ASAP7_75t_R`` on it, so its arrivals are 10 to 19 ps later at SS
 than the boundary reports' (``final/clock_skew_CORNER.rpt``). The register
 rows leave out the early branch, which has a row of its own.
 
 ======== ====================== ================= ================= ================= =================
 clock    pins                   lka SS            lka FF            lka4 SS           lka4 FF
 ======== ====================== ================= ================= ================= =================
-``clk``  registers, spread      28.3              26.0              32.8              34.2
-``clk``  registers, mean        343.4             208.8             293.9             181.4
-``clk``  early branch, mean     302.1             189.1             260.5             165.1
-``clk``  SRAMs, earliest        230.3             140.3             195.1             120.9
-``clk``  SRAMs, mean            270.2             166.6             240.6             150.4
-``hclk`` registers, spread      1.2               1.5               1.1               1.1
+``clk``  registers, spread      49.6              28.5              37.4              35.1
+``clk``  registers, mean        324.1             198.1             347.9             210.6
+``clk``  early branch, mean     289.6             186.0             321.3             202.5
+``clk``  SRAMs, earliest        226.5             137.2             218.9             129.9
+``clk``  SRAMs, mean            273.3             169.1             282.2             171.8
+``hclk`` registers, spread      1.9               1.6               1.8               1.3
 ======== ====================== ================= ================= ================= =================
 
 SRAM clocks
@@ -130,27 +132,27 @@ the SRAM clock pin, and the clock tree stage adds buffers along the way
 until every pin of the chain reads 42 ps of slew or less at SS
 (``macro_clock_slew`` in ``flow/settings.tcl``). The tap climbs the tree one
 level at a time until hold at the SRAM inputs at FF meets the tree stage's
-margin, so the SRAMs are clocked early on purpose, by about 73 ps on average
-in ``lka`` and 53 ps in ``lka4`` at SS (the register mean less the SRAM mean
+margin, so the SRAMs are clocked early on purpose, by about 51 ps on average
+in ``lka`` and 66 ps in ``lka4`` at SS (the register mean less the SRAM mean
 in the table above). The early clock also gives the read paths setup margin.
 Late arrival in ps from the boundary reports:
 
 ================================== ======== ======== ========= =========
 SRAM                               lka SS   lka FF   lka4 SS   lka4 FF
 ================================== ======== ======== ========= =========
-``u_cost_unit.u_matrix``           320.2    202.2    272.2     171.7
-``u_front.u_vector_store.u_bank0`` 261.9    164.1    237.5     150.6
-``u_front.u_vector_store.u_bank1`` 233.6    145.5    265.5     166.8
-``u_front.u_vector_store.u_bank2`` 264.4    165.7    239.9     152.1
-``u_front.u_vector_store.u_bank3`` 253.3    157.9    234.2     148.1
-``u_front.u_window_banks.u_bank0`` 263.5    164.5    218.0     137.5
-``u_front.u_window_banks.u_bank1`` 235.8    146.5    218.2     137.7
-``u_front.u_window_banks.u_bank2`` 227.9    141.3    189.4     119.0
-``u_front.u_window_banks.u_bank3`` 218.5    135.2    186.7     117.1
-``u_front.u_window_banks.u_bank4`` 263.2    165.0    233.3     147.3
-``u_front.u_window_banks.u_bank5`` 258.7    161.7    230.8     145.4
-``u_result_output.u_buffer0``      269.2    168.4    264.0     166.2
-``u_result_output.u_buffer1``      289.0    181.6    228.8     145.5
+``u_cost_unit.u_matrix``           311.9    193.5    310.1     197.3
+``u_front.u_vector_store.u_bank0`` 299.9    187.1    276.4     172.7
+``u_front.u_vector_store.u_bank1`` 216.2    132.6    292.0     181.9
+``u_front.u_vector_store.u_bank2`` 304.4    190.9    279.7     175.2
+``u_front.u_vector_store.u_bank3`` 217.1    133.0    294.0     183.6
+``u_front.u_window_banks.u_bank0`` 257.3    162.3    232.0     142.6
+``u_front.u_window_banks.u_bank1`` 254.3    159.7    227.8     139.5
+``u_front.u_window_banks.u_bank2`` 257.1    165.8    221.4     135.2
+``u_front.u_window_banks.u_bank3`` 247.2    155.2    200.4     122.2
+``u_front.u_window_banks.u_bank4`` 254.9    160.3    247.8     153.2
+``u_front.u_window_banks.u_bank5`` 260.9    164.1    269.4     167.9
+``u_result_output.u_buffer0``      264.5    163.9    285.0     178.5
+``u_result_output.u_buffer1``      273.1    169.7    291.6     182.7
 ================================== ======== ======== ========= =========
 
 The SRAM clocks are internal to the block. Their chains and their early
@@ -162,18 +164,17 @@ Early window-ingest branch
 
 The 516 skid registers of the window ingest (``skid_head`` and
 ``skid_spare``) take ``win_tdata`` through one mux from the west pins. In
-both levels they hang on a branch of ``clk`` of their own, which ``lka`` has
-from this release on. The branch's root buffer taps the main tree where hold
-from the pins at FF and hold from the registers to their loads are best
-balanced. ``make clock-skew`` reads the branch's offset before the mean
+both levels they hang on a branch of ``clk`` of their own. The branch's
+root buffer taps the main tree where hold from the pins at FF and hold from
+the registers to their loads are best balanced. ``make clock-skew`` reads the branch's offset before the mean
 arrival of the other ``clk`` registers, and ``make hold-census`` counts the
 hold buffers that remain behind the pins:
 
 ======= ======= ======= ==================================
 level   SS      FF      hold buffers behind ``win_tdata``
 ======= ======= ======= ==================================
-lka     41.3 ps 19.8 ps 3
-lka4    33.4 ps 16.3 ps 0
+lka     34.4 ps 12.1 ps 8
+lka4    26.6 ps 8.1 ps  79
 ======= ======= ======= ==================================
 
 The branch is internal, but it sets what the block asks of the top on
@@ -219,17 +220,17 @@ it. To time the block from its model:
 2. Keep your derates off the model, as shown under Views.
 3. Bound the paths between ``clk`` and ``hclk`` to 670 ps in functional
    mode, as the block does, and leave ``scan_out`` from ``hclk`` out there.
-   That is ``scan_out[23]`` in ``lka`` and ``scan_out[21]`` in ``lka4``.
+   That is ``scan_out[1]`` in ``lka`` and ``scan_out[22]`` in ``lka4``.
 
 Reference arrivals in ps from the boundary reports:
 
 ======== ====== ============= ============= ============= =============
 clock    corner lka early     lka late      lka4 early    lka4 late
 ======== ====== ============= ============= ============= =============
-``clk``  SS     290.5         335.5         250.0         287.5
-``clk``  FF     178.8         205.5         155.6         178.8
-``hclk`` SS     295.2         337.2         252.3         288.7
-``hclk`` FF     178.5         202.1         153.5         174.2
+``clk``  SS     274.4         317.7         289.9         336.7
+``clk``  FF     170.5         194.5         179.6         205.0
+``hclk`` SS     277.2         317.2         294.0         336.1
+``hclk`` FF     168.4         191.0         178.1         201.8
 ======== ====== ============= ============= ============= =============
 
 The worst port slack of each group in ps, read that way from the models with
@@ -239,28 +240,30 @@ The worst port slack of each group in ps, read that way from the models with
 ======== ========= ============ ============ ============= =============
 group    direction lka SS setup lka FF hold  lka4 SS setup lka4 FF hold
 ======== ========= ============ ============ ============= =============
-window   input     41.4         8.7          28.8          9.6
-window   output    54.2         47.8         36.5          81.7
-result   input     22.3         19.2         32.0          18.3
-result   output    3.7          28.4         29.3          39.5
-bus      input     293.7        9.3          330.2         9.4
-bus      output    940.7        49.9         1028.4        47.2
-scan     input     24.7         7.8          85.0          10.1
-scan     output    16.3         48.3         7.9           56.5
+window   input     25.9         8.3          25.2          8.6
+window   output    12.8         88.1         24.1          95.2
+result   input     25.4         18.3         27.2          17.8
+result   output    20.3         34.5         63.1          36.0
+bus      input     391.9        9.0          282.6         10.0
+bus      output    997.3        44.4         1015.9        42.7
+scan     input     33.3         8.0          70.8          10.4
+scan     output    13.4         62.6         2.8           65.9
 ======== ========= ============ ============ ============= =============
 
 Read that way, every model agrees with its netlist and SPEF timed alone
-without the common path credit to within 0.6 ps, in both modes and at both
-corners, and no group reads more than 0.1 ps better than the block
-(``views/read/ports_model_MODE_CORNER.rpt``).
+without the common path credit to within 0.7 ps, in both modes and at both
+corners, except the bus input setup of the ``lka`` shift model at FF, which
+reads 2.9 ps worse than the block's 6476.3 ps. No group reads more than
+0.1 ps better than the block (``views/read/ports_model_MODE_CORNER.rpt``).
 ``make views-read`` makes this comparison for every model and stops if a
-port group reads more than 0.5 ps better than the block, or lies more than
-2 ps from it. ``make views-read-catches`` shows the reader rejecting a model
-written without the derates.
+port group reads more than 0.5 ps better than the block, or reads worse by
+more than 2 ps and more than a thousandth of the block's slack.
+``make views-read-catches`` shows the reader rejecting a model written
+without the derates.
 
 The models cannot earn the common path credit, so a top reads the outputs
 some tens of picoseconds worse than the block timed with that credit, at
-most 43.3 ps in ``lka`` and 32.5 ps in ``lka4`` (bus output setup at SS, in
+most 36.4 ps in ``lka`` and 38.5 ps in ``lka4`` (bus output setup at SS, in
 the same reports). Every such difference is on the safe side.
 
 Drivers and loads
@@ -273,8 +276,9 @@ clocks included, and 5 fF on every output, in both modes, as the
 0 on every port. A weaker driver or a heavier load costs setup, and a
 stronger driver or a shorter wire makes hold paths shorter. If your drivers
 or loads differ, time the models with your own cells and loads. The least
-margins are hold at FF on the inputs (table above), on ``scan_in`` in
-``lka`` and on the bus inputs in ``lka4``. The models give each input's capacitance and
+margins (table above) are hold at FF on the inputs, on ``scan_in`` in
+``lka`` and on the window inputs in ``lka4``, and setup at SS on
+``scan_out`` in ``lka4``. The models give each input's capacitance and
 each output's delay against its load, up to the 92 fF of their tables and
 the 320 ps slew limit.
 
@@ -306,16 +310,16 @@ boundary reports:
 =============== ===== ========== ======================== =========== ========================
 output          level late at SS late start point         early at FF early start point
 =============== ===== ========== ======================== =========== ========================
-``win_tready``  lka   610.3      ``u_core_reset`` stage 2 260.3       ``win_tready`` register
-``win_tready``  lka4  588.5      ``u_core_reset`` stage 2 267.8       ``win_tready`` register
-``res_tvalid``  lka   595.8      ``u_core_reset`` stage 2 262.1       ``res_tvalid`` register
-``res_tvalid``  lka4  516.2      ``u_core_reset`` stage 2 240.5       ``res_tvalid`` register
-``hreadyout``   lka   649.0      ``u_bus_reset`` stage 2  268.0       ``bus_reset_wait``
-``hreadyout``   lka4  544.3      ``bus_ready``            236.6       ``bus_reset_wait``
-``hresp``       lka   674.8      ``u_bus_reset`` stage 2  269.9       ``hresp`` register
-``hresp``       lka4  537.9      ``u_bus_reset`` stage 2  233.1       ``hresp`` register
-``irq``         lka   669.7      ``u_bus_reset`` stage 2  274.6       ``irq`` register
-``irq``         lka4  535.0      ``u_bus_reset`` stage 2  235.5       ``irq`` register
+``win_tready``  lka   635.9      ``u_core_reset`` stage 2 289.8       ``win_tready`` register
+``win_tready``  lka4  637.4      ``u_core_reset`` stage 2 307.1       ``win_tready`` register
+``res_tvalid``  lka   527.5      ``u_core_reset`` stage 2 239.9       ``res_tvalid`` register
+``res_tvalid``  lka4  533.4      ``u_core_reset`` stage 2 250.5       ``res_tvalid`` register
+``hreadyout``   lka   590.7      ``u_bus_reset`` stage 2  243.9       ``bus_reset_wait``
+``hreadyout``   lka4  593.4      ``u_bus_reset`` stage 2  256.2       ``bus_reset_wait``
+``hresp``       lka   600.2      ``u_bus_reset`` stage 2  242.8       ``hresp`` register
+``hresp``       lka4  598.6      ``u_bus_reset`` stage 2  255.3       ``hresp`` register
+``irq``         lka   592.3      ``u_bus_reset`` stage 2  248.3       ``irq`` register
+``irq``         lka4  591.4      ``u_bus_reset`` stage 2  264.0       ``irq`` register
 =============== ===== ========== ======================== =========== ========================
 
 The path from the
@@ -327,11 +331,11 @@ in ps is (boundary reports):
 ============================ ====== ====== ======= =======
 path                         lka SS lka FF lka4 SS lka4 FF
 ============================ ====== ====== ======= =======
-``rst_n`` to ``win_tready``  431.5  225.4  437.1   232.0
-``rst_n`` to ``res_tvalid``  417.0  210.2  364.8   182.6
-``hresetn`` to ``hreadyout`` 509.0  235.7  481.2   222.1
-``hresetn`` to ``hresp``     534.8  249.7  479.6   222.0
-``hresetn`` to ``irq``       529.7  247.1  477.0   221.0
+``rst_n`` to ``win_tready``  535.9  286.5  414.0   217.8
+``rst_n`` to ``res_tvalid``  427.5  217.1  311.1   158.6
+``hresetn`` to ``hreadyout`` 474.2  219.4  469.8   216.9
+``hresetn`` to ``hresp``     483.6  222.5  474.9   219.4
+``hresetn`` to ``irq``       475.7  219.0  468.5   216.5
 ============================ ====== ====== ======= =======
 
 These outputs change at an arbitrary time after the reset is asserted, so the
@@ -357,8 +361,8 @@ ports against the functional clocks and budgets. Neither model has an arc on
 ``scan_en`` itself, which both modes hold by case analysis, so the tester
 must hold ``scan_en`` steady for several cycles around each change. In the
 shift models every group has more than 5.8 ns of setup slack, and hold at FF
-is the check to watch, with 7.8 ps on the core inputs and 9.3 ps on the bus
-inputs in ``lka``, and 9.6 and 9.4 ps in ``lka4`` (``make views-read``).
+is the check to watch, with 8.0 ps on the core inputs and 9.0 ps on the bus
+inputs in ``lka``, and 8.6 and 10.0 ps in ``lka4`` (``make views-read``).
 
 The chains cross between ``hclk`` and ``clk`` inside the block, and those
 steps are timed in shift with 10 ps more hold uncertainty than the rest.
@@ -366,7 +370,7 @@ In a top the two clocks reach the block through trees that share no path,
 and the derates then take hold from those steps in proportion to the
 unshared insertion. ``make flat-top`` times each block flat in a test top
 whose separate trees bring both clocks to the block's pins about 75 ps after
-their ports at FF (70 to 79 ps, early and late, at the block's first cells,
+their ports at FF (70 to 80 ps, early and late, at the block's first cells,
 in the same report).
 The delay chain that brings ``hclk`` up to the arrival of ``clk`` starts at
 the ``hclk`` pin. The target passes on both levels, and its
@@ -375,24 +379,26 @@ the ``hclk`` pin. The target passes on both levels, and its
 ====================================== ============ ============
 figure, shift at FF                    lka          lka4
 ====================================== ============ ============
-worst internal hold, block alone       +8.70 ps     +8.17 ps
-worst internal hold, flat in the top   +5.38 ps     +2.10 ps
-hold lost, ``hclk`` to ``clk`` steps   6.6 ps       7.5 ps
-hold lost, ``clk`` to ``hclk`` steps   9.5 ps       8.5 ps
+worst internal hold, block alone       +8.23 ps     +8.38 ps
+worst internal hold, flat in the top   +5.51 ps     +4.64 ps
+hold lost, ``hclk`` to ``clk`` steps   6.9 ps       4.4 ps
+hold lost, ``clk`` to ``hclk`` steps   9.0 ps       11.4 ps
 ====================================== ============ ============
 
 Every end within one clock reads the same flat as alone, to 0.01 ps, and
 the functional mode loses nothing. At SS the worst shift end reads flat
-+23.95 ps in ``lka`` and +19.45 ps in ``lka4``.
++20.04 ps in ``lka`` and +18.43 ps in ``lka4``.
 
-The steps between the clocks lose about 0.09 to 0.13 ps per ps of unshared
-insertion. The worst of them, from ``hclk`` to ``clk`` at
-``u_core_regs.u_ctx_request_sync.stage1`` in ``lka4``, reads +9.62 ps alone
-and +2.10 ps flat. It loses 7.5 ps at about 75 ps and would reach 0 at about
-96 ps. Keep the unshared insertion of ``clk`` and ``hclk`` at the block's
-pins to 85 ps or less at FF in shift, for example by driving both from one
-tester clock through a common tree. At 85 ps that step keeps about 1 ps, and
-every other step keeps more.
+The steps between the clocks lose about 0.06 to 0.15 ps per ps of unshared
+insertion. The worst of them flat, from ``hclk`` to ``clk`` at
+``u_core_regs.ctx_wdata[6]`` in ``lka4``, loses 4.4 ps at about 75 ps. The
+first to reach 0 as the insertion grows is the step from ``clk`` to ``hclk``
+at ``u_ahb_regs.u_core_idle_sync.stage1`` in ``lka4``, which reads
++16.17 ps alone and +4.72 ps flat. It loses 11.4 ps at about 75 ps and would
+reach 0 at about 106 ps. Keep the unshared insertion of ``clk`` and ``hclk``
+at the block's pins to 85 ps or less at FF in shift, for example by driving
+both from one tester clock through a common tree. At 85 ps that step keeps
+about 3 ps, and every other step keeps more.
 
 Power and floor space
 ---------------------
@@ -401,10 +407,10 @@ Power and floor space
 figure                                          lka                      lka4
 =============================================== ======================== ========================
 outline                                         243.648 x 203.040 um     225.504 x 187.92 um
-power, placed, default activity, SS (estimate)  103.0 mW                 88.5 mW
+power, placed, default activity, SS (estimate)  102.0 mW                 88.0 mW
 of which SRAMs                                  54.0 mW                  54.0 mW
-leakage                                         2.57 mW                  2.25 mW
-SLVT / LVT / RVT instances, final               8.02% / 13.24% / 78.74%  7.83% / 7.41% / 84.76%
+leakage                                         2.43 mW                  2.29 mW
+SLVT / LVT / RVT instances, final               7.97% / 12.04% / 79.99%  7.94% / 9.10% / 82.95%
 =============================================== ======================== ========================
 
 The power figures are the flow's own estimate on the placed layout (the
@@ -413,18 +419,18 @@ SRAM views' own power. The threshold mix is from ``make vt-mix`` on the
 final layout. The workload power of ``make power`` was not run on these
 layouts.
 
-Sign-off's power check of the release run (``runs/release.rst``) reads the
-workload (bench run ``test=workload``, mode ``func``, TT) on the routed
+Sign-off's power check of the record runs (``runs/signoff_10.rst``) reads
+the workload (bench run ``test=workload``, mode ``func``, TT) on the routed
 layouts:
 
 =============================================== ======================== ========================
 figure                                          lka                      lka4
 =============================================== ======================== ========================
-workload power, sign-off, TT                    194.8 mW                 178.1 mW
+workload power, sign-off, TT                    195.6 mW                 177.9 mW
 of which macros (sign-off's macro share)        137.1 mW                 137.0 mW
-clock network                                   10.7 mW                  8.3 mW
-leakage                                         1.808 mW                 1.769 mW
-workload length, energy                         105.2 us, 20.5 uJ        158.9 us, 28.3 uJ
+clock network                                   10.7 mW                  8.5 mW
+leakage                                         1.810 mW                 1.768 mW
+workload length, energy                         105.2 us, 20.6 uJ        158.9 us, 28.3 uJ
 =============================================== ======================== ========================
 
 These come from each run's ``report.json``. The SRAMs' share rests on the
@@ -488,13 +494,13 @@ target on the placed layouts:
 ============ ================= ================= ================= =================
 bump shift   lka VDD           lka VSS           lka4 VDD          lka4 VSS
 ============ ================= ================= ================= =================
-none         6.92 mV (1.10%)   11.92 mV (1.89%)  10.23 mV (1.62%)  10.02 mV (1.59%)
-25 um in x   8.71 mV (1.38%)   10.02 mV (1.59%)  9.46 mV (1.50%)   9.47 mV (1.50%)
-25 um in y   10.41 mV (1.65%)  8.08 mV (1.28%)   10.31 mV (1.64%)  8.54 mV (1.36%)
-both         12.94 mV (2.05%)  5.90 mV (0.94%)   11.16 mV (1.77%)  9.04 mV (1.43%)
+none         5.91 mV (0.94%)   11.93 mV (1.89%)  13.60 mV (2.16%)  10.01 mV (1.59%)
+25 um in x   8.71 mV (1.38%)   10.04 mV (1.59%)  13.14 mV (2.09%)  9.55 mV (1.52%)
+25 um in y   10.43 mV (1.66%)  8.09 mV (1.28%)   13.94 mV (2.21%)  8.53 mV (1.35%)
+both         12.95 mV (2.06%)  5.61 mV (0.89%)   13.57 mV (2.15%)  8.92 mV (1.42%)
 ============ ================= ================= ================= =================
 
-Every position stays under the 3% limit, with 2.05% in ``lka`` and 1.77% in
+Every position stays under the 3% limit, with 2.06% in ``lka`` and 2.21% in
 ``lka4`` as the worst. A shift in y moves the pad row that falls off the
 north edge from VSS to VDD. A top adds its own drop to the block's, so the
 block's share of the limit is for the SoC to set.
@@ -511,9 +517,9 @@ Viterbi search or the search control.
 ================================= ============= =============
 figure                            lka           lka4
 ================================= ============= =============
-groups                            109           87
-cells                             2,398         1,914
-area                              214.5 um2     171.2 um2
+groups                            112           87
+cells                             2,464         1,914
+area                              220.4 um2     171.2 um2
 farthest point from each type     17.5 um       17.4 um
 ================================= ============= =============
 

@@ -166,7 +166,8 @@ address name           kind fields
 
 Bits not listed read as 0 and ignore writes.
 
-The table gives release 1.4, whose registers are those of release 1.3.
+The table gives release 1.5, whose registers are those of releases 1.3 and
+1.4.
 Releases 1.0 to 1.2 read version 1 in ID and compare a SCENE_RATIO of 0 as
 any other ratio.
 
@@ -175,9 +176,9 @@ SCENE_RATIO ``0x0200`` (2.0), IRQ_ENABLE 0, IRQ_STATUS 0. The core's pending
 and active sets reset to the same values. A width below 4 or a height below 2
 is taken as 4 or 2 when the core takes the set.
 
-In release 1.4, ID reads ``0x4C4B0208`` in ``lka``, as in release 1.3, and
-``0x4C4B0204`` in ``lka4``, whose first release it is. Release 1.4 changes no
-function, so both read version 2. Version 2 is the first in which a
+From release 1.4 on, ID reads ``0x4C4B0208`` in ``lka``, as in release 1.3,
+and ``0x4C4B0204`` in ``lka4``, whose first release was 1.4. Releases 1.4 and
+1.5 add no function, so both read version 2. Version 2 is the first in which a
 SCENE_RATIO of 0 turns scene-cut detection off: a frame that completes under
 an active set with a ratio of 0 has the scene cut bit of its frame record and
 bit 16 of its frame word at 0, and the search sees no cut, whatever the

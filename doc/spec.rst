@@ -19,7 +19,7 @@ The RTL takes the lane count as a parameter (``LANES``: 4, 6, 8 or 10).
 ``lka`` has eight lanes. A second level, ``lka4`` (``rtl/lka4.v``), wraps the
 same RTL with four lanes for 8K at 30 or 4K at 120 frames per second. It has
 the same ports, registers and records, and only its ID register and its
-throughput differ. In release 1.4 the ID register reads ``0x4C4B0208`` in
+throughput differ. From release 1.4 on the ID register reads ``0x4C4B0208`` in
 ``lka`` and ``0x4C4B0204`` in ``lka4``, which is version 2 followed by the
 lane count.
 
@@ -677,9 +677,10 @@ bus registers, with no new register, made as a metal-only ECO on the spare
 cells of the routed layout of release 1.2 (``eco/revision_1.3.eco``). At the
 release commit ``e341460`` it is the patch ``eco/ratio_zero.patch``, which
 ``make eco-sources`` applies to a copy of the frozen sources. The sources in
-``rtl/`` now hold release 1.3's function, and release 1.4 builds both ``lka``
-and ``lka4`` from them. Release 1.4 changes no function, so the version
-field stays 2.
+``rtl/`` now hold release 1.3's function, and releases 1.4 and 1.5 build both
+``lka`` and ``lka4`` from them. Neither adds a function (1.5 mends the
+crossings between the stream, the core and the bus side to the rules above),
+so the version field stays 2.
 
 Outline
 ~~~~~~~
