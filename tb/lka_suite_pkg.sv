@@ -2163,6 +2163,103 @@ package lka_suite_pkg;
       run_frame(s, index, 0, null, 0);
       wait_drained(200000);
       flush_stream(s, set);
+      test_flush_idle();
+    endtask
+
+    // FRAME records for a FLUSH written during their frame, in clk cycles from the hclk fall
+    // at which each is queued, and the STATUS reads that follow the FLUSH write
+    // The engine starts a block only at the end of an 8-cycle slot, so the FRAME record moves by a
+    // whole slot a trial, and the frame's end by 0.36 ns against the 2.5 ns hclk. Seven trials then
+    // put an hclk edge in every clk cycle around that end, where CORE_IDLE must not rise.
+    localparam int IDLE_FIRST_OFFSET = 4;
+    localparam int SLOT_CYCLES = 8;
+    localparam int IDLE_OFFSETS = 7;
+    localparam int IDLE_POLLS = 1400;
+
+    // Wait as align_clocks does, for an hclk fall that also keeps its place in the engine's slot
+    // The slot counter runs freely from the core reset, so the testbench's clk count stands for it.
+    task align_clocks_to_slot();
+      int tries;
+      tries = 0;
+      do begin
+        align_clocks();
+        tries++;
+      end while (clk_cycle % SLOT_CYCLES != 0 && tries < 600);
+      if (clk_cycle % SLOT_CYCLES != 0) report_error("no hclk fall found at the same place of a slot");
+    endtask
+
+    // CORE_IDLE stays low from a FLUSH written during a frame until that flush has ended
+    task test_flush_idle();
+      lka_stream s;
+      config_set_t set;
+      lka_frame references[5];
+      beat_queue_t beats;
+      string rises;
+      set = make_set(4, 2, 4, 'h200);
+      s = motion_stream("L", 4, 2, 2, 32'(seed * 107), -1, 0);
+      active = s;
+      use_set(s.model, set);
+      apply_set(set);
+      for (int role = 0; role < 5; role++) references[role] = s.reference(1, role);
+      beats = source.records.frame(s.frames[1], references, set.width, set.height, 0, -1, null, 4, 0, 0);
+      rises = "";
+      for (int k = 0; k < IDLE_OFFSETS; k++) begin
+        ahb_transfer_t transfers[$];
+        longint unsigned taken;
+        int committed;
+        int rise;
+
+        // Run the same frame from the same context each trial
+        wait_core_idle();
+        load_slots(s.model, 16'h0, 4'd0, 16'd600);
+        s.model.process_frame(s.frames[1], references[0], references[1], references[2], references[3], references[4], 0);
+        lka_expectation::take(sink.expected, s.model, s.name, 1, set.width, -1);
+        s.model.flush();
+        lka_expectation::take(sink.expected, s.model, s.name, -1, set.width, -1);
+
+        // Offer the frame, then write FLUSH once the FRAME record is taken
+        taken = source.frames_taken;
+        align_clocks_to_slot();
+        offer_frame(beats, IDLE_FIRST_OFFSET + SLOT_CYCLES * k);
+        while (source.frames_taken == taken && !source.abort) @(clk_edge);
+        write_ok(REG_CONTROL, CONTROL_FLUSH);
+        core_pending = shadow;
+
+        // Read STATUS in every hclk cycle until well after the flush
+        for (int i = 0; i < IDLE_POLLS; i++) transfers.push_back(transfer(0, REG_STATUS));
+        access(transfers, 1);
+
+        // Check that CORE_IDLE rises once, after the transfer has ended
+        committed = -1;
+        rise = -1;
+        foreach (transfers[i]) begin
+          bit busy;
+          bit idle;
+          if (transfers[i].error || transfers[i].lost) begin
+            report_error($sformatf("STATUS read %0d after a FLUSH during a frame failed", i));
+            break;
+          end
+          busy = (transfers[i].read_data & STATUS_CFG_BUSY) != 0;
+          idle = (transfers[i].read_data & STATUS_CORE_IDLE) != 0;
+          if (!busy && committed < 0) committed = i;
+          if (idle && committed < 0) begin
+            report_error($sformatf("STATUS.CORE_IDLE high in read %0d after a FLUSH write, before its transfer ended", i));
+            break;
+          end
+          if (idle && rise < 0) rise = i;
+          if (!idle && rise >= 0) begin
+            report_error($sformatf("STATUS.CORE_IDLE read 1 in read %0d and 0 in read %0d, before the FLUSH written during the frame had ended (FRAME record %0d clk cycles after the hclk fall)",
+                                   rise, i, IDLE_FIRST_OFFSET + SLOT_CYCLES * k));
+            break;
+          end
+        end
+        if (rise < 0) report_error($sformatf("STATUS.CORE_IDLE still low %0d reads after a FLUSH during a frame", IDLE_POLLS));
+        rises = {rises, $sformatf(" %0d", rise)};
+        wait_flag(IRQ_FLUSH_DONE, 40, "FLUSH_DONE");
+        wait_drained(200000);
+      end
+      note($sformatf("FLUSH during a frame whose FRAME record came %0d to %0d clk cycles after the hclk fall: CORE_IDLE first read 1 in STATUS read%s",
+                     IDLE_FIRST_OFFSET, IDLE_FIRST_OFFSET + SLOT_CYCLES * (IDLE_OFFSETS - 1), rises));
     endtask
 
     // Poll IRQ_STATUS until a cause is set, without clearing it
