@@ -15,7 +15,9 @@ commit. The ``lka4`` record build ran ``make layout``, the level's own checks
 (among them ``views-read``, ``check-pins``, ``vt-mix``, ``ir-drop-shifted``,
 ``check-spares``, ``hold-census`` and ``flat-top``) and the whole sign-off
 with ``--record``. The ``lka`` figures come from a build of the same commit
-whose final DEF is equal to that of the ``lka`` record build.
+whose final DEF is equal to that of the ``lka`` record build. The release
+run of release 1.5 (``runs/release.rst``) rebuilt both levels from the
+release commit ``92eea65`` and gave the same figures.
 ``make integration-figures`` collects the figures from the checks' reports
 into ``build/LEVEL/flow/integration_figures.rst`` and stops on a missing
 report or a line that it cannot read. The outlines and pin positions

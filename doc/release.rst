@@ -29,6 +29,145 @@ because its bad case opened the clock pin of a spare flip-flop whose clock is
 tied, which the skew report leaves out by design. Commit ``9eece1d`` mended
 that test alone, so the layouts and verdicts of both releases stand.
 
+Release 1.5
+-----------
+
+Release 1.5 mends four faults at the crossings between the window stream,
+the core and the bus side, found after release 1.4 (rows R-1.4-g to R-1.4-j
+in ``doc/design_review.rst``), and lays both levels out again from the
+mended RTL of commit ``d835d3d``. It adds no function, so ID keeps version
+2. The release commit is ``92eea65``. In
+a fresh clone of it, ``.ci/run`` passed with an empty ``HOME`` in 37.0
+minutes, started beside a sign-off run, and ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty build folder ended in SIGNOFF PASS
+on both levels, 29 checks each, with the recorded figures matched (19 of 19
+on ``lka``, 20 of 20 on ``lka4``) and every own check passing
+(``runs/release.rst``).
+
+What changed:
+
+- After a stream error the window port stays open and drops every beat
+  until the core reset. It used to close for good behind the first BLOCK
+  record after the error (R-1.4-g).
+- The core counts the cycle of ``frame_start`` as a frame in progress when
+  it decides to serve a context access, to start a pending flush and to
+  show CORE_IDLE (R-1.4-h).
+- A served context access raises ``ctx_ack`` and a refused one
+  ``ctx_refused``, each through a synchroniser of its own, and a core reset
+  seen during an access ends it with ERROR (R-1.4-i).
+- The context request's direction and address (``data_write``,
+  ``data_addr``) take no reset, so a bus reset at the edge that raises the
+  request cannot change them (R-1.4-j).
+- The bench checks the first three cases at the end of the runs
+  ``core_reset``, ``config`` and ``both_resets,seed=3``. Each check fails on
+  the RTL before its mend.
+- ``make views-read`` lets a model read a group worse than the block by up
+  to a thousandth of the block's slack, beyond the 2 ps tolerance, after
+  ``lka``'s shift model at FF read 2.9 ps worse on 6.5 ns of slack.
+- The specification gives the row change and the block pair for every
+  legal place of the next-frame FILL, and the frame times of the worst legal
+  order (``runs/row_change.rst``). The interface and integration notes say
+  what they left open on resets, STATUS after a core reset, register bits
+  and the event delay.
+
+The ``lka 1.5`` and ``lka4 1.5`` columns below come from the record runs of
+``runs/signoff_10.rst``: their reports, ``make hold-census`` and
+``make vt-mix`` of the same builds, and the SRAM clock pins read with the
+record runs' parasitics. The ``1.4`` columns are release 1.4's, from the
+table under Release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - figure
+     - lka 1.4
+     - lka 1.5
+     - lka4 1.4
+     - lka4 1.5
+   * - setup slack at SS, func / shift
+     - +12.2 / +518.7 ps
+     - +11.5 / +469.7 ps
+     - +13.7 / +556.5 ps
+     - +12.3 / +567.3 ps
+   * - hold slack at FF, func / shift
+     - +6.2 / +6.2 ps
+     - +4.8 / +4.8 ps
+     - +6.7 / +6.6 ps
+     - +8.0 / +7.0 ps
+   * - clock skew (early branch counted), port skew
+     - 52.1, 9.8 ps
+     - 44.0, 9.7 ps
+     - 45.3, 11.4 ps
+     - 36.0, 12.0 ps
+   * - SRAM clock pin slew, SS / FF
+     - 31.6 to 39.0 / 17.9 to 24.9 ps
+     - 31.7 to 37.4 / 17.9 to 23.6 ps
+     - 31.6 to 33.1 / 17.8 to 19.4 ps
+     - 31.6 to 38.4 / 17.8 to 24.6 ps
+   * - hold buffers, behind ``win_tdata``
+     - 270, 3
+     - 569, 8
+     - 174, 0
+     - 334, 79
+   * - cells synthesized / placed
+     - 95,083 / 104,638
+     - 95,181 / 105,857
+     - 68,277 / 76,293
+     - 67,490 / 75,674
+   * - standard-cell area, utilisation
+     - 17,532 um2, 68.1%
+     - 17,687 um2, 68.5%
+     - 13,028 um2, 68.7%
+     - 12,916 um2, 68.4%
+   * - power on the workload, clock, leakage
+     - 194.8, 10.7, 1.808 mW
+     - 195.6, 10.7, 1.810 mW
+     - 178.1, 8.3, 1.769 mW
+     - 177.9, 8.5, 1.768 mW
+   * - static drop
+     - 2.31%
+     - 2.30%
+     - 2.37%
+     - 2.35%
+   * - Vt mix, SLVT / LVT / RVT
+     - 8.0 / 13.2 / 78.7%
+     - 8.0 / 12.0 / 80.0%
+     - 7.8 / 7.4 / 84.8%
+     - 7.9 / 9.1 / 83.0%
+   * - coverage, lines / branches
+     - 99.6 / 99.1%
+     - 99.6 / 99.1%
+     - 99.6 / 99.1%
+     - 99.6 / 99.1%
+   * - mutants caught, all / control
+     - 28 of 30 / 20 of 20
+     - 28 of 30 / 19 of 20
+     - 27 of 30 / 20 of 20
+     - 26 of 30 / 20 of 20
+   * - cycles per block, frame cycles (sign-off's formula)
+     - 184, 23,908,583
+     - 184, 23,908,583
+     - 312, 40,473,839 and 10,129,079
+     - 312, 40,473,839 and 10,129,079
+   * - CI time (``.ci/run``, empty ``HOME``, fresh clone)
+     - 30.6 minutes at ``989adba``
+     - 37.0 minutes at the release commit ``92eea65``, started beside a
+       sign-off run, both levels side by side
+     - the same run as ``lka``
+     - the same run as ``lka``
+
+Hold at FF on ``lka`` fell from +6.2 to +4.8 ps, below the review's aim of
++6 ps. The layout's ``clk`` tree spreads 49.6 ps at SS (28.3 ps in 1.4), and
+359 of its 569 hold buffers sit on scan inputs. On ``lka4`` the early ingest
+branch leads by 26.6 ps at SS (33.4 ps in 1.4), and 79 hold buffers stand
+behind ``win_tdata``. The mutation draw follows the RTL, so the mended RTL
+draws other mutants. ``lka``'s new control survivor 95 is the
+``!flush_pending`` term of the core's idle test stuck at 1, and ``lka4``'s
+new survivor 6 is the ROW arm of the port record tracker's beat count,
+which changes no output. A check added after the release commit, in
+``3d5799b``, catches 95 (``runs/signoff_10.rst``).
+
 Release 1.4
 -----------
 

@@ -381,6 +381,24 @@ Area is in um2, and each figure names its kind:
      - 0
      - 27,615 placed
      - `signoff_10.rst <signoff_10.rst>`_
+   * - release ``make signoff --release``, release 1.5, ``lka`` (commit 92eea65)
+     - SIGNOFF PASS
+     - +11.5
+     - 0
+     - +4.8
+     - 0 short of tracks
+     - 0
+     - 32,387 placed
+     - `release.rst <release.rst>`_
+   * - release ``make signoff --release``, release 1.5, ``lka4`` (commit 92eea65)
+     - SIGNOFF PASS
+     - +12.3
+     - 0
+     - +7.0
+     - 0 short of tracks
+     - 0
+     - 27,615 placed
+     - `release.rst <release.rst>`_
 
 The second route, the two whole sign-off rows and the clean ``make signoff``
 of the freeze share one layout; the clean ``make signoff`` of the closed

@@ -1,3 +1,91 @@
+Release 1.5 verdict
+===================
+
+Release 1.5 was made from commit ``92eea65`` in the order of the release
+procedure (``doc/release.rst``).
+
+1. Record runs. Both levels were laid out from ``d835d3d`` and signed off
+   whole with ``--record`` (``signoff_10.rst``, which says how the runs
+   were split into steps and why ``lka``'s ``views-read`` passed only after
+   commit ``5e13ade``). Both ended in SIGNOFF PASS. Commit ``92eea65``
+   holds both levels' rows in ``runs/signoff.csv``. Between ``d835d3d`` and
+   it only documents, a Makefile comment, the model check's tolerance and
+   those rows changed.
+2. CI. ``.ci/run`` with an empty ``HOME`` passed in a fresh clone of
+   ``5e13ade`` in 2,088 s beside the record sign-offs, and in a fresh clone of
+   ``92eea65`` in 2,219 s (37.0 minutes), ending "ci: every step passed on
+   lka lka4". That run started 25 minutes before the ``lka4`` release
+   sign-off ended, so neither was timed alone.
+   The final DEFs of both runs have the SHA-256 of the record layouts.
+3. Release run. ``make signoff LEVELS=lka SIGNOFF_FLAGS=--release
+   SIGNOFF_THREADS=4`` and ``make signoff LEVELS=lka4 SIGNOFF_FLAGS=--release
+   SIGNOFF_THREADS=3`` ran side by side, each in a fresh clone of ``92eea65``
+   with build/ a link to an empty folder. Each rebuilt its level from the
+   committed files, ran the own checks, which all passed, and then the
+   whole sign-off. ``lka`` took 107 minutes and ``lka4`` 132, the last 25
+   beside the CI run of ``92eea65``.
+
+The own checks of each release build printed, for ``lka`` and then
+``lka4``:
+
+.. code-block:: text
+
+   check_route: PASS
+   vt_mix: PASS
+   check_spares: PASS, 112 groups present, fixed and in place, every spare tied but the 0 that the change list takes
+   pin tracks: PASS: 3 files, 1596 signal pins, 0 misses
+   xcheck: PASS
+   scan_shift: PASS, 24 chains
+   equiv: PASS: .../lka/flow/final/lka.v equals the RTL (29 s)
+   views-read: every reader passed
+   macro slew: PASS: 3275 pins of 13 macros at slow, worst u_front.u_window_banks.u_bank5.u_macro/wd_in[68] 160.4 ps against 227.0 ps
+   macro slew: PASS: 3275 pins of 13 macros at fast, worst u_front.u_window_banks.u_bank5.u_macro/wd_in[116] 118.6 ps against 227.0 ps
+   flat_top: PASS: internal hold met flat in the top in 4 runs
+
+   check_route: PASS
+   vt_mix: PASS
+   check_spares: PASS, 87 groups present, fixed and in place, every spare tied but the 0 that the change list takes
+   pin tracks: PASS: 3 files, 1596 signal pins, 0 misses
+   xcheck: PASS
+   scan_shift: PASS, 24 chains
+   equiv: PASS: .../lka4/flow/final/lka4.v equals the RTL (19 s)
+   views-read: every reader passed
+   macro slew: PASS: 3275 pins of 13 macros at slow, worst u_lka.u_cost_unit.u_matrix.u_macro/wd_in[21] 168.6 ps against 227.0 ps
+   macro slew: PASS: 3275 pins of 13 macros at fast, worst u_lka.u_front.u_window_banks.u_bank5.u_macro/wd_in[87] 112.9 ps against 227.0 ps
+   flat_top: PASS: internal hold met flat in the top in 4 runs
+
+The sign-off ended, for ``lka``:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 4690 s
+   PASS  drc          3 of 3 items passed, 5062 s
+   PASS  mutants      2 of 2 items passed, 5386 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lka: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and for ``lka4``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6598 s
+   PASS  gatesim      24 of 24 items passed, 6698 s
+   PASS  mutants      2 of 2 items passed, 7170 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lka4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The check ``record`` compared each run's figures with its level's rows of
+``runs/signoff.csv`` and found them equal. Every figure of both reports
+equals the record run's but the bench's simulation time. The release
+builds' final DEFs have the SHA-256 ``85d7b92a…`` (``lka``) and
+``8b6e8d03…`` (``lka4``), those of the record layouts, and their
+``make integration-figures`` output equals the one that
+``doc/integration.rst`` was written from. The release bench is that of
+``92eea65``, in which ``lka``'s control mutant 95 survives (19 of 20); the
+check that catches it came after, in ``3d5799b``.
+
 Release 1.4 verdict
 ===================
 

@@ -123,3 +123,24 @@ and 24, as before, 27 (the pair sum's bit 0, 26 before), and a new one, 6:
 the ROW arm of the port record tracker's beat count never taken. The port
 tracker's count matters only while a BLOCK record is at the port, and the
 next header reloads it, so 6 changes no output.
+
+Commit ``3d5799b`` adds a check at the end of the ``config`` run: with a
+FLUSH written during a frame, CORE_IDLE must not read 1 and then 0 again
+before the flush ends. Seven trials step the frame by one 8-cycle slot from
+a fixed clock phase, so an ``hclk`` edge samples every ``clk`` cycle around
+the frame's end. With the ``!flush_pending`` term removed it failed under
+the simulator on both levels (CORE_IDLE read 1 then 0, in two trials each).
+``signoff run signoff/lka.toml --only bench,mutants,coverage`` at that
+commit:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 115 s
+   PASS  coverage     3 of 3 items passed, 149 s
+   PASS  mutants      2 of 2 items passed, 822 s
+           note: survivor 8 (all): rtl/lka_crossbar.v:70: bit 7 of a constant inverted ...
+           note: survivor 11 (all): rtl/lka_viterbi.v:307: u_viterbi.state[17] inverted ...
+
+That is 28 of 30 and 20 of 20 control mutants, with 95 caught by
+``test=config``, and 25.3 s of bench time under Verilator. ``lka4``'s
+mutants were not run again with the check.
